@@ -1,0 +1,71 @@
+# Zabrze-SCD scan shift mode
+
+# Tester clocks
+# The tester drives clk and hclk from one 25 MHz source, so the two clocks are timed together and
+# a chain may cross between them behind a lockup latch.
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+create_clock -name hclk -period 40.0 [get_ports hclk]
+set_clock_uncertainty -setup 0.6 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+
+# Propagate clocks once the tree exists
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Shift with the chains selected, the clock gates open and the core reset bypassing its synchronizer
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Loads
+set_load 0.010 [get_ports {s_axis_tready scan_out[*]}]
+set_load 0.020 [get_ports {hreadyout hresp hrdata[*] irq}]
+
+# Drivers
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk hclk rst_n hresetn}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {hsel hwrite hready haddr[*] htrans[*] hsize[*] hwdata[*]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {scan_en test_mode scan_in[*]}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
+# Scan chains
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+
+# Bin stream, held by the tester
+set_input_delay {*}$core -max 3.9 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
+set_input_delay {*}$core -min 0.0 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
+set_output_delay {*}$core -max 3.9 [get_ports s_axis_tready]
+set_output_delay {*}$core -min 0.0 [get_ports s_axis_tready]
+
+# AHB-Lite slave and interrupt, held by the tester
+set fabric [at_mean_arrival hclk]
+set ahb_inputs [get_ports {hsel hwrite hready haddr[*] htrans[*] hsize[*] hwdata[*]}]
+set ahb_outputs [get_ports {hreadyout hresp hrdata[*] irq}]
+set_input_delay {*}$fabric -max 10.0 $ahb_inputs
+set_input_delay {*}$fabric -min 0.0 $ahb_inputs
+set_output_delay {*}$fabric -max 10.0 $ahb_outputs
+set_output_delay {*}$fabric -min 0.0 $ahb_outputs
+
+# Fabric reset
+set_input_delay {*}$fabric -max 10.0 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0.0 [get_ports hresetn]
+
+# Core reset
+# rst_n reaches every core register through the test-mode bypass and is changed by the tester only
+# with the clocks stopped, so its paths are bounded to one core period and never checked for hold.
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

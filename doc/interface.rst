@@ -1,0 +1,355 @@
+======================
+Zabrze-SCD interface
+======================
+
+Zabrze-SCD takes a stream of 32-bin frames from the channelizer on ``clk``
+and is controlled and read through an AHB-Lite slave on ``hclk``. Software
+writes an integration length, starts the integration, waits for the
+interrupt and then reads the correlation plane and the cycle-frequency
+profile. The arithmetic behind the values you read is defined in the section
+Arithmetic of the Zabrze-SCD specification.
+
+Ports
+=====
+
+=================  ====  =====  ==============================  ======  ==========================================
+Port               Dir   Width  Clock                           Edge    Function
+=================  ====  =====  ==============================  ======  ==========================================
+``clk``            in    1                                      south   Core clock
+``rst_n``          in    1      asynchronous assertion          south   Core reset, active low
+``s_axis_tdata``   in    16     ``clk``                         west    Bin, I in 7:0, Q in 15:8
+``s_axis_tvalid``  in    1      ``clk``                         west    Beat valid
+``s_axis_tlast``   in    1      ``clk``                         west    Last beat of a frame
+``s_axis_tready``  out   1      ``clk``                         west    Beat accepted when high with tvalid
+``hclk``           in    1                                      south   AHB fabric clock
+``hresetn``        in    1      ``hclk`` (released on an edge)  south   Fabric reset, active low
+``hsel``           in    1      ``hclk``                        south   Slave select
+``hwrite``         in    1      ``hclk``                        south   Write transfer
+``hready``         in    1      ``hclk``                        south   Previous transfer complete
+``haddr``          in    13     ``hclk``                        south   Byte address
+``htrans``         in    2      ``hclk``                        south   Transfer type
+``hsize``          in    3      ``hclk``                        south   Transfer size, word (2) only
+``hwdata``         in    32     ``hclk``                        south   Write data
+``hreadyout``      out   1      ``hclk``                        south   Transfer complete
+``hresp``          out   1      ``hclk``                        south   ERROR when high
+``hrdata``         out   32     ``hclk``                        south   Read data
+``irq``            out   1      ``hclk``                        south   Interrupt, level, active high
+``scan_en``        in    1                                      south   Scan shift enable
+``test_mode``      in    1                                      south   Test mode, 0 in functional use
+``scan_in``        in    8      ``clk`` or ``hclk`` (shift)     south   Scan chain inputs
+``scan_out``       out   8      ``clk`` or ``hclk`` (shift)     south   Scan chain outputs, 0 in the RTL
+=================  ====  =====  ==============================  ======  ==========================================
+
+The parameter ``LANES`` (8 by default, 4 allowed) changes no port. There is
+no ``hburst`` or ``hprot``, because every AHB-Lite beat carries its own
+address and the slave treats all transfers alike.
+
+Bin stream
+==========
+
+A beat is accepted on a rising edge of ``clk`` when ``s_axis_tvalid`` and
+``s_axis_tready`` are both high. I and Q are two's complement. Beats arrive
+in ascending frequency, so beat b of a frame is the bin at (b - 16)/32 of
+the sample rate, and frames arrive oldest first. A good frame has 32 beats
+with ``s_axis_tlast`` high on beat 31 only.
+
+==========================================  ===================================================
+State of the block                          ``s_axis_tready``
+==========================================  ===================================================
+Core in reset, and a few cycles after it    low
+No integration running                      high, every beat is discarded
+Integration running, a slot free            high
+Integration running, both slots full        low from the first beat of frame 3 of the next
+                                            block until a slot is free
+==========================================  ===================================================
+
+Framing
+-------
+
+Blocks are consecutive groups of eight good frames. The first block of an
+integration begins with the next frame whose first beat is accepted after
+the start takes effect in the core. A frame begins after a TLAST, and after
+a core reset the first accepted beat begins a frame.
+
+==========================================  ===================================================
+Frame                                       Outcome
+==========================================  ===================================================
+32 beats, TLAST on beat 31                  Good, part of the current block
+TLAST before beat 31 (early)                Block in progress dropped, next block starts with
+                                            the frame after this TLAST
+No TLAST on beat 31 (long)                  Frame runs on until its TLAST, block in progress
+                                            dropped, next block starts after that TLAST
+Any frame while no integration runs         Discarded, nothing counted
+Frame in flight when an integration ends    Discarded
+==========================================  ===================================================
+
+Every dropped block increments DROPPED. The counter has 16 bits, wraps, and
+is cleared when a start takes effect in the core.
+
+AHB-Lite slave
+==============
+
+The slave takes a transfer when ``hsel`` and ``hready`` are high and
+``htrans`` is NONSEQ or SEQ. IDLE and BUSY transfers get a zero-wait OKAY.
+Only word transfers (``hsize`` = 2) at word-aligned addresses are accepted.
+
+=============================================  =============================================
+Access                                         Response
+=============================================  =============================================
+Read of CTRL, LENGTH or STATUS                 OKAY with no wait state
+Write of STATUS                                OKAY with no wait state
+Write of LENGTH or CTRL                        One wait state, then OKAY or ERROR
+Write of CTRL with START or STOP set           Waits until the command is handed to the
+                                               core, then OKAY or ERROR
+BLOCKS, DROPPED, PROFILE, PLANE0, PLANE1       Several wait states, then OKAY or ERROR
+Address, size or write-access error            Two-cycle ERROR at once
+IDLE or BUSY transfer                          OKAY with no wait state
+=============================================  =============================================
+
+LENGTH and CTRL writes take one wait state because the range check and the
+command need ``hwdata``, which arrives in the data phase. Commands and core
+reads share one four-phase request and acknowledge into the core domain, so
+they reach the core in the order you issue them. A CTRL write with START or
+STOP set waits until the previous handshake has completed.
+
+The number of wait states of a core access depends on the phase of the two
+clocks, so a testbench must not expect a fixed count. An ERROR response
+holds ``hresp`` high for two cycles with ``hreadyout`` low in the first and
+high in the second, and leaves every register unchanged. ``hrdata`` is
+defined only in the last cycle of an OKAY read, and unused bits read as
+zero.
+
+While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` is low.
+
+Register map
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 8 12 56
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - CTRL
+     - W
+     - 0
+     - Bit 0 START, bit 1 STOP. Writing 1 acts, reads return 0.
+   * - 0x004
+     - LENGTH
+     - R/W
+     - 1
+     - Bits 10:0, integration length in blocks (1 to 1,024).
+   * - 0x008
+     - STATUS
+     - R, W1C
+     - see below
+     - Bit 0 BUSY, bit 1 DONE, bit 2 ABORTED, bit 3 CORE_RESET.
+   * - 0x00C
+     - BLOCKS
+     - R
+     - 0
+     - Bits 10:0, blocks completed in the current or last integration.
+   * - 0x010
+     - DROPPED
+     - R
+     - 0
+     - Bits 15:0, dropped-block count.
+   * - 0x800 + 4w
+     - PROFILE
+     - R
+     - none
+     - Profile word w (0 to 103), P24 in bits 23:0, bits 31:24 zero.
+   * - 0x1000 + 4a
+     - PLANE0
+     - R
+     - none
+     - Word a (0 to 506) of ``u_plane0``.
+   * - 0x1800 + 4a
+     - PLANE1
+     - R
+     - none
+     - Word a (0 to 506) of ``u_plane1``.
+
+CTRL, LENGTH and STATUS are fabric registers, reset by ``hresetn``. BLOCKS
+and DROPPED live in the core, are reset by ``rst_n`` and are cleared when a
+start takes effect in the core.
+
+=====  ==========  ======  =====  ============================================================
+Bit    Name        Access  Reset  Meaning
+=====  ==========  ======  =====  ============================================================
+0      BUSY        R       0      Set by an accepted START, cleared when the integration ends
+                                  with DONE, or by a core reset
+1      DONE        R/W1C   0      Integration ended after its last write-back
+2      ABORTED     R/W1C   0      Core reset while BUSY was set
+3      CORE_RESET  R       live   Core in reset, as seen by the fabric
+=====  ==========  ======  =====  ============================================================
+
+Writing 1 to DONE or ABORTED clears it, and writes to BUSY and CORE_RESET are
+ignored. If the fabric sets a bit in the same cycle as a write clears it, the
+bit stays set. START leaves DONE and ABORTED as they are, so you clear them
+yourself.
+
+The core takes LENGTH together with the START, so a LENGTH write during an
+integration affects only the next one.
+
+ERROR cases
+-----------
+
+A transfer ends with ERROR in each of these cases:
+
+* an address that is not in the map, including plane words 507 to 511,
+  profile words 104 and above and unaligned addresses,
+* ``hsize`` other than word,
+* a write to BLOCKS, DROPPED, PROFILE, PLANE0 or PLANE1,
+* a LENGTH write of 0 or of a value above 1,024 (all 32 bits of ``hwdata``
+  are compared),
+* a CTRL write with START set while the core is in reset,
+* any access to PROFILE, PLANE0, PLANE1, BLOCKS or DROPPED while the core is
+  in reset,
+* any access to PROFILE, PLANE0 or PLANE1 while the engine is busy. Busy
+  runs from an accepted START until the engine has drained, and includes a
+  pending start and the drain after a fabric reset. The core makes this
+  decision in the handshake.
+
+Readout
+=======
+
+Plane
+-----
+
+Pair (k, d) with offset d = 0 to 25 and k = 0 to 31 - d has plane word
+``a = 32d - d(d - 1)/2 + k``. Each word holds two P16 values.
+
+==========  ==============  ==============  ==================
+Register    Bits 31:16      Bits 15:0       Address of word a
+==========  ==============  ==============  ==================
+PLANE0      q = -1          q = -2          0x1000 + 4a
+PLANE1      q = +1          q = 0           0x1800 + 4a
+==========  ==============  ==============  ==================
+
+Profile
+-------
+
+Offset d and output q give profile word ``w = 4d + i``, with i = 0, 1, 2, 3
+for q = -2, -1, 0, +1. Each word holds one P24 sum over every pair of the
+offset and every block of the integration.
+
+The P16 and P24 formats, the rounding and the order of summation are given
+in the sections Arithmetic and Pair schedule and bank access of the
+Zabrze-SCD specification. Plane and profile hold valid results only after an
+integration has ended with DONE. Before the first integration and after an
+abort their contents are undefined.
+
+Interrupt
+=========
+
+``irq`` is DONE or ABORTED, as a level on ``hclk``. It falls when you clear
+both bits, and it is low while ``hresetn`` is asserted.
+
+Requests that meet
+==================
+
+Where two requests meet on one register, memory or reset, the outcome is
+the one given here. Where it depends on the order in which the two clock
+domains see events, the order is free and both outcomes are allowed.
+
+Engine and readout
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - PLANE0, PLANE1 or PROFILE access while the engine is busy
+     - ERROR. This includes a read issued right after the START is accepted.
+   * - CTRL, LENGTH or STATUS access while the engine is busy
+     - Normal response with no wait state.
+   * - BLOCKS or DROPPED read while the engine is busy
+     - OKAY with the count at the moment the core answers.
+   * - BLOCKS or DROPPED read while a start is pending
+     - OKAY with the old integration's count until the start takes effect.
+   * - Read of plane or profile in the first cycle after DONE is set
+     - OKAY with the final values, including plane word 506 and profile words
+       100 to 103.
+   * - DONE set by the core and cleared by a W1C in the same cycle
+     - DONE stays set.
+
+Start and stop
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - START during an integration
+     - Pending in the core until the current block and its write-backs have
+       drained. The old integration ends without DONE, the new one runs
+       intact and sets its own DONE. BUSY stays set throughout.
+   * - START while the core is in reset
+     - ERROR, nothing changes.
+   * - STOP during an integration
+     - The engine finishes the block in flight and stops. DONE is set and
+       BLOCKS holds the blocks completed.
+   * - STOP with no integration running
+     - Ignored, OKAY.
+   * - STOP while a start is pending
+     - Ignored, because the pending start already ends the old integration.
+       A STOP that arrives after the new integration has begun stops the new
+       one. Which of the two happens depends on the clock phases.
+   * - START and STOP in one write
+     - Acts as START alone.
+   * - LENGTH write of 0 or above 1,024
+     - ERROR, LENGTH unchanged.
+   * - LENGTH write during an integration
+     - OKAY. The running integration keeps its length.
+   * - START while a malformed frame is on the stream
+     - The frame in progress is discarded. The first block begins with the
+       frame after its TLAST, and DROPPED starts from zero. A malformed frame
+       after the start drops its block and increments DROPPED.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - ``rst_n`` alone during an integration
+     - Engine and ingest stop, ``s_axis_tready`` is low. A pending or
+       accepted start is lost. The fabric sets ABORTED, clears BUSY and
+       raises ``irq``. CORE_RESET reads 1 until the core is out of reset.
+   * - ``rst_n`` alone with no integration running
+     - As above, but ABORTED is not set and ``irq`` does not change.
+   * - ``rst_n`` pulse shorter than an ``hclk`` period
+     - Same as a long one. The sticky flag is never missed.
+   * - Core access in flight when ``rst_n`` falls
+     - ERROR.
+   * - ``hresetn`` alone during an integration
+     - Fabric registers and ``irq`` are cleared. The engine finishes the block
+       in flight and stops without DONE, and a start pending in the core is
+       cancelled. Plane and profile accesses give ERROR until that drain is
+       over.
+   * - Core access in flight when ``hresetn`` falls
+     - Abandoned. Its acknowledge never completes a later read.
+   * - ``rst_n`` and ``hresetn`` together
+     - Both domains reset. ABORTED is not set, because ``hresetn`` clears
+       BUSY. The two releases may come in either order.
+   * - First access after ``hresetn`` is released
+     - Fabric registers answer at once, so a LENGTH write in the first address
+       phase takes effect and reads back. A START in the first cycle is
+       accepted and stays pending until the old block has drained. A first
+       core access waits with ``hreadyout`` low until the handshake is
+       realigned.
+   * - First access after ``rst_n`` is released
+     - A START is accepted. A first core access waits with ``hreadyout`` low
+       until the handshake is realigned, then answers normally.

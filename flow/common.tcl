@@ -1,0 +1,210 @@
+# Physical stage setup
+
+set design zabrze_scd
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set flow_build $::env(PNR_BUILD)
+set flow_dir [file dirname [file normalize [info script]]]
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+set_thread_count $::env(PNR_THREADS)
+
+# Report a failed check and stop
+proc stage_fail {message} {
+    puts "FAIL: $message"
+    exit 1
+}
+
+proc read_physical_libraries {} {
+    global platform_dir sram_dir sram_masters
+    read_lef $platform_dir/lef/sg13g2_tech.lef
+    read_lef $platform_dir/lef/sg13g2_stdcell.lef
+    foreach master $sram_masters {
+        read_lef $sram_dir/lef/$master.lef
+    }
+}
+
+# Slow and fast corners, each with both SRAM views
+proc read_timing_libraries {} {
+    global platform_dir sram_dir sram_masters
+    define_corners slow fast
+    read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    foreach master $sram_masters {
+        read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
+        read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+    }
+}
+
+# A constraint that matches nothing only warns in the timer, so any warning while reading fails the stage.
+proc read_constraints {} {
+    global platform_dir
+    tee -variable sdc_log [list read_sdc $::env(PNR_SDC)]
+    if {[regexp {WARNING|ERROR} $sdc_log]} {
+        stage_fail "the SDC did not read cleanly"
+    }
+    source $platform_dir/setRC.tcl
+}
+
+proc load_stage {stage} {
+    global design flow_build
+    read_timing_libraries
+    read_db $flow_build/$stage/$design.odb
+    read_constraints
+}
+
+proc write_stage {stage} {
+    global design flow_build
+    file mkdir $flow_build/$stage
+    write_db $flow_build/$stage/$design.odb
+    puts "$stage: wrote $flow_build/$stage/$design.odb"
+}
+
+# Macros by master and instance pattern
+proc find_macro {pattern} {
+    global sram_masters
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[lsearch -exact $sram_masters $master] >= 0 && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        stage_fail "expected one macro matching $pattern, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+# Ports sorted by bus index
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set matched {}
+        foreach port [get_ports -quiet $pattern] {
+            lappend matched [get_name $port]
+        }
+        set matched [lsort -dictionary $matched]
+        if {$matched eq ""} {
+            stage_fail "no port matches $pattern"
+        }
+        lappend names {*}$matched
+    }
+    return $names
+}
+
+proc microns {dbu_value} {
+    return [ord::dbu_to_microns $dbu_value]
+}
+
+# Area of the core polygon in um2
+proc core_area {} {
+    set points [[[ord::get_db_block] getCoreAreaPolygon] getPoints]
+    set count [$points size]
+    set twice 0.0
+    for {set i 0} {$i < $count} {incr i} {
+        set a [$points get $i]
+        set b [$points get [expr {($i + 1) % $count}]]
+        set twice [expr {$twice + double([$a getX]) * [$b getY] - double([$b getX]) * [$a getY]}]
+    }
+    return [expr {abs($twice) / 2.0 / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}]
+}
+
+# Cells and macros over the core L
+proc report_utilization {stage} {
+    global flow_build
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {![$master isFiller]} {
+            set cell_area [expr {$cell_area + $area}]
+            incr cells
+        }
+    }
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / [core_area]}]
+    puts [format "%s: %d cells, cell area %.0f um2, macro area %.0f um2, utilization over the L %.1f%%" \
+        $stage $cells $cell_area $macro_area $utilization]
+    set metrics [open $flow_build/$stage/utilization.txt w]
+    puts $metrics [format "cells %d\ncell_area_um2 %.0f\nmacro_area_um2 %.0f\nutilization_pct %.2f" \
+        $cells $cell_area $macro_area $utilization]
+    close $metrics
+}
+
+# Worst slack and total negative slack at one corner
+proc corner_slack {corner delay {endpoints {}}} {
+    set options [list -path_delay $delay -scenes $corner -endpoint_path_count 1 -group_path_count 1000000]
+    if {$endpoints ne ""} {
+        lappend options -to $endpoints
+    }
+    set worst ""
+    set total 0.0
+    foreach path [find_timing_paths {*}$options -sort_by_slack] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+        }
+    }
+    return [list $worst $total]
+}
+
+# Setup at slow, hold at fast, and the profile loop at both
+proc report_stage_timing {stage} {
+    global flow_build
+    lassign [corner_slack slow max] setup_wns setup_tns
+    lassign [corner_slack fast min] hold_wns hold_tns
+    set loop [get_pins -hierarchical -quiet {*u_profile*sum_*_q*/D}]
+    if {[llength $loop] == 0} {
+        stage_fail "no running-sum registers found in u_profile"
+    }
+    lassign [corner_slack slow max $loop] loop_slow
+    lassign [corner_slack fast max $loop] loop_fast
+    set lines [list \
+        [format "setup_wns_slow_ns %.3f" $setup_wns] \
+        [format "setup_tns_slow_ns %.3f" $setup_tns] \
+        [format "hold_wns_fast_ns %.3f" $hold_wns] \
+        [format "hold_tns_fast_ns %.3f" $hold_tns] \
+        [format "profile_loop_slow_ns %.3f" $loop_slow] \
+        [format "profile_loop_fast_ns %.3f" $loop_fast] \
+        [format "profile_loop_endpoints %d" [llength $loop]]]
+    set metrics [open $flow_build/$stage/timing.txt w]
+    puts $metrics [join $lines "\n"]
+    close $metrics
+    foreach line $lines {
+        puts "$stage: $line"
+    }
+    report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 3 \
+        > $flow_build/$stage/setup_slow.rpt
+    report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout cap slew} -digits 3 \
+        > $flow_build/$stage/hold_fast.rpt
+    report_checks -path_delay max -scenes slow -to $loop -digits 3 > $flow_build/$stage/profile_loop_slow.rpt
+    report_checks -path_delay max -scenes fast -to $loop -digits 3 > $flow_build/$stage/profile_loop_fast.rpt
+}
+
+# Layout picture from the stage's DEF
+proc draw_picture {stage {overlay ""}} {
+    global flow_dir flow_build design platform_dir sram_dir sram_masters
+    set lefs [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef]
+    foreach master $sram_masters {
+        lappend lefs $sram_dir/lef/$master.lef
+    }
+    set command [list klayout -zz -r $flow_dir/picture.py -rd def=$flow_build/$stage/$design.def \
+        -rd out=$flow_build/$stage/$design.png -rd lefs=[join $lefs " "]]
+    if {$overlay ne ""} {
+        lappend command -rd overlay=$overlay
+    }
+    if {[catch {exec {*}$command 2>@1} output]} {
+        stage_fail "klayout could not draw the picture: $output"
+    }
+    puts "$stage: wrote $flow_build/$stage/$design.png"
+}

@@ -1,0 +1,296 @@
+// Cycle-frequency profile
+
+module scd_profile (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        y_valid,
+  input  logic [4:0]  y_offset,
+  input  logic        y_offset_first,
+  input  logic        y_offset_last,
+  input  logic        y_block_first,
+  input  logic        y_block_last,
+  input  logic [95:0] p24,
+  input  logic        rd_en,
+  input  logic [6:0]  rd_addr,
+  output logic [31:0] rd_data,
+  output logic        block_written
+);
+
+  localparam int TAG_BITS = 10;
+  localparam logic [4:0] LAST_OFFSET = 5'd25;
+
+  logic [TAG_BITS-1:0] tag_q [3];
+  logic                pre_valid;
+  logic [4:0]          pre_offset;
+  logic                pre_first;
+  logic                pre_last;
+  logic                pre_block_first;
+  logic                pre_block_last;
+  logic                valid_q;
+  logic [4:0]          offset_q;
+  logic                last_q;
+  logic                block_last_q;
+  logic                first_q;
+  logic [23:0]         sum_packed [4];
+  logic [47:0]         write_back_q;
+  logic                second_write_q;
+  logic [4:0]          write_offset_q;
+  logic [3:0]          prefetch_q;
+  logic [4:0]          next_offset_q;
+  logic [1:0]          written_q;
+  logic                mem_en_q;
+  logic                mem_we_q;
+  logic [5:0]          mem_addr_q;
+  logic                mem_second_q;
+  logic [63:0]         mem_wdata;
+  logic [63:0]         mem_rdata;
+  logic [1:0]          readout_q;
+  logic [1:0]          readout_half_q;
+  logic                engine_access;
+  logic [3:0]          engine_requests;
+
+  // Delay the tag to the stage before the loop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 3; s++) begin
+        tag_q[s] <= '0;
+      end
+    end else begin
+      tag_q[0] <= {y_valid, y_offset, y_offset_first, y_offset_last, y_block_first, y_block_last} & {TAG_BITS{y_valid}};
+      tag_q[1] <= tag_q[0];
+      tag_q[2] <= tag_q[1];
+    end
+  end
+
+  assign {pre_valid, pre_offset, pre_first, pre_last, pre_block_first, pre_block_last} = tag_q[2];
+
+  // Register the loop controls
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+      offset_q <= 5'd0;
+      last_q <= 1'b0;
+      block_last_q <= 1'b0;
+      first_q <= 1'b0;
+    end else begin
+      valid_q <= pre_valid;
+      offset_q <= pre_offset;
+      last_q <= pre_last;
+      block_last_q <= pre_block_last;
+      first_q <= pre_first;
+    end
+  end
+
+  // Running sums, one for each kept output
+  for (genvar k = 0; k < 4; k++) begin : g_sum
+
+    logic [23:0] addend;
+    logic [7:0]  addend_exp_q;
+    logic [16:0] addend_mant_q;
+    logic [7:0]  sum_exp_q;
+    logic [16:0] sum_mant_q;
+    logic [7:0]  start_exp_q;
+    logic [16:0] start_mant_q;
+    logic [5:0]  select_q;
+    logic [4:0]  distance_q;
+    logic [16:0] mant_big;
+    logic [16:0] mant_small;
+    logic [7:0]  exp_big;
+    logic [15:0] frac;
+    logic        hidden;
+    logic [7:0]  exponent;
+    logic        carry;
+    logic [7:0]  exp_next;
+    logic        bigger_same;
+    logic        bigger_up;
+    logic        bigger_start;
+    logic [4:0]  distance_same;
+    logic [4:0]  distance_up;
+    logic [4:0]  distance_start;
+    logic [5:0]  select_same;
+    logic [5:0]  select_up;
+    logic [5:0]  select_start;
+
+    // Feed a bubble as a zero addend, which leaves the sum unchanged
+    assign addend = p24[24*k +: 24] & {24{pre_valid}};
+
+    // Unpack the addend with its hidden bit ahead of the loop
+    always_ff @(posedge clk) begin
+      addend_exp_q <= (addend[23:16] == 8'd0) ? 8'd1 : addend[23:16];
+      addend_mant_q <= {addend[23:16] != 8'd0, addend[15:0]};
+    end
+
+    // Unpack the prefetched start value on capture
+    always_ff @(posedge clk) begin
+      if (prefetch_q[2 + k / 2]) begin
+        start_exp_q <= (mem_rdata[24*(k%2)+16 +: 8] == 8'd0) ? 8'd1 : mem_rdata[24*(k%2)+16 +: 8];
+        start_mant_q <= {mem_rdata[24*(k%2)+16 +: 8] != 8'd0, mem_rdata[24*(k%2) +: 16]};
+      end
+    end
+
+    // Steer the running sum, the start value or the addend to each side.
+    // The selects are one-hot per side and come from registers, so this is one AND-OR level.
+    assign mant_big = ({17{select_q[0]}} & addend_mant_q) | ({17{select_q[1]}} & start_mant_q) | ({17{select_q[2]}} & sum_mant_q);
+    assign mant_small = ({17{select_q[3]}} & addend_mant_q) | ({17{select_q[4]}} & start_mant_q) | ({17{select_q[5]}} & sum_mant_q);
+    assign exp_big = ({8{select_q[0]}} & addend_exp_q) | ({8{select_q[1]}} & start_exp_q) | ({8{select_q[2]}} & sum_exp_q);
+
+    scd_profile_add u_add (
+      .mant_big   (mant_big),
+      .mant_small (mant_small),
+      .exp_big    (exp_big),
+      .distance   (distance_q),
+      .frac       (frac),
+      .hidden     (hidden),
+      .exponent   (exponent),
+      .carry      (carry)
+    );
+
+    always_ff @(posedge clk) begin
+      sum_exp_q <= exponent;
+      sum_mant_q <= {hidden, frac};
+    end
+
+    // Compare the next addend with both possible next exponents one cycle early
+    assign exp_next = (addend[23:16] == 8'd0) ? 8'd1 : addend[23:16];
+
+    scd_profile_order u_order_same (
+      .exp_next (exp_next),
+      .exp_base ({1'b0, exp_big}),
+      .bigger   (bigger_same),
+      .distance (distance_same)
+    );
+
+    scd_profile_order u_order_up (
+      .exp_next (exp_next),
+      .exp_base (9'(exp_big) + 9'd1),
+      .bigger   (bigger_up),
+      .distance (distance_up)
+    );
+
+    scd_profile_order u_order_start (
+      .exp_next (exp_next),
+      .exp_base ({1'b0, start_exp_q}),
+      .bigger   (bigger_start),
+      .distance (distance_start)
+    );
+
+    // Build the side selects for each case
+    assign select_same = bigger_same ? 6'b100_001 : 6'b001_100;
+    assign select_up = bigger_up ? 6'b100_001 : 6'b001_100;
+
+    // Take a zero start as the small side, so the addend passes unchanged
+    always_comb begin
+      if (pre_block_first) begin
+        select_start = 6'b000_001;
+      end else if (bigger_start) begin
+        select_start = 6'b010_001;
+      end else begin
+        select_start = 6'b001_010;
+      end
+    end
+
+    // Choose by the carry of the current add
+    always_ff @(posedge clk) begin
+      if (pre_first) begin
+        select_q <= select_start;
+        distance_q <= pre_block_first ? 5'd0 : distance_start;
+      end else if (carry) begin
+        select_q <= select_up;
+        distance_q <= distance_up;
+      end else begin
+        select_q <= select_same;
+        distance_q <= distance_same;
+      end
+    end
+
+    // Pack the sum for write-back
+    assign sum_packed[k] = {sum_mant_q[16] ? sum_exp_q : 8'd0, sum_mant_q[15:0]};
+
+  end
+
+  // Keep the upper pair of sums for the second write
+  always_ff @(posedge clk) begin
+    write_back_q <= {sum_packed[3], sum_packed[2]};
+  end
+
+  // Capture readout data from the macro
+  always_ff @(posedge clk) begin
+    if (readout_q[1]) begin
+      rd_data <= {8'd0, readout_half_q[1] ? mem_rdata[47:24] : mem_rdata[23:0]};
+    end
+  end
+
+  // Sequence write-back, prefetch and readout on the single port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_write_q <= 1'b0;
+      write_offset_q <= 5'd0;
+      prefetch_q <= 4'd0;
+      next_offset_q <= 5'd0;
+      written_q <= 2'd0;
+      readout_q <= 2'd0;
+      readout_half_q <= 2'd0;
+      block_written <= 1'b0;
+      mem_en_q <= 1'b0;
+      mem_we_q <= 1'b0;
+      mem_addr_q <= 6'd0;
+      mem_second_q <= 1'b0;
+    end else begin
+      second_write_q <= valid_q & last_q;
+      prefetch_q <= {prefetch_q[2:0], valid_q & first_q};
+      written_q <= {written_q[0], valid_q & last_q & block_last_q};
+      block_written <= written_q[1];
+      readout_q <= {readout_q[0], rd_en & ~engine_access};
+      readout_half_q <= {readout_half_q[0], rd_addr[0]};
+      if (valid_q && last_q) begin
+        write_offset_q <= offset_q;
+      end
+      if (valid_q && first_q) begin
+        next_offset_q <= (offset_q == LAST_OFFSET) ? 5'd0 : offset_q + 5'd1;
+      end
+      mem_second_q <= second_write_q;
+      if (valid_q && last_q) begin
+        mem_en_q <= 1'b1;
+        mem_we_q <= 1'b1;
+        mem_addr_q <= {offset_q, 1'b0};
+      end else if (second_write_q) begin
+        mem_en_q <= 1'b1;
+        mem_we_q <= 1'b1;
+        mem_addr_q <= {write_offset_q, 1'b1};
+      end else if (prefetch_q[0] || prefetch_q[1]) begin
+        mem_en_q <= 1'b1;
+        mem_we_q <= 1'b0;
+        mem_addr_q <= {next_offset_q, prefetch_q[1]};
+      end else if (rd_en) begin
+        mem_en_q <= 1'b1;
+        mem_we_q <= 1'b0;
+        mem_addr_q <= rd_addr[6:1];
+      end else begin
+        mem_en_q <= 1'b0;
+        mem_we_q <= 1'b0;
+      end
+    end
+  end
+
+  assign engine_access = (valid_q & last_q) | second_write_q | prefetch_q[0] | prefetch_q[1];
+
+  // Write q = -2 and -1 straight from the sums, then q = 0 and +1 a cycle later
+  assign mem_wdata = {16'd0, mem_second_q ? write_back_q : {sum_packed[1], sum_packed[0]}};
+
+  scd_sram_sp64x64 u_prof (
+    .clk   (clk),
+    .en    (mem_en_q),
+    .we    (mem_we_q),
+    .addr  (mem_addr_q),
+    .wdata (mem_wdata),
+    .rdata (mem_rdata)
+  );
+
+  // Check port usage
+  assign engine_requests = {valid_q & last_q, second_write_q, prefetch_q[1:0]};
+
+  engine_accesses_exclusive: assert property (@(posedge clk) disable iff (!rst_n)
+    (engine_requests & (engine_requests - 4'd1)) == 4'd0);
+  readout_when_idle: assert property (@(posedge clk) disable iff (!rst_n) !(rd_en && engine_access));
+
+endmodule
