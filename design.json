@@ -10,7 +10,9 @@
     "rtl/scd_block_buffer.sv",
     "rtl/scd_pair_sequencer.sv",
     "rtl/scd_operand_steer.sv",
+    "rtl/scd_lane_multiply.sv",
     "rtl/scd_lane.sv",
+    "rtl/scd_frame_twiddle.sv",
     "rtl/scd_frame_dft.sv",
     "rtl/scd_power_round.sv",
     "rtl/scd_power.sv",
@@ -66,6 +68,7 @@
       "+test=restart",
       "+test=core_reset",
       "+test=fabric_reset",
+      "+test=both_resets",
       "+test=ahb"
     ]
   },

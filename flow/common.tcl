@@ -183,9 +183,9 @@ proc report_stage_timing {stage} {
     foreach line $lines {
         puts "$stage: $line"
     }
-    report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 3 \
+    report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 3 \
         > $flow_build/$stage/setup_slow.rpt
-    report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout cap slew} -digits 3 \
+    report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 3 \
         > $flow_build/$stage/hold_fast.rpt
     report_checks -path_delay max -scenes slow -to $loop -digits 3 > $flow_build/$stage/profile_loop_slow.rpt
     report_checks -path_delay max -scenes fast -to $loop -digits 3 > $flow_build/$stage/profile_loop_fast.rpt

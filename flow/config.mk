@@ -1,6 +1,7 @@
 # Zabrze-SCD synthesis settings
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PDK_ROOT ?= /opt/pdk
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_NAMES = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
@@ -34,6 +35,5 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 export SYNTH_HIERARCHICAL ?= 1
 
-# Netlist hand-off
-export REMOVE_ABC_BUFFERS = 1
+# Reports, and the database without ABC buffers
 export POST_SYNTH_TCL = $(PROJECT_DIR)/flow/synth_report.tcl

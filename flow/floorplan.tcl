@@ -114,12 +114,10 @@ set bb_channel 80.0
 set bb_gap [expr {2 * $halo}]
 set y [expr {$core_y1 - $bb_height}]
 place_macro -macro_name [[find_macro *u_bb_e0*] getName] -location [list $core_x0 $y] -orientation R0 -exact
-set bb_e_channel [list $core_x0 [expr {$y - $bb_channel}] [expr {$core_x0 + $bb_width}] $y]
 set y [expr {$y - $bb_channel - $bb_height}]
 place_macro -macro_name [[find_macro *u_bb_e1*] getName] -location [list $core_x0 $y] -orientation MX -exact
 set y [expr {$y - $bb_gap - $bb_height}]
 place_macro -macro_name [[find_macro *u_bb_o0*] getName] -location [list $core_x0 $y] -orientation R0 -exact
-set bb_o_channel [list $core_x0 [expr {$y - $bb_channel}] [expr {$core_x0 + $bb_width}] $y]
 set y [expr {$y - $bb_channel - $bb_height}]
 place_macro -macro_name [[find_macro *u_bb_o1*] getName] -location [list $core_x0 $y] -orientation MX -exact
 set bb_bottom $y
@@ -132,13 +130,11 @@ set profile_channel 60.0
 set x [expr {$core_x1 - $plane_width}]
 set y [expr {$core_notch_y - $plane_height}]
 place_macro -macro_name [[find_macro *u_plane0*] getName] -location [list $x $y] -orientation R0 -exact
-set plane_channel_box [list $x [expr {$y - $plane_channel}] $core_x1 $y]
 set y [expr {$y - $plane_channel - $plane_height}]
 place_macro -macro_name [[find_macro *u_plane1*] getName] -location [list $x $y] -orientation MX -exact
 set x [expr {$core_x1 - $bb_width}]
 set y [expr {$y - $profile_channel - $bb_height}]
 place_macro -macro_name [[find_macro *u_prof*] getName] -location [list $x $y] -orientation MX -exact
-set profile_channel_box [list $x [expr {$y + $bb_height}] $core_x1 [expr {$y + $bb_height + $profile_channel}]]
 set profile_x $x
 
 # Add macro halos
@@ -159,11 +155,6 @@ puts [format "floorplan: corridor %.2f um wide, x %.2f to %.2f, y %.2f to %.2f" 
 # Block the notch
 # The global placer spreads cells over the bounding box of the core, so the notch needs a hard blockage.
 create_blockage -region [list $core_notch_x $core_notch_y $core_x1 $core_y1]
-
-# Keep unrelated logic out of the channels
-foreach channel [list $bb_e_channel $bb_o_channel $plane_channel_box $profile_channel_box] {
-    create_blockage -region $channel -soft
-}
 
 # Cut rows under macros and halos
 cut_rows -halo_width_x $halo -halo_width_y $halo

@@ -27,3 +27,4 @@ gui::dump_heatmap Routing $stage_dir/congestion.csv
 # Report timing on the routed estimate
 estimate_parasitics -global_routing
 report_stage_timing global_route
+report_utilization global_route

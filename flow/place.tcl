@@ -7,27 +7,15 @@ load_stage pdn
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
-# Buffer the ports
-buffer_ports
-
 # Global placement
-# Timing-driven mode re-times the netlist while cells move, which is worth its run time only once
-# the scan flops are in and the SDC is complete.
 set place_density 0.62
-set gpl_timing_args {}
-global_placement -density $place_density -routability_driven {*}$gpl_timing_args
+global_placement -density $place_density -routability_driven -timing_driven
 
-# Stitch eight balanced scan chains by location
-set scan_flops 0
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        incr scan_flops
-    }
-}
-set_dft_config -max_chains 8 -max_length [expr {($scan_flops + 7) / 8}] -clock_mixing clock_mix \
-    -scan_enable_name_pattern scan_en -scan_in_name_pattern {scan_in[{}]} -scan_out_name_pattern {scan_out[{}]}
-execute_dft_plan
-report_dft_plan
+# Stitch the scan chains by location
+source $flow_dir/scan_chains.tcl
+
+# Buffer the ports, scan outputs included
+buffer_ports
 estimate_parasitics -placement
 
 # Check that every endpoint is constrained
@@ -43,7 +31,7 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
 # Resize for setup at the slow corner
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0 -skip_last_gasp
+repair_timing -setup -setup_margin 0.0
 
 # Legalize
 # The global placer leaves a few cells in the notch and the corridor, up to several hundred um from the

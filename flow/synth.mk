@@ -26,7 +26,7 @@ define collect_synth
 	@head -3 $(2)/zabrze_scd_timing.txt
 endef
 
-.PHONY: synth synth-lanes4 profile-alone
+.PHONY: synth synth-lanes4 early-synth profile-alone
 
 synth: $(SYNTH_NETLIST)
 
@@ -39,6 +39,10 @@ $(SYNTH_NETLIST): $(SYNTH_INPUTS)
 	$(call collect_synth,lanes8,$(BUILD)/flow/synth)
 
 $(SYNTH_ODB): $(SYNTH_NETLIST)
+
+# Constraints on the synthesized netlist, before any placement exists
+early-synth: $(SYNTH_NETLIST)
+	signoff run signoff/zabrze_scd.toml --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early_synth
 
 $(SYNTH_LANES4_NETLIST): $(SYNTH_INPUTS)
 	@echo "synth: LANES = 4"
@@ -58,6 +62,7 @@ $(PROFILE_DIR)/scd_profile_slack.txt: $(SYNTH_INPUTS) flow/profile/scd_profile.s
 	@echo "profile-alone: synthesizing scd_profile"
 	$(PROFILE_ORFS) clean_synth
 	$(PROFILE_ORFS) synth
+	rm -rf $(PROFILE_DIR)
 	mkdir -p $(PROFILE_DIR)
 	cp $(BUILD)/flow/orfs/reports/ihp-sg13g2/scd_profile/alone/synth_cells.txt $(PROFILE_DIR)/scd_profile_cells.txt
 	@echo "profile-alone: placing scd_profile with scan flops"

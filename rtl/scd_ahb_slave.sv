@@ -89,7 +89,7 @@ module scd_ahb_slave #(
   logic [12:0] address;
   logic        address_error;
   logic        core_target;
-  logic        fabric_read;
+  logic        fabric_target;
   logic        write_checked;
   logic [31:0] fabric_read_data;
   logic        plane_hit;
@@ -196,49 +196,42 @@ module scd_ahb_slave #(
   endfunction
 
   // Decode the address phase
-  assign transfer = hsel & hready & (htrans inside {HTRANS_NONSEQ, HTRANS_SEQ});
+  assign transfer = hsel & hready & ((htrans == HTRANS_NONSEQ) || (htrans == HTRANS_SEQ));
   assign plane_word = haddr[10:2];
   assign profile_word = haddr[8:2];
   assign plane_hit = haddr[12] && (haddr[1:0] == 2'b00) && (plane_word < 9'(PLANE_WORDS));
-  assign profile_hit = (haddr[12:9] == 4'b0100) && (haddr[1:0] == 2'b00) && (profile_word < 7'(PROFILE_WORDS));
+  assign profile_hit = (haddr[12:9] == 4'b0100) && (haddr[1:0] == 2'b00)
+                       && (profile_word < 7'(PROFILE_WORDS));
 
-  always_comb begin
-    fabric_read = 1'b0;
-    core_target = 1'b0;
-    address_error = 1'b0;
-    if ((haddr == ADDR_CTRL) || (haddr == ADDR_LENGTH) || (haddr == ADDR_STATUS)) begin
-      fabric_read = ~hwrite;
-    end else if ((haddr == ADDR_BLOCKS) || (haddr == ADDR_DROPPED) || plane_hit || profile_hit) begin
-      core_target = 1'b1;
-      address_error = hwrite | core_in_reset;
-    end else begin
-      address_error = 1'b1;
-    end
-    if (hsize != 3'b010) begin
-      address_error = 1'b1;
-    end
-  end
+  assign fabric_target = (haddr == ADDR_CTRL) || (haddr == ADDR_LENGTH) || (haddr == ADDR_STATUS);
+  assign core_target = (haddr == ADDR_BLOCKS) || (haddr == ADDR_DROPPED) || plane_hit || profile_hit;
+  assign address_error = (hsize != 3'b010) || !(fabric_target || core_target)
+                         || (core_target && (hwrite || core_in_reset));
 
   // Check the write data of LENGTH and CTRL
   assign length_valid = (hwdata != 32'd0) && (hwdata <= 32'd1024);
   assign write_checked = (address == ADDR_LENGTH) ? length_valid : ~(hwdata[0] & core_in_reset);
 
   // Post a start or stop once the handshake is free
-  assign ctrl_command = (phase == PHASE_WRITE) && (address == ADDR_CTRL) && write_checked && (hwdata[1:0] != 2'b00);
+  assign ctrl_command = (phase == PHASE_WRITE) && (address == ADDR_CTRL) && write_checked
+                        && (hwdata[1:0] != 2'b00);
   assign command_start = (phase == PHASE_POST) ? pending_start : hwdata[0];
   assign command_posted = ((phase == PHASE_POST) || ctrl_command) && !core_in_reset && channel_idle;
   assign start_posted = command_posted && command_start;
   assign start_acked = request && ack_sync && (request_kind == REQUEST_START);
 
   // Next status bits
-  // A done that meets a core reset is reported as an abort.
-  assign done_event = busy_reg & ~start_in_flight & ~core_in_reset & (done_sync == gray_next(done_seen));
-  assign busy_next = (busy_reg | start_posted) & ~done_event & ~core_in_reset;
+  // A done that arrives with a new START, or before the core has taken it, belongs to the
+  // integration that the START replaces and is dropped. A done that meets a core reset is
+  // reported as an abort.
+  assign done_event = busy_reg & ~start_in_flight & ~start_posted & ~core_in_reset
+                      & (done_sync == gray_next(done_seen));
+  assign busy_next = ((busy_reg & ~done_event) | start_posted) & ~core_in_reset;
   assign done_next = (done_reg & ~(status_write & hwdata[1])) | done_event;
   assign aborted_next = (aborted_reg & ~(status_write & hwdata[2])) | (busy_reg & core_in_reset);
 
   always_comb begin
-    unique case (haddr)
+    case (haddr)
       ADDR_LENGTH: fabric_read_data = {21'd0, length_next};
       ADDR_STATUS: fabric_read_data = {28'd0, core_in_reset, aborted_next, done_next, busy_next};
       default:     fabric_read_data = 32'd0;
@@ -286,8 +279,11 @@ module scd_ahb_slave #(
       request <= 1'b0;
     end else if (command_posted) begin
       request <= 1'b1;
-      request_kind <= command_start ? REQUEST_START : REQUEST_STOP;
+      request_kind <= REQUEST_STOP;
       request_arg <= length_reg;
+      if (command_start) begin
+        request_kind <= REQUEST_START;
+      end
     end else if ((phase == PHASE_CORE_WAIT) && channel_idle) begin
       request <= 1'b1;
       request_arg <= 11'd0;
@@ -306,7 +302,8 @@ module scd_ahb_slave #(
   end
 
   // Write LENGTH
-  assign length_next = (phase == PHASE_WRITE) && (address == ADDR_LENGTH) && length_valid ? hwdata[10:0] : length_reg;
+  assign length_next = ((phase == PHASE_WRITE) && (address == ADDR_LENGTH) && length_valid) ? hwdata[10:0]
+                                                                                        : length_reg;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -347,7 +344,7 @@ module scd_ahb_slave #(
             end else if (hwrite) begin
               phase <= PHASE_WRITE;
               hreadyout <= 1'b0;
-            end else if (fabric_read) begin
+            end else begin
               hrdata <= fabric_read_data;
             end
           end
@@ -407,8 +404,6 @@ module scd_ahb_slave #(
           phase <= PHASE_IDLE;
           hreadyout <= 1'b1;
         end
-
-        default: phase <= PHASE_IDLE;
       endcase
     end
   end
@@ -432,7 +427,8 @@ module scd_ahb_slave #(
   logic [2:0]  read_count;
   logic        read_from_plane;
 
-  // Hold the request high through a core reset, so the core sees the true level fall before it serves anything
+  // Let the request read high through a core reset
+  // The core then has to see the true level fall before it serves anything.
   scd_sync #(.RESET_VALUE(1'b1)) u_sync_request (
     .clk   (clk),
     .rst_n (core_rst_n),
@@ -469,6 +465,11 @@ module scd_ahb_slave #(
     end
   end
 
+  // Hold the length and read address in the captured request
+  assign engine_length = core_arg;
+  assign plane_rd_addr = core_arg[9:0];
+  assign profile_rd_addr = core_arg[6:0];
+
   // Serve one request
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -483,11 +484,8 @@ module scd_ahb_slave #(
       response_error <= 1'b0;
       engine_start <= 1'b0;
       engine_stop <= 1'b0;
-      engine_length <= 11'd1;
       plane_rd_en <= 1'b0;
-      plane_rd_addr <= 10'd0;
       profile_rd_en <= 1'b0;
-      profile_rd_addr <= 7'd0;
     end else begin
       engine_start <= 1'b0;
       engine_stop <= 1'b0;
@@ -504,9 +502,9 @@ module scd_ahb_slave #(
           end
         end
 
-        // Hold off for three cycles with the request still high.
+        // Wait three cycles with the request still high
         // A fabric reset clears the request and its data together, and the request needs up to
-        // three cycles to fall here, so data captured in that window is thrown away.
+        // three cycles to fall here. Data captured in that window is therefore thrown away.
         CORE_CHECK: begin
           if (!request_sync) begin
             core_state <= CORE_IDLE;
@@ -526,7 +524,6 @@ module scd_ahb_slave #(
             unique case (core_kind)
               REQUEST_START: begin
                 engine_start <= 1'b1;
-                engine_length <= core_arg;
                 core_state <= CORE_START;
               end
               REQUEST_STOP: begin
@@ -544,7 +541,7 @@ module scd_ahb_slave #(
                 core_state <= CORE_ACK;
                 ack <= 1'b1;
               end
-              default: begin
+              REQUEST_PLANE, REQUEST_PROFILE: begin
                 if (engine_busy) begin
                   response_error <= 1'b1;
                   core_state <= CORE_ACK;
@@ -552,9 +549,7 @@ module scd_ahb_slave #(
                 end else begin
                   read_from_plane <= (core_kind == REQUEST_PLANE);
                   plane_rd_en <= (core_kind == REQUEST_PLANE);
-                  plane_rd_addr <= core_arg[9:0];
                   profile_rd_en <= (core_kind == REQUEST_PROFILE);
-                  profile_rd_addr <= core_arg[6:0];
                   read_count <= 3'd0;
                   core_state <= CORE_READ;
                 end
@@ -564,7 +559,8 @@ module scd_ahb_slave #(
         end
 
         // Report the done count as of the cycle in which the sequencer sees the start
-        // A done in that cycle or earlier belongs to the previous integration, and the fabric ignores it.
+        // A done in that cycle or earlier belongs to the previous integration, and the fabric
+        // ignores it.
         CORE_START: begin
           response_data <= {30'd0, engine_done ? gray_next(done_count) : done_count};
           core_state <= CORE_ACK;
@@ -593,17 +589,18 @@ module scd_ahb_slave #(
             core_state <= CORE_IDLE;
           end
         end
-
-        default: core_state <= CORE_IDLE;
       endcase
     end
   end
 
   // Check the handshake rules
-  response_held: assert property (@(posedge clk)
-    ack && $past(ack) |-> $stable(response_data) && $stable(response_error));
-  request_held: assert property (@(posedge hclk)
-    request && $past(request) |-> $stable(request_kind) && $stable(request_arg));
-  one_read: assert property (@(posedge clk) !(plane_rd_en && profile_rd_en));
+  // Lint counts a disable condition as a synchronous use of the reset, so that warning is off here.
+  /* verilator lint_off SYNCASYNCNET */
+  response_held: assert property (@(posedge clk) disable iff (!core_rst_n)
+    !(ack && $past(ack)) || ($stable(response_data) && $stable(response_error)));
+  request_held: assert property (@(posedge hclk) disable iff (!hresetn)
+    !(request && $past(request)) || ($stable(request_kind) && $stable(request_arg)));
+  one_read: assert property (@(posedge clk) disable iff (!core_rst_n) !(plane_rd_en && profile_rd_en));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

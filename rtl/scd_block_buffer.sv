@@ -43,7 +43,7 @@ module scd_block_buffer (
   logic [5:0]  bank_addr [4];
   logic [63:0] bank_rdata [4];
 
-  // Queue head and its bank
+  // Decode the queue head
   assign head_odd = queue_bin[head][0];
   assign head_half = queue_half[head];
   assign head_slot = queue_slot[head];
@@ -52,10 +52,10 @@ module scd_block_buffer (
   // Write the head only when the engine leaves its bank free
   assign grant = (count != 3'd0) && !(head_odd ? rd_odd : rd_even);
 
-  // A full queue takes the banks from the engine for one cycle
+  // Stall the engine for a cycle while the queue is full
   assign stall = count[2];
 
-  // Queue entries
+  // Store queue entries
   always_ff @(posedge clk) begin
     if (wr_valid) begin
       queue_slot[tail] <= wr_slot;
@@ -66,7 +66,7 @@ module scd_block_buffer (
     end
   end
 
-  // Queue pointers
+  // Advance the queue pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= 2'd0;
@@ -87,7 +87,7 @@ module scd_block_buffer (
     end
   end
 
-  // Slot flags
+  // Mark a slot full at its last write and free at release
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_full <= 2'b00;
@@ -103,7 +103,7 @@ module scd_block_buffer (
     end
   end
 
-  // Bank strobes and addresses, bank index {parity, half}
+  // Steer strobes and addresses, bank index {parity, half}
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       bank_read[b] = b[1] ? rd_odd : rd_even;
@@ -153,18 +153,19 @@ module scd_block_buffer (
     .rdata (bank_rdata[3])
   );
 
-  // Register the macro outputs at the pins, since read data arrives late in the cycle
+  // Register the macro outputs at the pins, since read data arrives late in the cycle.
+  // A macro output holds its last read, so these registers load every cycle without an enable.
   always_ff @(posedge clk) begin
     even_column <= {bank_rdata[1], bank_rdata[0]};
     odd_column <= {bank_rdata[3], bank_rdata[2]};
   end
 
-  // One access per macro per cycle
+  // Check one access per macro per cycle
   for (genvar b = 0; b < 4; b++) begin : gen_check
     single_access: assert property (@(posedge clk) !(bank_read[b] && bank_write[b]));
   end
 
-  // Engine stays off the banks while stalled, and the queue never overflows
+  // Check the stall and the queue bound
   stall_respected: assert property (@(posedge clk) !(stall && (rd_even || rd_odd)));
   queue_bounded: assert property (@(posedge clk) !(count[2] && wr_valid && !grant));
 

@@ -9,7 +9,17 @@ module scd_compound_add #(
   output logic [WIDTH-1:0] sum_plus
 );
 
-  localparam int LEVELS = $clog2(WIDTH);
+  // Count the prefix levels for the width
+  function automatic int prefix_levels(input int width);
+    int levels;
+    levels = 0;
+    while ((1 << levels) < width) begin
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  localparam int LEVELS = prefix_levels(WIDTH);
 
   logic [WIDTH-1:0] propagate;
   logic [WIDTH-1:0] generate_bit;

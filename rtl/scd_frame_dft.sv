@@ -25,21 +25,17 @@ module scd_frame_dft #(
 );
 
   localparam int TAG_BITS = 18;
-  localparam logic signed [36:0] TWIDDLE = 37'sd23170;
-  localparam logic signed [36:0] HALF = 37'sd16384;
 
   logic signed [17:0]   lane_i [LANES];
   logic signed [17:0]   lane_q [LANES];
   logic signed [17:0]   p_i [8];
   logic signed [17:0]   p_q [8];
-  logic                 beat;
   logic                 lane_valid;
-  logic                 lane_beat;
   logic                 gather_valid;
   logic [TAG_BITS-1:0]  pair_tag;
   logic [TAG_BITS-1:0]  lane_tag;
-  logic                 fly_valid;
-  logic [TAG_BITS-1:0]  fly_tag;
+  logic                 butterfly_valid;
+  logic [TAG_BITS-1:0]  butterfly_tag;
   logic                 sum_valid;
   logic [TAG_BITS-1:0]  sum_tag;
   logic [TAG_BITS-1:0]  out_tag;
@@ -76,10 +72,10 @@ module scd_frame_dft #(
   logic signed [19:0]   vm1_i_q;
   logic signed [19:0]   vm1_q_q;
 
-  logic signed [36:0]   tp1_i;
-  logic signed [36:0]   tp1_q;
-  logic signed [36:0]   tm1_i;
-  logic signed [36:0]   tm1_q;
+  logic signed [19:0]   yp1_i;
+  logic signed [19:0]   yp1_q;
+  logic signed [19:0]   ym1_i;
+  logic signed [19:0]   ym1_q;
 
   assign pair_tag = {pair_addr, pair_offset, pair_offset_first, pair_offset_last, pair_block_first, pair_block_last};
 
@@ -98,18 +94,15 @@ module scd_frame_dft #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_valid <= 1'b0;
-      lane_beat <= 1'b0;
       lane_tag <= '0;
     end else begin
       lane_valid <= op_valid;
-      lane_beat <= beat;
       lane_tag <= pair_tag;
     end
   end
 
   if (LANES == 8) begin : g_one_beat
 
-    assign beat = 1'b1;
     assign gather_valid = lane_valid;
 
     for (genvar r = 0; r < 8; r++) begin : g_frame
@@ -120,6 +113,7 @@ module scd_frame_dft #(
   end else begin : g_two_beats
 
     logic               second_beat;
+    logic               lane_beat;
     logic signed [17:0] hold_i [4];
     logic signed [17:0] hold_q [4];
 
@@ -132,7 +126,15 @@ module scd_frame_dft #(
       end
     end
 
-    assign beat = second_beat;
+    // Remember which beat the lanes are working on
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_beat <= 1'b0;
+      end else begin
+        lane_beat <= second_beat;
+      end
+    end
+
     assign gather_valid = lane_valid & lane_beat;
 
     // Hold the first beat's products
@@ -198,35 +200,53 @@ module scd_frame_dft #(
     vm1_q_q <= vm1_q;
   end
 
-  // Apply the twiddle with rounding merged into one sum.
-  // Adding 2^14 minus the sign before the arithmetic shift rounds ties away from zero.
-  assign tp1_i = vp1_i_q * TWIDDLE + 37'(signed'({ep1_i_q, 15'd0})) + HALF - signed'({36'd0, vp1_i_q[19]});
-  assign tp1_q = vp1_q_q * TWIDDLE + 37'(signed'({ep1_q_q, 15'd0})) + HALF - signed'({36'd0, vp1_q_q[19]});
-  assign tm1_i = vm1_i_q * TWIDDLE + 37'(signed'({em1_i_q, 15'd0})) + HALF - signed'({36'd0, vm1_i_q[19]});
-  assign tm1_q = vm1_q_q * TWIDDLE + 37'(signed'({em1_q_q, 15'd0})) + HALF - signed'({36'd0, vm1_q_q[19]});
+  // Apply the twiddles
+  scd_frame_twiddle u_twiddle_p1_i (
+    .value  (vp1_i_q),
+    .even   (ep1_i_q),
+    .result (yp1_i)
+  );
+
+  scd_frame_twiddle u_twiddle_p1_q (
+    .value  (vp1_q_q),
+    .even   (ep1_q_q),
+    .result (yp1_q)
+  );
+
+  scd_frame_twiddle u_twiddle_m1_i (
+    .value  (vm1_i_q),
+    .even   (em1_i_q),
+    .result (ym1_i)
+  );
+
+  scd_frame_twiddle u_twiddle_m1_q (
+    .value  (vm1_q_q),
+    .even   (em1_q_q),
+    .result (ym1_q)
+  );
 
   // Register the four kept outputs
   always_ff @(posedge clk) begin
     y[39:0] <= {ym2_q_q, ym2_i_q};
-    y[79:40] <= {tm1_q[34:15], tm1_i[34:15]};
+    y[79:40] <= {ym1_q, ym1_i};
     y[119:80] <= {y0_q_q, y0_i_q};
-    y[159:120] <= {tp1_q[34:15], tp1_i[34:15]};
+    y[159:120] <= {yp1_q, yp1_i};
   end
 
   // Track valid and tag through the transform
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fly_valid <= 1'b0;
-      fly_tag <= '0;
+      butterfly_valid <= 1'b0;
+      butterfly_tag <= '0;
       sum_valid <= 1'b0;
       sum_tag <= '0;
       y_valid <= 1'b0;
       out_tag <= '0;
     end else begin
-      fly_valid <= gather_valid;
-      fly_tag <= lane_tag;
-      sum_valid <= fly_valid;
-      sum_tag <= fly_tag;
+      butterfly_valid <= gather_valid;
+      butterfly_tag <= lane_tag;
+      sum_valid <= butterfly_valid;
+      sum_tag <= butterfly_tag;
       y_valid <= sum_valid;
       out_tag <= sum_tag;
     end

@@ -43,7 +43,7 @@ module scd_ingest (
   logic        bad_frame;
   logic        write_beat;
 
-  // Integration still needs blocks
+  // Capture until the integration has its blocks
   assign active = capture && (blocks_captured != length);
 
   // Hold the stream at frame 3 until the write slot is free
@@ -124,6 +124,8 @@ module scd_ingest (
   // Shift accepted beats into the staging register
   assign stage_enable = accept && active;
 
+  // The staging register has no enable of its own and shifts on every stage_clk edge,
+  // so stage_clk must come from the clock gate driven by stage_enable.
   always_ff @(posedge stage_clk) begin
     staging[0] <= s_axis_tdata;
     for (int i = 1; i < 96; i++) begin

@@ -15,6 +15,9 @@ module scd_lane (
   logic signed [8:0]  sum_ab;
   logic signed [8:0]  sum_cd;
   logic signed [8:0]  diff_cd;
+  logic signed [17:0] k1;
+  logic signed [17:0] k2;
+  logic signed [17:0] k3;
   logic signed [17:0] k1_q;
   logic signed [17:0] k2_q;
   logic signed [17:0] k3_q;
@@ -30,11 +33,29 @@ module scd_lane (
   assign sum_cd = c + d;
   assign diff_cd = c - d;
 
-  // Register the three real products
+  // Form the three real products
+  scd_lane_multiply u_k1 (
+    .multiplicand (sum_ab),
+    .multiplier   (c),
+    .product      (k1)
+  );
+
+  scd_lane_multiply u_k2 (
+    .multiplicand (sum_cd),
+    .multiplier   (a),
+    .product      (k2)
+  );
+
+  scd_lane_multiply u_k3 (
+    .multiplicand (diff_cd),
+    .multiplier   (b),
+    .product      (k3)
+  );
+
   always_ff @(posedge clk) begin
-    k1_q <= c * sum_ab;
-    k2_q <= a * sum_cd;
-    k3_q <= b * diff_cd;
+    k1_q <= k1;
+    k2_q <= k2;
+    k3_q <= k3;
   end
 
   // Combine them into (ac + bd) + j(bc - ad)

@@ -32,6 +32,8 @@ module scd_operand_steer #(
 
   localparam int TAG_BITS = 18;
   localparam int CONTROL_BITS = 6;
+  localparam logic [1:0] SELECT_HOLD = 2'd1;
+  localparam logic [1:0] SELECT_PREFETCH = 2'd2;
 
   logic                    valid_1;
   logic                    valid_2;
@@ -105,9 +107,9 @@ module scd_operand_steer #(
   always_ff @(posedge clk) begin
     if (valid_2) begin
       case (a_select)
-        2'd1:    operand_a <= hold;
-        2'd2:    operand_a <= prefetch;
-        default: operand_a <= column_a;
+        SELECT_HOLD:     operand_a <= hold;
+        SELECT_PREFETCH: operand_a <= prefetch;
+        default:         operand_a <= column_a;
       endcase
       operand_b <= column_b;
     end

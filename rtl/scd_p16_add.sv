@@ -8,8 +8,8 @@ module scd_p16_add (
 
   logic [5:0]  exp_a;
   logic [5:0]  exp_b;
-  logic [10:0] mant_a;
-  logic [10:0] mant_b;
+  logic [10:0] mantissa_a;
+  logic [10:0] mantissa_b;
   logic [6:0]  a_minus_b;
   logic [6:0]  b_minus_a;
   logic [15:0] sum_a_big;
@@ -18,8 +18,8 @@ module scd_p16_add (
   // Unpack, with a subnormal taking exponent 1 and no hidden bit
   assign exp_a = (a[15:10] == 6'd0) ? 6'd1 : a[15:10];
   assign exp_b = (b[15:10] == 6'd0) ? 6'd1 : b[15:10];
-  assign mant_a = {a[15:10] != 6'd0, a[9:0]};
-  assign mant_b = {b[15:10] != 6'd0, b[9:0]};
+  assign mantissa_a = {a[15:10] != 6'd0, a[9:0]};
+  assign mantissa_b = {b[15:10] != 6'd0, b[9:0]};
 
   // Take the exponent difference both ways
   assign a_minus_b = 7'(exp_a) - 7'(exp_b);
@@ -28,19 +28,19 @@ module scd_p16_add (
   // Add for both orders and keep the one that was right.
   // The order is known late, so it only steers the final result.
   scd_p16_add_ordered u_a_big (
-    .exp_big    (exp_a),
-    .mant_big   (mant_a),
-    .mant_small (mant_b),
-    .distance   (a_minus_b),
-    .sum        (sum_a_big)
+    .exp_big        (exp_a),
+    .mantissa_big   (mantissa_a),
+    .mantissa_small (mantissa_b),
+    .distance       (a_minus_b),
+    .sum            (sum_a_big)
   );
 
   scd_p16_add_ordered u_b_big (
-    .exp_big    (exp_b),
-    .mant_big   (mant_b),
-    .mant_small (mant_a),
-    .distance   (b_minus_a),
-    .sum        (sum_b_big)
+    .exp_big        (exp_b),
+    .mantissa_big   (mantissa_b),
+    .mantissa_small (mantissa_a),
+    .distance       (b_minus_a),
+    .sum            (sum_b_big)
   );
 
   assign sum = a_minus_b[6] ? sum_b_big : sum_a_big;

@@ -2,8 +2,8 @@
 
 module scd_p16_add_ordered (
   input  logic [5:0]  exp_big,
-  input  logic [10:0] mant_big,
-  input  logic [10:0] mant_small,
+  input  logic [10:0] mantissa_big,
+  input  logic [10:0] mantissa_small,
   input  logic [6:0]  distance,
   output logic [15:0] sum
 );
@@ -24,15 +24,15 @@ module scd_p16_add_ordered (
 
   // Align the smaller operand, keeping a guard bit and a sticky bit
   assign shift = (distance > 7'd12) ? 4'd12 : distance[3:0];
-  assign aligned = {mant_small, 1'b0} >> shift;
+  assign aligned = {mantissa_small, 1'b0} >> shift;
   assign guard = aligned[0];
-  assign sticky = |(mant_small & 11'(((13'd1 << shift) - 13'd1) >> 1));
+  assign sticky = |(mantissa_small & 11'(((13'd1 << shift) - 13'd1) >> 1));
 
   // Form the sum and the sum plus one together
   scd_compound_add #(
     .WIDTH (12)
   ) u_sum (
-    .a        ({1'b0, mant_big}),
+    .a        ({1'b0, mantissa_big}),
     .b        ({1'b0, aligned[11:1]}),
     .sum      (total),
     .sum_plus (total_plus)

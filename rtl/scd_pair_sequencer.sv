@@ -86,8 +86,9 @@ module scd_pair_sequencer #(
   logic [4:0]  prefetch_bin;
   logic [4:0]  next_offset;
   logic [4:0]  next_chain_limit;
+  logic [8:0]  pair_count;
 
-  // Integration bookkeeping
+  // Decode integration events
   assign drained = !in_block && (blocks_in_flight == 2'd0);
   assign begin_run = !fabric_reset && (((state == IDLE) && start) || ((state == DRAIN) && drained && (start_pending || start)));
   assign block_start = (state == RUN) && !in_block && !stop_request && !abandon && (blocks_issued != length_q) && slot_full[rd_slot];
@@ -96,7 +97,7 @@ module scd_pair_sequencer #(
   assign capture = (state == RUN) && !stop_request && !abandon;
   assign capture_length = length_q;
 
-  // Integration state
+  // Track the integration
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -151,7 +152,7 @@ module scd_pair_sequencer #(
     end
   end
 
-  // Block counters
+  // Count blocks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       blocks_issued <= 11'd0;
@@ -177,7 +178,7 @@ module scd_pair_sequencer #(
     end
   end
 
-  // Offset classes and chain arithmetic
+  // Classify the offset and find the next chain
   assign offset_zero = (offset == 5'd0);
   assign offset_odd = offset[0];
   assign offset_even = !offset[0] && !offset_zero;
@@ -189,7 +190,7 @@ module scd_pair_sequencer #(
   assign next_offset = offset + 5'd1;
   assign next_chain_limit = (next_offset <= 5'd16) ? (next_offset - 5'd1) : (5'd31 - next_offset);
 
-  // Last pair of the offset and of the block
+  // Flag the last pair of the offset and block
   always_comb begin
     if (offset_zero) begin
       pair_offset_last = (bin_k == 5'd31);
@@ -274,14 +275,16 @@ module scd_pair_sequencer #(
     end
   end
 
-  // Pair tag
+  // Drive the pair tag
   assign pair_valid = issue;
   assign pair_addr = offset_base + {4'd0, bin_k};
   assign pair_offset = offset;
   assign pair_offset_first = offset_first;
   assign pair_block_first = block_first;
 
-  // Bank reads: one column at offset 0, both parities at odd offsets, the chain column plus a prefetch at even offsets
+  // Request bank reads
+  // Offset 0 reads one column and an odd offset reads both parities. An even offset reads the
+  // chain's next column and, in a chain's first cycle, the next chain's first column from the other parity.
   always_comb begin
     rd_even = 1'b0;
     rd_odd = 1'b0;
@@ -310,7 +313,7 @@ module scd_pair_sequencer #(
     end
   end
 
-  // Operand selects
+  // Select operand A
   always_comb begin
     if (!offset_even) begin
       steer_a_select = SELECT_NEW;
@@ -323,12 +326,13 @@ module scd_pair_sequencer #(
 
   assign steer_a_parity = bin_k[0];
   assign steer_b_parity = bin_l[0];
+
+  // Hold column k at odd offsets, so that the last pair (0, d) leaves column 0 for chain 0 of the next offset
   assign steer_hold_parity = offset_odd ? bin_k[0] : bin_l[0];
+
   assign steer_prefetch = prefetch;
 
   // Count pairs for the block check
-  logic [8:0] pair_count;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_count <= 9'd0;

@@ -7,7 +7,7 @@ module scd_power_round (
   output logic               negative
 );
 
-  logic [20:0] shifted;
+  logic [12:0] shifted;
   logic [19:0] sticky_mask;
   logic [11:0] floor_value;
   logic        guard;
@@ -16,7 +16,7 @@ module scd_power_round (
   logic [11:0] rounded;
 
   // Shift right with one guard bit below
-  assign shifted = 21'(signed'({value, 1'b0}) >>> shift);
+  assign shifted = 13'(signed'({value, 1'b0}) >>> shift);
   assign floor_value = shifted[12:1];
   assign guard = shifted[0];
 

@@ -20,12 +20,12 @@ module scd_profile (
   localparam logic [4:0] LAST_OFFSET = 5'd25;
 
   logic [TAG_BITS-1:0] tag_q [3];
-  logic                pre_valid;
-  logic [4:0]          pre_offset;
-  logic                pre_first;
-  logic                pre_last;
-  logic                pre_block_first;
-  logic                pre_block_last;
+  logic                next_valid;
+  logic [4:0]          next_offset;
+  logic                next_first;
+  logic                next_last;
+  logic                next_block_first;
+  logic                next_block_last;
   logic                valid_q;
   logic [4:0]          offset_q;
   logic                last_q;
@@ -36,14 +36,15 @@ module scd_profile (
   logic                second_write_q;
   logic [4:0]          write_offset_q;
   logic [3:0]          prefetch_q;
-  logic [4:0]          next_offset_q;
+  logic [4:0]          prefetch_offset_q;
   logic [1:0]          written_q;
   logic                mem_en_q;
   logic                mem_we_q;
   logic [5:0]          mem_addr_q;
   logic                mem_second_q;
   logic [63:0]         mem_wdata;
-  logic [63:0]         mem_rdata;
+  logic [47:0]         mem_rdata;
+  logic [15:0]         unused_rdata;
   logic [1:0]          readout_q;
   logic [1:0]          readout_half_q;
   logic                engine_access;
@@ -62,7 +63,7 @@ module scd_profile (
     end
   end
 
-  assign {pre_valid, pre_offset, pre_first, pre_last, pre_block_first, pre_block_last} = tag_q[2];
+  assign {next_valid, next_offset, next_first, next_last, next_block_first, next_block_last} = tag_q[2];
 
   // Register the loop controls
   always_ff @(posedge clk or negedge rst_n) begin
@@ -73,11 +74,11 @@ module scd_profile (
       block_last_q <= 1'b0;
       first_q <= 1'b0;
     end else begin
-      valid_q <= pre_valid;
-      offset_q <= pre_offset;
-      last_q <= pre_last;
-      block_last_q <= pre_block_last;
-      first_q <= pre_first;
+      valid_q <= next_valid;
+      offset_q <= next_offset;
+      last_q <= next_last;
+      block_last_q <= next_block_last;
+      first_q <= next_first;
     end
   end
 
@@ -86,15 +87,15 @@ module scd_profile (
 
     logic [23:0] addend;
     logic [7:0]  addend_exp_q;
-    logic [16:0] addend_mant_q;
+    logic [16:0] addend_mantissa_q;
     logic [7:0]  sum_exp_q;
-    logic [16:0] sum_mant_q;
+    logic [16:0] sum_mantissa_q;
     logic [7:0]  start_exp_q;
-    logic [16:0] start_mant_q;
+    logic [16:0] start_mantissa_q;
     logic [5:0]  select_q;
     logic [4:0]  distance_q;
-    logic [16:0] mant_big;
-    logic [16:0] mant_small;
+    logic [16:0] mantissa_big;
+    logic [16:0] mantissa_small;
     logic [7:0]  exp_big;
     logic [15:0] frac;
     logic        hidden;
@@ -112,42 +113,42 @@ module scd_profile (
     logic [5:0]  select_start;
 
     // Feed a bubble as a zero addend, which leaves the sum unchanged
-    assign addend = p24[24*k +: 24] & {24{pre_valid}};
+    assign addend = p24[24*k +: 24] & {24{next_valid}};
 
     // Unpack the addend with its hidden bit ahead of the loop
     always_ff @(posedge clk) begin
       addend_exp_q <= (addend[23:16] == 8'd0) ? 8'd1 : addend[23:16];
-      addend_mant_q <= {addend[23:16] != 8'd0, addend[15:0]};
+      addend_mantissa_q <= {addend[23:16] != 8'd0, addend[15:0]};
     end
 
     // Unpack the prefetched start value on capture
     always_ff @(posedge clk) begin
       if (prefetch_q[2 + k / 2]) begin
         start_exp_q <= (mem_rdata[24*(k%2)+16 +: 8] == 8'd0) ? 8'd1 : mem_rdata[24*(k%2)+16 +: 8];
-        start_mant_q <= {mem_rdata[24*(k%2)+16 +: 8] != 8'd0, mem_rdata[24*(k%2) +: 16]};
+        start_mantissa_q <= {mem_rdata[24*(k%2)+16 +: 8] != 8'd0, mem_rdata[24*(k%2) +: 16]};
       end
     end
 
     // Steer the running sum, the start value or the addend to each side.
     // The selects are one-hot per side and come from registers, so this is one AND-OR level.
-    assign mant_big = ({17{select_q[0]}} & addend_mant_q) | ({17{select_q[1]}} & start_mant_q) | ({17{select_q[2]}} & sum_mant_q);
-    assign mant_small = ({17{select_q[3]}} & addend_mant_q) | ({17{select_q[4]}} & start_mant_q) | ({17{select_q[5]}} & sum_mant_q);
+    assign mantissa_big = ({17{select_q[0]}} & addend_mantissa_q) | ({17{select_q[1]}} & start_mantissa_q) | ({17{select_q[2]}} & sum_mantissa_q);
+    assign mantissa_small = ({17{select_q[3]}} & addend_mantissa_q) | ({17{select_q[4]}} & start_mantissa_q) | ({17{select_q[5]}} & sum_mantissa_q);
     assign exp_big = ({8{select_q[0]}} & addend_exp_q) | ({8{select_q[1]}} & start_exp_q) | ({8{select_q[2]}} & sum_exp_q);
 
     scd_profile_add u_add (
-      .mant_big   (mant_big),
-      .mant_small (mant_small),
-      .exp_big    (exp_big),
-      .distance   (distance_q),
-      .frac       (frac),
-      .hidden     (hidden),
-      .exponent   (exponent),
-      .carry      (carry)
+      .mantissa_big   (mantissa_big),
+      .mantissa_small (mantissa_small),
+      .exp_big        (exp_big),
+      .distance       (distance_q),
+      .frac           (frac),
+      .hidden         (hidden),
+      .exponent       (exponent),
+      .carry          (carry)
     );
 
     always_ff @(posedge clk) begin
       sum_exp_q <= exponent;
-      sum_mant_q <= {hidden, frac};
+      sum_mantissa_q <= {hidden, frac};
     end
 
     // Compare the next addend with both possible next exponents one cycle early
@@ -180,7 +181,7 @@ module scd_profile (
 
     // Take a zero start as the small side, so the addend passes unchanged
     always_comb begin
-      if (pre_block_first) begin
+      if (next_block_first) begin
         select_start = 6'b000_001;
       end else if (bigger_start) begin
         select_start = 6'b010_001;
@@ -191,9 +192,9 @@ module scd_profile (
 
     // Choose by the carry of the current add
     always_ff @(posedge clk) begin
-      if (pre_first) begin
+      if (next_first) begin
         select_q <= select_start;
-        distance_q <= pre_block_first ? 5'd0 : distance_start;
+        distance_q <= next_block_first ? 5'd0 : distance_start;
       end else if (carry) begin
         select_q <= select_up;
         distance_q <= distance_up;
@@ -204,7 +205,7 @@ module scd_profile (
     end
 
     // Pack the sum for write-back
-    assign sum_packed[k] = {sum_mant_q[16] ? sum_exp_q : 8'd0, sum_mant_q[15:0]};
+    assign sum_packed[k] = {sum_mantissa_q[16] ? sum_exp_q : 8'd0, sum_mantissa_q[15:0]};
 
   end
 
@@ -226,7 +227,7 @@ module scd_profile (
       second_write_q <= 1'b0;
       write_offset_q <= 5'd0;
       prefetch_q <= 4'd0;
-      next_offset_q <= 5'd0;
+      prefetch_offset_q <= 5'd0;
       written_q <= 2'd0;
       readout_q <= 2'd0;
       readout_half_q <= 2'd0;
@@ -246,7 +247,7 @@ module scd_profile (
         write_offset_q <= offset_q;
       end
       if (valid_q && first_q) begin
-        next_offset_q <= (offset_q == LAST_OFFSET) ? 5'd0 : offset_q + 5'd1;
+        prefetch_offset_q <= (offset_q == LAST_OFFSET) ? 5'd0 : offset_q + 5'd1;
       end
       mem_second_q <= second_write_q;
       if (valid_q && last_q) begin
@@ -260,7 +261,7 @@ module scd_profile (
       end else if (prefetch_q[0] || prefetch_q[1]) begin
         mem_en_q <= 1'b1;
         mem_we_q <= 1'b0;
-        mem_addr_q <= {next_offset_q, prefetch_q[1]};
+        mem_addr_q <= {prefetch_offset_q, prefetch_q[1]};
       end else if (rd_en) begin
         mem_en_q <= 1'b1;
         mem_we_q <= 1'b0;
@@ -283,14 +284,14 @@ module scd_profile (
     .we    (mem_we_q),
     .addr  (mem_addr_q),
     .wdata (mem_wdata),
-    .rdata (mem_rdata)
+    .rdata ({unused_rdata, mem_rdata})
   );
 
   // Check port usage
   assign engine_requests = {valid_q & last_q, second_write_q, prefetch_q[1:0]};
 
-  engine_accesses_exclusive: assert property (@(posedge clk) disable iff (!rst_n)
+  engine_accesses_exclusive: assert property (@(posedge clk)
     (engine_requests & (engine_requests - 4'd1)) == 4'd0);
-  readout_when_idle: assert property (@(posedge clk) disable iff (!rst_n) !(rd_en && engine_access));
+  readout_when_idle: assert property (@(posedge clk) !(rd_en && engine_access));
 
 endmodule

@@ -1,8 +1,8 @@
 // Profile running-sum adder
 
 module scd_profile_add (
-  input  logic [16:0] mant_big,
-  input  logic [16:0] mant_small,
+  input  logic [16:0] mantissa_big,
+  input  logic [16:0] mantissa_small,
   input  logic [7:0]  exp_big,
   input  logic [4:0]  distance,
   output logic [15:0] frac,
@@ -22,16 +22,16 @@ module scd_profile_add (
   logic        round_high;
 
   // Align the smaller operand, keeping a guard bit and a sticky bit
-  assign aligned = {mant_small, 1'b0} >> distance;
+  assign aligned = {mantissa_small, 1'b0} >> distance;
   assign small_int = aligned[17:1];
   assign guard = aligned[0];
-  assign sticky = |(mant_small & 17'(((19'd1 << distance) - 19'd1) >> 1));
+  assign sticky = |(mantissa_small & 17'(((19'd1 << distance) - 19'd1) >> 1));
 
   // Form the sum and the sum plus one together
   scd_compound_add #(
     .WIDTH (18)
   ) u_sum (
-    .a        ({1'b0, mant_big}),
+    .a        ({1'b0, mantissa_big}),
     .b        ({1'b0, small_int}),
     .sum      (total),
     .sum_plus (total_plus)

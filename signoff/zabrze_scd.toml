@@ -77,7 +77,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_ahb.core_reset_flag"]
 modes = ["func"]
-reason = "rst_n sets the sticky core reset flag at once, and the flag is read only through u_sync_core_reset and its own hold path; a release near an hclk edge can at worst leave the flag set one cycle longer"
+reason = "rst_n sets the sticky core reset flag at once. The flag is read only through u_sync_core_reset and its own hold path, so a release near an hclk edge can at worst leave it set one cycle longer"
 
 # Core reset in functional operation
 [[crossing]]
@@ -96,20 +96,20 @@ reason = "the fabric-alive level follows hresetn and reaches the core through u_
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.request_kind", "u_ahb.request_arg"]
-reason = "held in the fabric from before the request rises until the acknowledge returns; the core captures it only once u_sync_request shows the request"
+reason = "held in the fabric from before the request rises until the acknowledge returns, and the core captures it only once u_sync_request shows the request"
 
 # Response word held for the fabric
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.response_data", "u_ahb.response_error"]
-reason = "held in the core while the acknowledge is high; the fabric takes it only once u_sync_ack shows the acknowledge"
+reason = "held in the core while the acknowledge is high, and the fabric takes it only once u_sync_ack shows the acknowledge"
 
 # Core reset bypass while shifting
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode passes rst_n straight to every core register so that shifting never resets one; the tester changes rst_n only while the clocks are stopped"
+reason = "test_mode passes rst_n straight to every core register so that shifting never resets one, and the tester changes rst_n only while the clocks are stopped"
 
 # Scan added by the physical flow
 [[inserted]]
@@ -123,3 +123,9 @@ reason = "scan flops and the eight chains are put in by the placement flow after
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "the slave treats NONSEQ like SEQ and BUSY like IDLE, so htrans[1] alone decides whether a transfer is taken"
+
+# Activity for power from the steady blocks of the workload
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"

@@ -29,8 +29,8 @@ module zabrze_scd_tb;
   real clk_period_ns = 8.695;
   logic clk = 1'b0;
   logic hclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic hresetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
   longint core_cycle = 0;
 
   // Ports
@@ -110,6 +110,10 @@ module zabrze_scd_tb;
       $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
       $finish;
     end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d ns] %s: %s", $time, test_name, message);
   endfunction
 
   // Drive 1 ns after an edge, so that the design samples every bench signal a full cycle later
@@ -419,7 +423,10 @@ module zabrze_scd_tb;
     check_results(length, tag);
   endtask
 
+  // Assert both resets with a falling edge before the first clock edge, so that every
+  // asynchronous reset acts whatever the registers start from
   task automatic reset_both();
+    #1;
     rst_n = 1'b0;
     hresetn = 1'b0;
     repeat (4) next_hclk();
@@ -435,6 +442,7 @@ module zabrze_scd_tb;
   task automatic test_workload();
     logic [31:0] blocks;
     longint completed_at[13];
+    longint completed_ns[13];
     longint done_cycle;
     int seen;
     real block_cycles;
@@ -452,6 +460,7 @@ module zabrze_scd_tb;
       while (seen < blocks && seen < 12) begin
         seen++;
         completed_at[seen] = core_cycle;
+        completed_ns[seen] = $time;
         $display("[%0d ns] workload: block %0d complete at core cycle %0d", $time, seen, core_cycle);
       end
       if (core_cycle > 40000) begin
@@ -463,6 +472,10 @@ module zabrze_scd_tb;
     block_cycles = real'(completed_at[12] - completed_at[2]) / 10.0;
     $display("workload: blocks 3 to 12 took %0d core cycles", completed_at[12] - completed_at[2]);
     $display("FIGURE block_cycles %0.1f", block_cycles);
+
+    // Bound the activity window for power to the steady blocks
+    $display("FIGURE steady_from_ns %0d", completed_ns[2]);
+    $display("FIGURE steady_to_ns %0d", completed_ns[12]);
     if (block_cycles > 600.0)
       fail($sformatf("workload: %0.1f core cycles per block, the specification allows 600", block_cycles));
     check_results(12, "workload");
@@ -540,6 +553,7 @@ module zabrze_scd_tb;
     source_seed = 31;
     source_gap_percent = 0;
     start_integration(1024);
+    note("integrating 1,024 blocks of a constant input");
     wait_done(1024 * 700 + 4000, done_cycle);
     check_results(1024, "long");
 
@@ -604,6 +618,7 @@ module zabrze_scd_tb;
     frame_length.delete();
 
     // Drops outside an integration are not counted
+    note("short frame while idle");
     source_frame = 0;
     frame_length[2] = 12;
     source_pause = 1'b0;
@@ -636,11 +651,13 @@ module zabrze_scd_tb;
       fail($sformatf("restart: s_axis_tready low for %0d idle cycles", idle_ready_low));
 
     // Pattern B alone, lengths 1 and 3
+    note("pattern B after the idle gap");
     source_seed = 22;
     integrate(1, "restart pattern B, length 1");
     integrate(3, "restart pattern B, length 3");
 
     // A zero stream right after an integration clears the profile
+    note("two integrations back to back, the second with a zero stream");
     source_seed = 23;
     start_integration(2);
     wait_done(6000, done_cycle);
@@ -651,6 +668,7 @@ module zabrze_scd_tb;
         fail("zero stream: model profile is not zero");
 
     // STOP during an integration
+    note("STOP during an integration of 20");
     source_pattern = PAT_RANDOM;
     source_seed = 24;
     start_integration(20);
@@ -667,6 +685,7 @@ module zabrze_scd_tb;
     check_results(blocks, "stopped integration");
 
     // START while busy stays pending until the block in flight drains
+    note("START while busy");
     source_seed = 25;
     start_integration(3);
     do begin
@@ -817,8 +836,67 @@ module zabrze_scd_tb;
     integrate(1, "start after a short core reset");
   endtask
 
+  task automatic test_both_resets();
+    logic [31:0] status;
+    longint done_cycle;
+    source_pattern = PAT_RANDOM;
+    source_seed = 91;
+    source_gap_percent = 0;
+
+    // Release hresetn first, then rst_n, with the first accesses in between
+    note("rst_n and hresetn together during an integration");
+    start_integration(4);
+    wait_core(900);
+    next_hclk();
+    #5;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (4) next_hclk();
+    hresetn <= 1'b1;
+    expect_error(CTRL, 1'b1, START, 3'd2, "START in the first cycle after hresetn, rst_n still low");
+    expect_read(STATUS, CORE_RESET, 32'hF, "STATUS after hresetn, rst_n still low");
+    wait_core(6);
+    rst_n <= 1'b1;
+    do begin
+      ahb_transfer(STATUS, 1'b0, 0);
+      status = last_rdata;
+    end while ((status & CORE_RESET) && core_cycle < 400000);
+    if (status != 0 || irq !== 1'b0)
+      fail($sformatf("both_resets: STATUS 0x%0h, irq %b after both resets, all clear expected", status, irq));
+    integrate(1, "start after both resets, hresetn released first");
+
+    // Release rst_n first, then hresetn with START in its first address phase
+    note("both resets again, rst_n released first");
+    start_integration(4);
+    wait_core(900);
+    next_hclk();
+    #5;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    source_pause = 1'b1;
+    wait_core(10);
+    rst_n <= 1'b1;
+    wait_core(20);
+    next_hclk();
+    hresetn <= 1'b1;
+    ahb_write(CTRL, START);
+    ahb_read(STATUS, status);
+    if ((status & (BUSY | ABORTED | CORE_RESET)) != BUSY)
+      fail($sformatf("both_resets: STATUS 0x%0h after START, BUSY alone expected", status));
+    pause_stream();
+    wait_core(200);
+    beat_log.delete();
+    log_enable = 1'b1;
+    source_seed = 92;
+    source_pause = 1'b0;
+    wait_done(1200 + 4000, done_cycle);
+    check_results(1, "start in the first cycle after both resets, rst_n released first");
+  endtask
+
   task automatic test_fabric_reset();
     logic [31:0] blocks;
+    logic [31:0] blocks_before;
+    longint released_at;
     logic [31:0] status;
     logic [31:0] data;
     longint done_cycle;
@@ -843,6 +921,20 @@ module zabrze_scd_tb;
     if (irq !== 1'b0)
       fail("fabric_reset: irq high after fabric reset");
     expect_error(PLANE0, 1'b0, 0, 3'd2, "plane read while the engine drains");
+
+    // The engine finishes only the block in flight, so plane reads recover within about a block
+    released_at = core_cycle;
+    do begin
+      ahb_transfer(PLANE0, 1'b0, 0);
+    end while (last_error && core_cycle < released_at + 1500);
+    if (last_error)
+      fail("fabric_reset: plane reads still answer ERROR 1,500 cycles after the fabric reset");
+    else
+      note($sformatf("engine drained %0d cycles after release", core_cycle - released_at));
+    blocks_before = blocks & 32'h7FF;
+    ahb_read(BLOCKS, blocks);
+    if (blocks > blocks_before + 2)
+      fail($sformatf("fabric_reset: %0d blocks done after a fabric reset at %0d", blocks, blocks_before));
     for (int poll = 0; poll < 80; poll++) begin
       wait_core(40);
       ahb_read(STATUS, status);
@@ -851,6 +943,7 @@ module zabrze_scd_tb;
     end
 
     // Fabric reset in block 3 with START in the first address phase after release
+    note("fabric reset in block 3, then START in the first cycle after release");
     ahb_write(LENGTH, 8);
     source_seed = 62;
     start_integration(8);
@@ -874,6 +967,7 @@ module zabrze_scd_tb;
     check_results(1, "start in the first cycle after fabric reset");
 
     // Fabric reset while a plane read waits for the core
+    note("fabric reset while a plane read waits for the core");
     clear_status();
     hsel <= 1'b1;
     haddr <= PLANE0 + 13'(4 * 100);
@@ -924,14 +1018,19 @@ module zabrze_scd_tb;
     if (irq !== 1'b0)
       fail("irq high after reset");
 
+    note("reset values checked");
+
     // Unmapped addresses
     begin
-      logic [12:0] unmapped[10] = '{13'h014, 13'h018, 13'h400, 13'h7FC, 13'h9A0, 13'hFFC, 13'h17EC, 13'h17FC, 13'h1FEC, 13'h1FFC};
+      logic [12:0] unmapped[13] = '{13'h014, 13'h018, 13'h400, 13'h7FC, 13'h9A0, 13'hFFC, 13'h17EC, 13'h17FC, 13'h1FEC, 13'h1FFC,
+                                    13'h006, 13'h802, 13'h1001};
       foreach (unmapped[index]) begin
         expect_error(unmapped[index], 1'b0, 0, 3'd2, "unmapped read");
         expect_error(unmapped[index], 1'b1, 32'h1, 3'd2, "unmapped write");
       end
     end
+
+    note("unmapped and unaligned addresses give ERROR");
 
     // Sizes other than a word
     expect_error(LENGTH, 1'b0, 0, 3'd0, "byte read");
@@ -941,6 +1040,7 @@ module zabrze_scd_tb;
     expect_read(STATUS, 0, BUSY, "STATUS after a byte START");
 
     // Writes to read-only registers
+    note("checking writes to read-only registers and the LENGTH range");
     expect_error(BLOCKS, 1'b1, 5, 3'd2, "BLOCKS write");
     expect_error(DROPPED, 1'b1, 5, 3'd2, "DROPPED write");
     expect_error(PROFILE, 1'b1, 5, 3'd2, "PROFILE write");
@@ -957,6 +1057,7 @@ module zabrze_scd_tb;
     expect_read(LENGTH, 1024, 32'h7FF, "LENGTH 1024");
 
     // Idle and busy transfers, and a transfer with hsel low
+    note("checking IDLE, BUSY and unselected transfers");
     hsel <= 1'b1;
     haddr <= 13'h014;
     htrans <= 2'b00;
@@ -985,6 +1086,7 @@ module zabrze_scd_tb;
     expect_read(STATUS, 0, 32'h7, "STATUS after STOP while idle");
 
     // Accesses against the running engine
+    note("accesses against the running engine");
     source_pattern = PAT_RANDOM;
     source_seed = 81;
     source_gap_percent = 20;
@@ -999,7 +1101,11 @@ module zabrze_scd_tb;
     if (irq !== 1'b0)
       fail("irq high while running");
 
+    // A LENGTH write applies to the next integration only
+    ahb_write(LENGTH, 2);
+
     // Final words in the first cycle after DONE
+    note("waiting for DONE to read word 506 and offset 25 at once");
     forever begin
       ahb_read(STATUS, status);
       if ((status & DONE) || core_cycle > 400000)
@@ -1020,6 +1126,7 @@ module zabrze_scd_tb;
         fail($sformatf("profile word %0d right after DONE reads 0x%08h, model 0x%08h", 100 + q, first_profile[q], model.profile_word(100 + q)));
 
     // Interrupt and W1C
+    note("checking irq and W1C");
     ahb_write(STATUS, 0);
     expect_read(STATUS, DONE, 32'h7, "STATUS after writing 0");
     if (irq !== 1'b1)
@@ -1029,6 +1136,18 @@ module zabrze_scd_tb;
     if (irq !== 1'b0)
       fail("irq high after W1C");
     check_results(4, "ahb");
+
+    // START and STOP in one write act as START
+    note("START and STOP in one write");
+    pause_stream();
+    ahb_write(LENGTH, 1);
+    ahb_write(CTRL, START | STOP);
+    wait_core(64);
+    beat_log.delete();
+    log_enable = 1'b1;
+    source_pause = 1'b0;
+    wait_done(1200 + 4000, done_cycle);
+    check_results(1, "START and STOP together");
   endtask
 
   // Main sequence
@@ -1047,6 +1166,7 @@ module zabrze_scd_tb;
       "restart": test_restart();
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
+      "both_resets": test_both_resets();
       "ahb": test_ahb();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -102,4 +102,12 @@ estimate_parasitics -placement
 puts "profile: timing after repair_timing"
 ::report_slack repair_timing
 write_db $out_dir/scd_profile_placed.odb
-puts [exec cat $out_dir/scd_profile_slack.txt]
+puts [exec cat $out_dir/scd_profile_slack.part]
+
+# Hold the placed loop to 0.6 ns at the slow corner
+set placed_slack $::loop_slack(slow,setup)
+if {$placed_slack < 0.6} {
+    error "profile: FAIL, loop slack [format %.3f $placed_slack] ns at the slow corner, 0.6 ns needed"
+}
+file rename -force $out_dir/scd_profile_slack.part $out_dir/scd_profile_slack.txt
+puts "profile: PASS, loop slack [format %.3f $placed_slack] ns at the slow corner"

@@ -69,7 +69,7 @@ if {![llength $::loop_registers]} {
 # Report the loop and the whole unit at each corner
 proc ::report_slack {stage} {
     set loop_cells [lmap name $::loop_registers {sta::find_instance $name}]
-    set report [open $::env(PROFILE_DIR)/scd_profile_slack.txt a]
+    set report [open $::env(PROFILE_DIR)/scd_profile_slack.part a]
     foreach corner {slow fast} {
         foreach check {max min} {
             # Read each slack at once, because the next path search frees the earlier path ends
@@ -77,6 +77,7 @@ proc ::report_slack {stage} {
             set unit [get_property [lindex [find_timing_paths -path_delay $check -scenes $corner -sort_by_slack -group_path_count 1] 0] slack]
             set name [expr {$check eq "max" ? "setup" : "hold"}]
             puts $report [format "%-16s %-8s %-8s %12.3f %12.3f" $stage $corner $name $loop $unit]
+            set ::loop_slack($corner,$name) $loop
         }
     }
     close $report
@@ -87,6 +88,6 @@ proc ::report_slack {stage} {
     }
 }
 
-set report [open $::env(PROFILE_DIR)/scd_profile_slack.txt w]
+set report [open $::env(PROFILE_DIR)/scd_profile_slack.part w]
 puts $report [format "%-16s %-8s %-8s %12s %12s" stage corner check loop_ns unit_ns]
 close $report
