@@ -6,6 +6,7 @@
     "rtl/scd_clock_gate.sv",
     "rtl/scd_sram_sp64x64.sv",
     "rtl/scd_sram_tp512x32.sv",
+    "rtl/scd_compound_add.sv",
     "rtl/scd_ingest.sv",
     "rtl/scd_block_buffer.sv",
     "rtl/scd_pair_sequencer.sv",
@@ -20,7 +21,6 @@
     "rtl/scd_p16_add.sv",
     "rtl/scd_plane_accum.sv",
     "rtl/scd_profile_order.sv",
-    "rtl/scd_compound_add.sv",
     "rtl/scd_profile_add.sv",
     "rtl/scd_profile.sv",
     "rtl/scd_ahb_slave.sv",

@@ -15,8 +15,9 @@ set dbu [$block getDbUnitsPerMicron]
 remove_buffers
 
 # Swap in scan flops
-# The kit's scan flops crash scan_replace once the power grid exists, so this runs first.
-set_dft_config -max_chains 8 -clock_mixing clock_mix
+# scan_replace crashes on this kit once the power grid exists, so it runs here. The chains are
+# stitched after global placement.
+set_dft_config -max_chains 8
 scan_replace
 report_dft_config
 
@@ -66,7 +67,7 @@ if {$die_width < $width_min} {
 # Keep room for both macro stacks
 # The utilization then falls below target, which only a netlist far smaller than planned can cause.
 set south_min [expr {2 * 219.77 + 80.0 + 60.0 + $bb_height + 40.0 + 2 * $margin_y}]
-set north_min [expr {4 * $bb_height + 2 * 80.0 + 2 * $halo + 20.0}]
+set north_min [expr {4 * $bb_height + 2 * 100.0 + 2 * $halo + 20.0}]
 set height_min [expr {max($south_min / (1.0 - $notch_share), $north_min / $notch_share)}]
 if {$die_height < $height_min} {
     puts [format "floorplan: height raised from %.0f to %.0f um to fit the macro stacks" $die_height $height_min]
@@ -110,7 +111,7 @@ set_routing_layers -signal Metal1-TopMetal1 -clock Metal3-TopMetal1
 # Block buffer stack
 # Both macro types have every signal pin on their bottom edge. R0 faces the pins south and MX faces
 # them north, so each pair faces a shared channel that opens east into the corridor.
-set bb_channel 80.0
+set bb_channel 100.0
 set bb_gap [expr {2 * $halo}]
 set y [expr {$core_y1 - $bb_height}]
 place_macro -macro_name [[find_macro *u_bb_e0*] getName] -location [list $core_x0 $y] -orientation R0 -exact

@@ -14,10 +14,6 @@ package scd_model_pkg;
   typedef logic [127:0] plane_value_t;
   typedef logic [287:0] profile_value_t;
 
-  // Output order within a pair: q = -2, -1, 0, +1
-  typedef logic [15:0] p16_quad_t [4];
-  typedef logic [23:0] p24_quad_t [4];
-
   // Rounding helpers
 
   function automatic longint twiddle_round(longint value);
@@ -197,7 +193,7 @@ package scd_model_pkg;
     logic [15:0] block_frames[FRAMES][BINS];
     int frame_count;
 
-    // Powers of the last block computed
+    // Formats of the last block computed, indexed by pair and q = -2, -1, 0, +1
     logic [15:0] block_p16[PAIRS][4];
     logic [23:0] block_p24[PAIRS][4];
     logic [15:0] cached_frames[FRAMES][BINS];

@@ -1,8 +1,8 @@
 // AHB-Lite register slave
 
 module scd_ahb_slave #(
-  parameter int PLANE_READ_LATENCY = 2,
-  parameter int PROFILE_READ_LATENCY = 2
+  parameter int PLANE_READ_LATENCY = 3,
+  parameter int PROFILE_READ_LATENCY = 3
 ) (
   // Fabric side
   input  logic        hclk,
@@ -104,8 +104,11 @@ module scd_ahb_slave #(
   logic        start_in_flight;
 
   logic        request;
+  logic        request_raise;
   request_t    request_kind;
+  request_t    request_kind_next;
   logic [10:0] request_arg;
+  logic [10:0] request_arg_next;
   logic        fabric_alive;
 
   logic        pending_start;
@@ -127,6 +130,7 @@ module scd_ahb_slave #(
   logic        ack_sync;
   logic        channel_idle;
   logic [1:0]  done_sync;
+  logic [1:0]  done_sync_last;
   logic [1:0]  done_seen;
   logic        done_event;
 
@@ -148,45 +152,53 @@ module scd_ahb_slave #(
     end
   end
 
-  scd_sync #(.RESET_VALUE(1'b0)) u_sync_core_reset (
+  // Synchronize the core status into the fabric
+  // These synchronizers take neither reset. They keep following the core through a fabric reset,
+  // so neither a core reset nor an old acknowledge can be lost or replayed across hresetn. Their
+  // sources are reset by the core reset, and both clocks run during reset.
+  scd_sync u_sync_core_reset (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (1'b1),
     .d     (core_reset_flag),
     .q     (core_reset_seen)
   );
 
-  scd_sync #(.RESET_VALUE(1'b1)) u_sync_core_ready (
+  scd_sync u_sync_core_ready (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (1'b1),
     .d     (core_ready),
     .q     (core_ready_sync)
   );
 
   assign core_in_reset = core_reset_seen | ~core_ready_sync;
 
-  // Acknowledge and done count from the core
-  // These synchronizers are reset by rst_n and not by hresetn. They keep following the core
-  // through a fabric reset, so an old acknowledge is still seen after hresetn is released.
-  scd_sync #(.RESET_VALUE(1'b0)) u_sync_ack (
+  scd_sync u_sync_ack (
     .clk   (hclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (ack),
     .q     (ack_sync)
   );
 
-  scd_sync #(.RESET_VALUE(1'b0)) u_sync_done0 (
+  scd_sync u_sync_done0 (
     .clk   (hclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (done_count[0]),
     .q     (done_sync[0])
   );
 
-  scd_sync #(.RESET_VALUE(1'b0)) u_sync_done1 (
+  scd_sync u_sync_done1 (
     .clk   (hclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (done_count[1]),
     .q     (done_sync[1])
   );
+
+  // Hold the done count for one more cycle
+  // A core reset moves both bits at once, and they may cross one cycle apart. A count is only
+  // taken once it has been stable for a cycle, by which time the core reset flag is also seen.
+  always_ff @(posedge hclk) begin
+    done_sync_last <= done_sync;
+  end
 
   assign channel_idle = ~request & ~ack_sync;
 
@@ -225,7 +237,7 @@ module scd_ahb_slave #(
   // integration that the START replaces and is dropped. A done that meets a core reset is
   // reported as an abort.
   assign done_event = busy_reg & ~start_in_flight & ~start_posted & ~core_in_reset
-                      & (done_sync == gray_next(done_seen));
+                      & (done_sync == done_sync_last) & (done_sync == gray_next(done_seen));
   assign busy_next = ((busy_reg & ~done_event) | start_posted) & ~core_in_reset;
   assign done_next = (done_reg & ~(status_write & hwdata[1])) | done_event;
   assign aborted_next = (aborted_reg & ~(status_write & hwdata[2])) | (busy_reg & core_in_reset);
@@ -270,34 +282,45 @@ module scd_ahb_slave #(
 
   // Drive the request line
   // A core reset drops the request, so the core never acts on a command from before its reset.
+  assign request_raise = command_posted || ((phase == PHASE_CORE_WAIT) && channel_idle && !core_in_reset);
+
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       request <= 1'b0;
-      request_kind <= REQUEST_START;
-      request_arg <= 11'd0;
     end else if (core_in_reset || (request && ack_sync)) begin
       request <= 1'b0;
-    end else if (command_posted) begin
+    end else if (request_raise) begin
       request <= 1'b1;
-      request_kind <= REQUEST_STOP;
-      request_arg <= length_reg;
+    end
+  end
+
+  // Choose the request to send
+  always_comb begin
+    request_kind_next = REQUEST_DROPPED;
+    request_arg_next = 11'd0;
+    if (command_posted) begin
+      request_kind_next = REQUEST_STOP;
+      request_arg_next = length_reg;
       if (command_start) begin
-        request_kind <= REQUEST_START;
+        request_kind_next = REQUEST_START;
       end
-    end else if ((phase == PHASE_CORE_WAIT) && channel_idle) begin
-      request <= 1'b1;
-      request_arg <= 11'd0;
-      if (address[12]) begin
-        request_kind <= REQUEST_PLANE;
-        request_arg <= {1'b0, address[11:2]};
-      end else if (address[11]) begin
-        request_kind <= REQUEST_PROFILE;
-        request_arg <= {4'd0, address[8:2]};
-      end else if (address == ADDR_BLOCKS) begin
-        request_kind <= REQUEST_BLOCKS;
-      end else begin
-        request_kind <= REQUEST_DROPPED;
-      end
+    end else if (address[12]) begin
+      request_kind_next = REQUEST_PLANE;
+      request_arg_next = {1'b0, address[11:2]};
+    end else if (address[11]) begin
+      request_kind_next = REQUEST_PROFILE;
+      request_arg_next = {4'd0, address[8:2]};
+    end else if (address == ADDR_BLOCKS) begin
+      request_kind_next = REQUEST_BLOCKS;
+    end
+  end
+
+  // Hold the request data
+  // No reset here, so that hresetn cannot change the data under a request the core is taking.
+  always_ff @(posedge hclk) begin
+    if (request_raise) begin
+      request_kind <= request_kind_next;
+      request_arg <= request_arg_next;
     end
   end
 
@@ -426,6 +449,10 @@ module scd_ahb_slave #(
   logic [1:0]  check_count;
   logic [2:0]  read_count;
   logic        read_from_plane;
+  logic        read_done;
+  logic        response_load;
+  logic [31:0] response_value;
+  logic        response_busy;
 
   // Let the request read high through a core reset
   // The core then has to see the true level fall before it serves anything.
@@ -471,6 +498,9 @@ module scd_ahb_slave #(
   assign profile_rd_addr = core_arg[6:0];
 
   // Serve one request
+  assign read_done = read_from_plane ? (read_count == 3'(PLANE_READ_LATENCY))
+                                     : (read_count == 3'(PROFILE_READ_LATENCY));
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_state <= CORE_IDLE;
@@ -480,8 +510,6 @@ module scd_ahb_slave #(
       read_count <= 3'd0;
       read_from_plane <= 1'b0;
       ack <= 1'b0;
-      response_data <= 32'd0;
-      response_error <= 1'b0;
       engine_start <= 1'b0;
       engine_stop <= 1'b0;
       plane_rd_en <= 1'b0;
@@ -503,8 +531,8 @@ module scd_ahb_slave #(
         end
 
         // Wait three cycles with the request still high
-        // A fabric reset clears the request and its data together, and the request needs up to
-        // three cycles to fall here. Data captured in that window is therefore thrown away.
+        // A fabric reset drops the request, and the drop needs up to three cycles to show here.
+        // A request cancelled in that window is never acted on.
         CORE_CHECK: begin
           if (!request_sync) begin
             core_state <= CORE_IDLE;
@@ -516,8 +544,6 @@ module scd_ahb_slave #(
         end
 
         CORE_EXECUTE: begin
-          response_error <= 1'b0;
-          response_data <= 32'd0;
           if (!request_sync) begin
             core_state <= CORE_IDLE;
           end else begin
@@ -531,19 +557,12 @@ module scd_ahb_slave #(
                 core_state <= CORE_ACK;
                 ack <= 1'b1;
               end
-              REQUEST_BLOCKS: begin
-                response_data <= {21'd0, block_count};
-                core_state <= CORE_ACK;
-                ack <= 1'b1;
-              end
-              REQUEST_DROPPED: begin
-                response_data <= {16'd0, dropped_count};
+              REQUEST_BLOCKS, REQUEST_DROPPED: begin
                 core_state <= CORE_ACK;
                 ack <= 1'b1;
               end
               REQUEST_PLANE, REQUEST_PROFILE: begin
                 if (engine_busy) begin
-                  response_error <= 1'b1;
                   core_state <= CORE_ACK;
                   ack <= 1'b1;
                 end else begin
@@ -558,11 +577,7 @@ module scd_ahb_slave #(
           end
         end
 
-        // Report the done count as of the cycle in which the sequencer sees the start
-        // A done in that cycle or earlier belongs to the previous integration, and the fabric
-        // ignores it.
         CORE_START: begin
-          response_data <= {30'd0, engine_done ? gray_next(done_count) : done_count};
           core_state <= CORE_ACK;
           ack <= 1'b1;
         end
@@ -572,12 +587,7 @@ module scd_ahb_slave #(
           read_count <= read_count + 3'd1;
           if (!request_sync) begin
             core_state <= CORE_IDLE;
-          end else if (read_from_plane && (read_count == 3'(PLANE_READ_LATENCY))) begin
-            response_data <= plane_rd_data;
-            core_state <= CORE_ACK;
-            ack <= 1'b1;
-          end else if (!read_from_plane && (read_count == 3'(PROFILE_READ_LATENCY))) begin
-            response_data <= profile_rd_data;
+          end else if (read_done) begin
             core_state <= CORE_ACK;
             ack <= 1'b1;
           end
@@ -590,6 +600,53 @@ module scd_ahb_slave #(
           end
         end
       endcase
+    end
+  end
+
+  // Load the response
+  // The response registers have no reset. A core reset must not change a response that the
+  // fabric may still be taking after its acknowledge.
+  always_comb begin
+    response_load = 1'b0;
+    response_value = 32'd0;
+    response_busy = 1'b0;
+    unique case (core_state)
+      CORE_EXECUTE: begin
+        response_load = 1'b1;
+        if (core_kind == REQUEST_BLOCKS) begin
+          response_value = {21'd0, block_count};
+        end else if (core_kind == REQUEST_DROPPED) begin
+          response_value = {16'd0, dropped_count};
+        end else if ((core_kind == REQUEST_PLANE) || (core_kind == REQUEST_PROFILE)) begin
+          response_busy = engine_busy;
+        end
+      end
+
+      // Report the done count as of the cycle in which the sequencer sees the start
+      // A done in that cycle or earlier belongs to the previous integration, and the fabric
+      // ignores it.
+      CORE_START: begin
+        response_load = 1'b1;
+        response_value = {30'd0, done_count};
+        if (engine_done) begin
+          response_value = {30'd0, gray_next(done_count)};
+        end
+      end
+
+      CORE_READ: begin
+        response_load = read_done;
+        response_value = read_from_plane ? plane_rd_data : profile_rd_data;
+      end
+
+      CORE_IDLE, CORE_CHECK, CORE_ACK: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_load) begin
+      response_data <= response_value;
+      response_error <= response_busy;
     end
   end
 

@@ -82,7 +82,7 @@ module scd_plane_accum (
     end else begin
       valid_q <= {valid_q[1:0], y_valid};
       first_q <= {first_q[1:0], y_block_first};
-      bank_q <= {bank_q[1:0], rd_addr[9]};
+      bank_q <= {bank_q[1:0], rd_en ? rd_addr[9] : bank_q[0]};
       addr_q[0] <= y_addr;
       addr_q[1] <= addr_q[0];
       addr_q[2] <= addr_q[1];
@@ -104,7 +104,7 @@ module scd_plane_accum (
   // The macro data inputs have a negative setup time, so the adder drives them without a register.
   assign write_data = first_q[2] ? p16 : total;
 
-  // Return readout data from the captured bank
+  // Return readout data from the bank last asked for
   assign rd_data = bank_q[2] ? rdata_1_q : rdata_0_q;
 
   // Check port usage

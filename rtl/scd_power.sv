@@ -15,12 +15,12 @@ module scd_power (
     logic [3:0]         exponent;
     logic [10:0]        folded_i;
     logic [10:0]        folded_q;
-    logic               negative_i;
-    logic               negative_q;
+    logic               square_up_i;
+    logic               square_up_q;
     logic [10:0]        folded_i_q;
     logic [10:0]        folded_q_q;
-    logic               negative_i_q;
-    logic               negative_q_q;
+    logic               square_up_i_q;
+    logic               square_up_q_q;
     logic [3:0]         exponent_square;
     logic [23:0]        square_sum;
     logic [23:0]        square_sum_q;
@@ -49,36 +49,35 @@ module scd_power (
 
     // Round both components onto 12 bits
     scd_power_round u_round_i (
-      .value    (y_i),
-      .shift    (exponent),
-      .folded   (folded_i),
-      .negative (negative_i)
+      .value     (y_i),
+      .shift     (exponent),
+      .folded    (folded_i),
+      .square_up (square_up_i)
     );
 
     scd_power_round u_round_q (
-      .value    (y_q),
-      .shift    (exponent),
-      .folded   (folded_q),
-      .negative (negative_q)
+      .value     (y_q),
+      .shift     (exponent),
+      .folded    (folded_q),
+      .square_up (square_up_q)
     );
 
     always_ff @(posedge clk) begin
       folded_i_q <= folded_i;
       folded_q_q <= folded_q;
-      negative_i_q <= negative_i;
-      negative_q_q <= negative_q;
+      square_up_i_q <= square_up_i;
+      square_up_q_q <= square_up_q;
       exponent_square <= exponent;
     end
 
-    // Square and sum both components.
-    // A negative component is held as n = ~r, so its square is n^2 + 2n + 1.
+    // Square and sum both components, adding 2g + 1 where the rounder asks for it
     always_comb begin
       square_sum = 24'd0;
       for (int i = 0; i < 11; i++) begin
         square_sum = square_sum + ((24'(folded_i_q >> (i + 1)) << (2 * i + 2)) & {24{folded_i_q[i]}}) + (24'(folded_i_q[i]) << (2 * i));
         square_sum = square_sum + ((24'(folded_q_q >> (i + 1)) << (2 * i + 2)) & {24{folded_q_q[i]}}) + (24'(folded_q_q[i]) << (2 * i));
       end
-      square_sum = square_sum + 24'({folded_i_q, 1'b1} & {12{negative_i_q}}) + 24'({folded_q_q, 1'b1} & {12{negative_q_q}});
+      square_sum = square_sum + 24'({folded_i_q, 1'b1} & {12{square_up_i_q}}) + 24'({folded_q_q, 1'b1} & {12{square_up_q_q}});
     end
 
     always_ff @(posedge clk) begin

@@ -4,7 +4,7 @@ module scd_power_round (
   input  logic signed [19:0] value,
   input  logic [3:0]         shift,
   output logic [10:0]        folded,
-  output logic               negative
+  output logic               square_up
 );
 
   logic [12:0] shifted;
@@ -13,7 +13,6 @@ module scd_power_round (
   logic        guard;
   logic        sticky;
   logic        up;
-  logic [11:0] rounded;
 
   // Shift right with one guard bit below
   assign shifted = 13'(signed'({value, 1'b0}) >>> shift);
@@ -26,10 +25,10 @@ module scd_power_round (
 
   // Round to nearest even, holding 2047 instead of reaching 2048
   assign up = guard & (sticky | floor_value[0]) & (floor_value != 12'h7ff);
-  assign rounded = floor_value + 12'(up);
 
-  // Fold a negative result to its one's complement
-  assign negative = rounded[11];
-  assign folded = rounded[10:0] ^ {11{rounded[11]}};
+  // Hand the square over without the increment.
+  // With g the one's complement magnitude of the floor, the rounded square is g^2, plus 2g + 1 when the sign and the round-up differ.
+  assign folded = floor_value[10:0] ^ {11{value[19]}};
+  assign square_up = value[19] ^ up;
 
 endmodule

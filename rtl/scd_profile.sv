@@ -92,8 +92,12 @@ module scd_profile (
     logic [16:0] sum_mantissa_q;
     logic [7:0]  start_exp_q;
     logic [16:0] start_mantissa_q;
-    logic [5:0]  select_q;
+    logic [5:0]  select_next;
+    logic [4:0]  distance_next;
     logic [4:0]  distance_q;
+    (* keep *) logic [5:0] select_high_q;
+    (* keep *) logic [5:0] select_low_q;
+    (* keep *) logic [2:0] select_exp_q;
     logic [16:0] mantissa_big;
     logic [16:0] mantissa_small;
     logic [7:0]  exp_big;
@@ -131,9 +135,11 @@ module scd_profile (
 
     // Steer the running sum, the start value or the addend to each side.
     // The selects are one-hot per side and come from registers, so this is one AND-OR level.
-    assign mantissa_big = ({17{select_q[0]}} & addend_mantissa_q) | ({17{select_q[1]}} & start_mantissa_q) | ({17{select_q[2]}} & sum_mantissa_q);
-    assign mantissa_small = ({17{select_q[3]}} & addend_mantissa_q) | ({17{select_q[4]}} & start_mantissa_q) | ({17{select_q[5]}} & sum_mantissa_q);
-    assign exp_big = ({8{select_q[0]}} & addend_exp_q) | ({8{select_q[1]}} & start_exp_q) | ({8{select_q[2]}} & sum_exp_q);
+    assign mantissa_big[16:9] = ({8{select_high_q[0]}} & addend_mantissa_q[16:9]) | ({8{select_high_q[1]}} & start_mantissa_q[16:9]) | ({8{select_high_q[2]}} & sum_mantissa_q[16:9]);
+    assign mantissa_big[8:0] = ({9{select_low_q[0]}} & addend_mantissa_q[8:0]) | ({9{select_low_q[1]}} & start_mantissa_q[8:0]) | ({9{select_low_q[2]}} & sum_mantissa_q[8:0]);
+    assign mantissa_small[16:9] = ({8{select_high_q[3]}} & addend_mantissa_q[16:9]) | ({8{select_high_q[4]}} & start_mantissa_q[16:9]) | ({8{select_high_q[5]}} & sum_mantissa_q[16:9]);
+    assign mantissa_small[8:0] = ({9{select_low_q[3]}} & addend_mantissa_q[8:0]) | ({9{select_low_q[4]}} & start_mantissa_q[8:0]) | ({9{select_low_q[5]}} & sum_mantissa_q[8:0]);
+    assign exp_big = ({8{select_exp_q[0]}} & addend_exp_q) | ({8{select_exp_q[1]}} & start_exp_q) | ({8{select_exp_q[2]}} & sum_exp_q);
 
     scd_profile_add u_add (
       .mantissa_big   (mantissa_big),
@@ -191,17 +197,26 @@ module scd_profile (
     end
 
     // Choose by the carry of the current add
-    always_ff @(posedge clk) begin
+    always_comb begin
       if (next_first) begin
-        select_q <= select_start;
-        distance_q <= next_block_first ? 5'd0 : distance_start;
+        select_next = select_start;
+        distance_next = next_block_first ? 5'd0 : distance_start;
       end else if (carry) begin
-        select_q <= select_up;
-        distance_q <= distance_up;
+        select_next = select_up;
+        distance_next = distance_up;
       end else begin
-        select_q <= select_same;
-        distance_q <= distance_same;
+        select_next = select_same;
+        distance_next = distance_same;
       end
+    end
+
+    // Register the selects in three copies.
+    // Each copy drives at most nine gates, which keeps buffer trees out of the loop; keep stops synthesis from merging them.
+    always_ff @(posedge clk) begin
+      select_high_q <= select_next;
+      select_low_q <= select_next;
+      select_exp_q <= select_next[2:0];
+      distance_q <= distance_next;
     end
 
     // Pack the sum for write-back
@@ -215,8 +230,10 @@ module scd_profile (
   end
 
   // Capture readout data from the macro
-  always_ff @(posedge clk) begin
-    if (readout_q[1]) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_data <= 32'd0;
+    end else if (readout_q[1]) begin
       rd_data <= {8'd0, readout_half_q[1] ? mem_rdata[47:24] : mem_rdata[23:0]};
     end
   end

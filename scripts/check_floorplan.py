@@ -93,7 +93,6 @@ def main():
 
     # Outline
     die = polygon_points(block.getDieAreaPolygon(), microns)
-    core = polygon_points(block.getCoreAreaPolygon(), microns)
     die_x0 = min(x for x, _ in die)
     die_y0 = min(y for _, y in die)
     die_x1 = max(x for x, _ in die)
@@ -109,12 +108,15 @@ def main():
           and abs(notch_height - NOTCH_SHARE) <= NOTCH_TOLERANCE,
           f"die {die_x1 - die_x0:.2f} x {die_y1 - die_y0:.2f} um, notch at north-east "
           f"{100 * notch_width:.1f}% of width and {100 * notch_height:.1f}% of height")
-    core_x0 = min(x for x, _ in core)
-    core_y0 = min(y for _, y in core)
-    core_x1 = max(x for x, _ in core)
-    core_y1 = max(y for _, y in core)
-    core_inner = [(x, y) for x, y in core if core_x0 < x < core_x1 and core_y0 < y < core_y1]
-    core_notch_x, core_notch_y = core_inner[0]
+    rows = [box(row.getBBox(), microns) for row in block.getRows()]
+    core_x0 = min(row[0] for row in rows)
+    core_y0 = min(row[1] for row in rows)
+    core_x1 = max(row[2] for row in rows)
+    core_y1 = max(row[3] for row in rows)
+    core_notch_x = notch_x - (die_x1 - core_x1)
+    core_notch_y = notch_y - (die_y1 - core_y1)
+    core = [(core_x0, core_y0), (core_x1, core_y0), (core_x1, core_notch_y), (core_notch_x, core_notch_y),
+            (core_notch_x, core_y1), (core_x0, core_y1)]
 
     # Utilization over the L
     cell_area = 0.0
@@ -247,14 +249,13 @@ def main():
                     layer = shape.getTechLayer().getName()
                 top_metal2 += layer == "TopMetal2"
     check("routing layers", low_name == "Metal1" and high_name == "TopMetal1" and top_metal2 == 0,
-          f"{low_name} to {high_name}, {top_metal2} supply shapes on TopMetal2")
+          f"{low_name} to {high_name}, {top_metal2} supply shapes on TopMetal2"
+          + (" (a DEF does not carry the layer range, so check the database)" if low <= 0 else ""))
 
     # Scan flops and chains
-    flops = [inst for inst in block.getInsts()
-             if inst.getMaster().isSequential() and not inst.getMaster().isBlock()]
-    plain = [inst.getName() for inst in flops
-             if not inst.getMaster().getName().startswith(("sg13g2_sdf", "sg13g2_dllrq", "sg13g2_slgcp"))]
-    scan = [inst for inst in flops if inst.getMaster().getName().startswith("sg13g2_sdf")]
+    masters = [(inst, inst.getMaster().getName()) for inst in block.getInsts()]
+    plain = [inst.getName() for inst, master in masters if master.startswith("sg13g2_df")]
+    scan = [inst for inst, master in masters if master.startswith("sg13g2_sdf")]
     check("scan flops", not plain and scan, f"{len(scan)} scan flops, {len(plain)} flops without scan"
           + (f" ({', '.join(plain[:4])})" if plain else ""))
     lengths = []

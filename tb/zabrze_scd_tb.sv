@@ -24,6 +24,7 @@ module zabrze_scd_tb;
   localparam int PAT_ZERO = 1;
   localparam int PAT_TONES = 2;
   localparam int PAT_CONSTANT = 3;
+  localparam int PAT_RANGE = 4;
 
   // Clocks and resets
   real clk_period_ns = 8.695;
@@ -274,6 +275,20 @@ module zabrze_scd_tb;
         value_q = int'(hash[7:4]) - 8;
         return {value_q[7:0], value_i[7:0]};
       end
+      // Unit values next to full-scale bins, and a bin that alternates between the two by block
+      PAT_RANGE: begin
+        if (beat == 0)
+          return (frame % 8 == 0) ? 16'h0001 : 16'h0000;
+        if (beat == 1)
+          return {8'sd127, 8'sd127};
+        if (beat == 2)
+          return (frame % 8 == 3) ? 16'h0100 : 16'h0000;
+        if (beat == 5 && (frame / 8) % 2 == 1)
+          return {-8'sd127, 8'sd127};
+        if (beat == 5)
+          return (frame % 8 == 6) ? 16'h00FF : 16'h0000;
+        return 16'h0000;
+      end
       default:
         return hash[15:0];
     endcase
@@ -385,8 +400,8 @@ module zabrze_scd_tb;
     int mismatches;
     run_model(length);
     $display("[%0d ns] %s: reading plane and profile", $time, tag);
-    expect_read(BLOCKS, length, 32'h7FF, {tag, " BLOCKS"});
-    expect_read(DROPPED, {16'd0, model.dropped}, 32'hFFFF, {tag, " DROPPED"});
+    expect_read(BLOCKS, length, 32'hFFFFFFFF, {tag, " BLOCKS"});
+    expect_read(DROPPED, {16'd0, model.dropped}, 32'hFFFFFFFF, {tag, " DROPPED"});
     mismatches = 0;
     for (int address = 0; address < PAIRS; address++) begin
       ahb_read(PLANE0 + 13'(4 * address), data);
@@ -477,7 +492,7 @@ module zabrze_scd_tb;
     $display("FIGURE steady_from_ns %0d", completed_ns[2]);
     $display("FIGURE steady_to_ns %0d", completed_ns[12]);
     if (block_cycles > 600.0)
-      fail($sformatf("workload: %0.1f core cycles per block, the specification allows 600", block_cycles));
+      fail($sformatf("workload: %0.1f core cycles per block, over the specification's limit of 600", block_cycles));
     check_results(12, "workload");
   endtask
 
@@ -525,9 +540,15 @@ module zabrze_scd_tb;
     ahb_read(PLANE1 + 13'(4 * plane_address(20, 4)), data);
     if (data[31:16] == 0)
       fail("tones in bins 20 and 24: offset 4 holds no product at q = +1");
+
+    // Sums that meet addends 2^36 times larger or smaller, in the profile and across blocks
+    source_pattern = PAT_RANGE;
+    pause_stream();
+    source_frame = 0;
+    integrate(3, "wide dynamic range");
   endtask
 
-  // Bound on a plane cell after N equal addends, from the rounding analysis of the specification
+  // Bound on a plane cell after N equal addends
   function automatic real plane_bound(int blocks);
     real unit;
     real b;
@@ -1049,6 +1070,8 @@ module zabrze_scd_tb;
 
     // LENGTH range
     ahb_write(LENGTH, 7);
+    if (last_waits != 1)
+      fail($sformatf("LENGTH write took %0d wait states, one expected", last_waits));
     expect_error(LENGTH, 1'b1, 0, 3'd2, "LENGTH 0");
     expect_read(LENGTH, 7, 32'h7FF, "LENGTH after writing 0");
     expect_error(LENGTH, 1'b1, 1025, 3'd2, "LENGTH 1025");
@@ -1128,6 +1151,8 @@ module zabrze_scd_tb;
     // Interrupt and W1C
     note("checking irq and W1C");
     ahb_write(STATUS, 0);
+    if (last_waits != 0)
+      fail("STATUS write has wait states");
     expect_read(STATUS, DONE, 32'h7, "STATUS after writing 0");
     if (irq !== 1'b1)
       fail("irq fell after writing 0 to STATUS");
@@ -1153,7 +1178,6 @@ module zabrze_scd_tb;
   // Main sequence
 
   initial begin
-    longint watchdog_ns;
     model = new();
     void'($value$plusargs("test=%s", test_name));
     $display("zabrze_scd_tb: test %s, clk period %0.3f ns", test_name, clk_period_ns);
