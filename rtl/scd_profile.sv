@@ -95,9 +95,9 @@ module scd_profile (
     logic [5:0]  select_next;
     logic [4:0]  distance_next;
     logic [4:0]  distance_q;
-    (* keep *) logic [5:0] select_high_q;
-    (* keep *) logic [5:0] select_low_q;
-    (* keep *) logic [2:0] select_exp_q;
+    logic [5:0]  select_high_q;
+    logic [5:0]  select_low_q;
+    logic [2:0]  select_exp_q;
     logic [16:0] mantissa_big;
     logic [16:0] mantissa_small;
     logic [7:0]  exp_big;
@@ -210,12 +210,21 @@ module scd_profile (
       end
     end
 
-    // Register the selects in three copies.
-    // Each copy drives at most nine gates, which keeps buffer trees out of the loop; keep stops synthesis from merging them.
-    always_ff @(posedge clk) begin
+    // Register the selects in three copies, one for each group of at most nine gates.
+    // This keeps buffer trees out of the loop. The keep attribute stops synthesis from merging the copies.
+    (* keep *) always_ff @(posedge clk) begin
       select_high_q <= select_next;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
       select_low_q <= select_next;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
       select_exp_q <= select_next[2:0];
+    end
+
+    always_ff @(posedge clk) begin
       distance_q <= distance_next;
     end
 

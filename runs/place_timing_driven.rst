@@ -53,3 +53,25 @@ passed all 16 checks on this database (chains of 650 and 651 flops, 5,206 scan f
 latch).
 
 Not checked here: the clock tree, hold repair, detailed routing and sign-off.
+
+Global route
+------------
+
+``flow/global_route.tcl`` then routed the same database in 7 min 41 s::
+
+    Metal1           27416          6175           22.52%             1 /  0 /  1
+    Metal2          173280         79166           45.69%             0 /  1 / 18
+    Metal3          284484        112965           39.71%             2 /  0 / 12
+    Metal4          426360         69310           16.26%             0 /  1 / 174
+    Metal5          513045         69838           13.61%             4 /  0 / 54
+    TopMetal1          92408          6220            6.73%             1 /  1 / 47
+    Total          1516993        343674           22.65%             8 /  3 / 306
+    global_route: overflow corridor 0
+    global_route: overflow corner 0
+
+The corridor and the notch corner are clear, as the plan requires, but the block still has 306
+units of overflow. Widening the block buffer channels did not remove the hot spot at their east
+ends (x 770 to 778 um, y 1,245 to 1,325 um, up to 4 a cell). Timing on the global route estimate
+falls to -1.870 ns WNS and -97.5 ns TNS at the slow corner, and the worst paths now end at the
+block buffer column registers (``u_block_buffer/odd_column[18]``), whose nets detour around that
+hot spot. The profile loop reads -0.191 ns at slow and 4.890 ns at fast. Both are open.
