@@ -61,6 +61,42 @@ proc write_stage {stage} {
     puts "$stage: wrote $flow_build/$stage/$design.odb"
 }
 
+# Routing layers and global routing capacity
+# Metal1 carries the rails and most cell pins, so little of it is left to the global router.
+# TopMetal2 belongs to the chip grid.
+proc set_routing_capacity {} {
+    global sram_masters
+    set_routing_layers -signal Metal1-TopMetal1 -clock Metal3-TopMetal1
+    set_global_routing_layer_adjustment Metal1 0.8
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+    set_macro_extension 2
+
+    # Close Metal2 and Metal4 over the SRAMs
+    # Their obstructions leave slivers beside the supply pins that the global router counts as tracks,
+    # which the detailed router can't use. A strip of 8 um along the pin edge stays open.
+    set pin_edge 8.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x0 [microns [$box xMin]]
+        set y0 [microns [$box yMin]]
+        set x1 [microns [$box xMax]]
+        set y1 [microns [$box yMax]]
+        if {[$inst getOrient] eq "MX"} {
+            set y1 [expr {$y1 - $pin_edge}]
+        } else {
+            set y0 [expr {$y0 + $pin_edge}]
+        }
+        foreach layer {Metal2 Metal4} {
+            set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment 1.0
+        }
+    }
+}
+
 # Macros by master and instance pattern
 proc find_macro {pattern} {
     global sram_masters

@@ -7,9 +7,29 @@ load_stage pdn
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
+# Hold the placement blockages back from the global placer
+# It counts every blockage as fixed area inside the steering fence, which then shows a negative
+# utilization and diverges (GPL-0305). Rows are cut under the corridor and absent in the notch, so
+# the placer keeps out of both without them.
+set held_blockages {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend held_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft]]
+    odb::dbBlockage_destroy $blockage
+}
+
 # Global placement
 set place_density 0.62
 global_placement -density $place_density -routability_driven -timing_driven
+
+# Restore the blockages
+foreach held $held_blockages {
+    lassign $held x0 y0 x1 y1 soft
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    if {$soft} {
+        $blockage setSoft
+    }
+}
 
 # Stitch the scan chains by location
 source $flow_dir/scan_chains.tcl
@@ -25,13 +45,16 @@ if {[regexp {Warning|WARNING|unconstrained|no clock} $setup_log]} {
 }
 
 # Repair slew, capacitance and fanout
-repair_design
+# The margins leave room for nets that global routing makes longer than their placement estimate.
+repair_design -slew_margin 20 -cap_margin 20
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
 # Resize for setup at the slow corner
+# Setup reads about 0.6 ns worse once global routing replaces the placement estimate, so every path
+# is repaired to a 0.5 ns margin here, where repair is still cheap.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.5
 
 # Legalize
 # The global placer leaves a few cells in the notch and the corridor, up to several hundred um from the

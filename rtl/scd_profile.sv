@@ -94,7 +94,9 @@ module scd_profile (
     logic [16:0] start_mantissa_q;
     logic [5:0]  select_next;
     logic [4:0]  distance_next;
-    logic [4:0]  distance_q;
+    logic [4:0]  distance_high_q;
+    logic [4:0]  distance_low_q;
+    logic [4:0]  distance_sticky_q;
     logic [5:0]  select_high_q;
     logic [5:0]  select_low_q;
     logic [2:0]  select_exp_q;
@@ -142,14 +144,16 @@ module scd_profile (
     assign exp_big = ({8{select_exp_q[0]}} & addend_exp_q) | ({8{select_exp_q[1]}} & start_exp_q) | ({8{select_exp_q[2]}} & sum_exp_q);
 
     scd_profile_add u_add (
-      .mantissa_big   (mantissa_big),
-      .mantissa_small (mantissa_small),
-      .exp_big        (exp_big),
-      .distance       (distance_q),
-      .frac           (frac),
-      .hidden         (hidden),
-      .exponent       (exponent),
-      .carry          (carry)
+      .mantissa_big    (mantissa_big),
+      .mantissa_small  (mantissa_small),
+      .exp_big         (exp_big),
+      .distance_high   (distance_high_q),
+      .distance_low    (distance_low_q),
+      .distance_sticky (distance_sticky_q),
+      .frac            (frac),
+      .hidden          (hidden),
+      .exponent        (exponent),
+      .carry           (carry)
     );
 
     always_ff @(posedge clk) begin
@@ -210,7 +214,7 @@ module scd_profile (
       end
     end
 
-    // Register the selects in three copies, one for each group of at most nine gates.
+    // Register the selects and the distance in three copies each, one for each group of at most nine gates.
     // This keeps buffer trees out of the loop. The keep attribute stops synthesis from merging the copies.
     (* keep *) always_ff @(posedge clk) begin
       select_high_q <= select_next;
@@ -224,8 +228,16 @@ module scd_profile (
       select_exp_q <= select_next[2:0];
     end
 
-    always_ff @(posedge clk) begin
-      distance_q <= distance_next;
+    (* keep *) always_ff @(posedge clk) begin
+      distance_high_q <= distance_next;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      distance_low_q <= distance_next;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      distance_sticky_q <= distance_next;
     end
 
     // Pack the sum for write-back

@@ -4,7 +4,9 @@ module scd_profile_add (
   input  logic [16:0] mantissa_big,
   input  logic [16:0] mantissa_small,
   input  logic [7:0]  exp_big,
-  input  logic [4:0]  distance,
+  input  logic [4:0]  distance_high,
+  input  logic [4:0]  distance_low,
+  input  logic [4:0]  distance_sticky,
   output logic [15:0] frac,
   output logic        hidden,
   output logic [7:0]  exponent,
@@ -21,11 +23,13 @@ module scd_profile_add (
   logic        round_low;
   logic        round_high;
 
-  // Align the smaller operand, keeping a guard bit and a sticky bit
-  assign aligned = {mantissa_small, 1'b0} >> distance;
+  // Align the smaller operand, keeping a guard bit and a sticky bit.
+  // Each half of the shifter and the sticky mask has its own copy of the distance to limit fanout.
+  assign aligned[17:9] = 9'(({mantissa_small, 1'b0} >> distance_high) >> 9);
+  assign aligned[8:0] = 9'({mantissa_small, 1'b0} >> distance_low);
   assign small_int = aligned[17:1];
   assign guard = aligned[0];
-  assign sticky = |(mantissa_small & 17'(((19'd1 << distance) - 19'd1) >> 1));
+  assign sticky = |(mantissa_small & 17'(((19'd1 << distance_sticky) - 19'd1) >> 1));
 
   // Form the sum and the sum plus one together
   scd_compound_add #(

@@ -25,6 +25,20 @@ module zabrze_scd_tb;
   localparam int PAT_TONES = 2;
   localparam int PAT_CONSTANT = 3;
   localparam int PAT_RANGE = 4;
+  localparam int PAT_CORNERS = 5;
+
+  // Frames 0 and 4 of bins 1 to 30 for the rounding corners, {frame 4, frame 0}. Against the
+  // constant 68 - 122j in bins 0 and 31, each bin gives a power whose P16 or P24 conversion has its
+  // guard bit set and exactly one sticky bit, or a tie, at q = 0 and -2 (bins 1 to 16) or at q = -1
+  // and +1 (bins 17 to 30).
+  localparam logic [31:0] CORNER_BINS[1:30] = '{
+    32'h398A3A8A, 32'h1D871D87, 32'h22812281, 32'h34863486, 32'h07840785, 32'h0E890F8A, 32'h3B873B87,
+    32'hFD84FE84, 32'h23822383, 32'h2C8E2D8E, 32'h29812981, 32'h1B811B81, 32'h12811281, 32'hF681F782,
+    32'h39813A82, 32'hFA81FA81, 32'hC7763A8A, 32'hE3791D87, 32'hDE7F2281, 32'hCC7A3486, 32'hF97C0785,
+    32'hF2770F8A, 32'hC5793B87, 32'h037CFE84, 32'hDD7E2383, 32'hD4722D8E, 32'hD77F2981, 32'hE57F1B81,
+    32'hEE7F1281, 32'h0A7FF782
+  };
+  localparam logic [15:0] CORNER_REFERENCE = 16'h8644;
 
   // Clocks and resets
   real clk_period_ns = 8.695;
@@ -275,18 +289,35 @@ module zabrze_scd_tb;
         value_q = int'(hash[7:4]) - 8;
         return {value_q[7:0], value_i[7:0]};
       end
-      // Unit values next to full-scale bins, and a bin that alternates between the two by block
+      // Unit values in frame 0 of each block around full-scale tones, so that the profile sums of
+      // every q meet addends 2^34 times larger or smaller, and a bin that is full scale in odd blocks
       PAT_RANGE: begin
-        if (beat == 0)
-          return (frame % 8 == 0) ? 16'h0001 : 16'h0000;
-        if (beat == 1)
-          return {8'sd127, 8'sd127};
-        if (beat == 2)
-          return (frame % 8 == 3) ? 16'h0100 : 16'h0000;
         if (beat == 5 && (frame / 8) % 2 == 1)
           return {-8'sd127, 8'sd127};
-        if (beat == 5)
-          return (frame % 8 == 6) ? 16'h00FF : 16'h0000;
+        case (beat)
+          1: value_i = 0;
+          23: value_i = 1;
+          25: value_i = 7;
+          27: value_i = 6;
+          30: value_i = 0;
+          default: value_i = -1;
+        endcase
+        if (value_i >= 0) begin
+          value_q = 127 * cosine8(value_i * frame - 2) / 1000;
+          value_i = 127 * cosine8(value_i * frame) / 1000;
+          return {value_q[7:0], value_i[7:0]};
+        end
+        if (frame % 8 != 0)
+          return 16'h0000;
+        return beat[0] ? 16'h0100 : 16'h0001;
+      end
+      PAT_CORNERS: begin
+        if (beat == 0 || beat == 31)
+          return CORNER_REFERENCE;
+        if (frame % 8 == 0)
+          return CORNER_BINS[beat][15:0];
+        if (frame % 8 == 4)
+          return CORNER_BINS[beat][31:16];
         return 16'h0000;
       end
       default:
@@ -541,11 +572,17 @@ module zabrze_scd_tb;
     if (data[31:16] == 0)
       fail("tones in bins 20 and 24: offset 4 holds no product at q = +1");
 
-    // Sums that meet addends 2^36 times larger or smaller, in the profile and across blocks
+    // Sums that meet addends 2^34 times larger or smaller, in the profile and across blocks
     source_pattern = PAT_RANGE;
     pause_stream();
     source_frame = 0;
     integrate(3, "wide dynamic range");
+
+    // Guard, sticky and tie cases of the P16 and P24 conversions
+    source_pattern = PAT_CORNERS;
+    pause_stream();
+    source_frame = 0;
+    integrate(1, "rounding corners");
   endtask
 
   // Bound on a plane cell after N equal addends
