@@ -147,40 +147,14 @@ foreach inst [$block getInsts] {
 }
 
 # Block the corridor against the notch
-# The strip between the block buffer and the corridor stays open so that the channel mouths can
-# spread their buses before the turn south.
+# The buses need about 125 um, so the rest of the space east of the block buffer is left as a strip
+# for the operand steering, which the placement stage puts there.
 set corridor_width 135.0
-set strip_x0 [expr {$core_x0 + $bb_width + $halo}]
 set corridor_x0 [expr {round(($core_notch_x - $corridor_width) / $site_width) * $site_width}]
 set corridor [list $corridor_x0 $core_notch_y $core_notch_x $core_y1]
 create_blockage -region $corridor
 puts [format "floorplan: corridor %.2f um wide, x %.2f to %.2f, y %.2f to %.2f" \
     [expr {$core_notch_x - $corridor_x0}] $corridor_x0 $core_notch_x $core_notch_y $core_y1]
-
-# Fence the operand steering into the strip
-# Left free, the placer packs u_steer into the odd channel, and its 256 operand bits then cross
-# u_bb_o1 on TopMetal1, where global routing overflows. The fence is exclusive, so the strip keeps
-# its spare area for the buses.
-set steer_region [odb::dbRegion_create $block steer_fence]
-$steer_region setRegionType EXCLUSIVE
-odb::dbBox_create $steer_region [expr {round($strip_x0 * $dbu)}] [expr {round($core_notch_y * $dbu)}] \
-    [expr {round($corridor_x0 * $dbu)}] [expr {round($core_y1 * $dbu)}]
-set steer_group [odb::dbGroup_create $steer_region steer_fence]
-set steer_area 0.0
-foreach inst [$block getInsts] {
-    if {[string match u_steer/* [$inst getName]]} {
-        $steer_group addInst $inst
-        set master [$inst getMaster]
-        set steer_area [expr {$steer_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    }
-}
-set strip_area [expr {($corridor_x0 - $strip_x0) * ($core_y1 - $core_notch_y)}]
-if {$steer_area == 0.0} {
-    stage_fail "no u_steer cells found for the fence"
-}
-puts [format "floorplan: steering fence x %.2f to %.2f, %d cells, %.0f of %.0f um2 (%.1f%%)" \
-    $strip_x0 $corridor_x0 [llength [$steer_group getInsts]] $steer_area $strip_area \
-    [expr {100.0 * $steer_area / $strip_area}]]
 
 # Block the notch
 # The global placer spreads cells over the bounding box of the core, so the notch needs a hard blockage.
@@ -188,31 +162,6 @@ create_blockage -region [list $core_notch_x $core_notch_y $core_x1 $core_y1]
 
 # Cut rows under macros and halos
 cut_rows -halo_width_x $halo -halo_width_y $halo
-
-# Cut the rows under the corridor
-# The placement stage holds the blockages back from the global placer, so the rows alone must keep
-# cells out of the corridor meanwhile.
-set corridor_x0_dbu [expr {round($corridor_x0 * $dbu)}]
-set corridor_y0_dbu [expr {round($core_notch_y * $dbu)}]
-set cut 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] < $corridor_y0_dbu || [$box xMax] <= $corridor_x0_dbu} {
-        continue
-    }
-    lassign [$row getOrigin] x y
-    set name [$row getName]
-    set site [$row getSite]
-    set orient [$row getOrient]
-    set spacing [$row getSpacing]
-    set sites [expr {($corridor_x0_dbu - $x) / $spacing}]
-    odb::dbRow_destroy $row
-    if {$sites > 0} {
-        odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
-    }
-    incr cut
-}
-puts "floorplan: $cut rows cut at the corridor"
 
 # Place pins along an edge segment, one track pitch multiple apart
 proc place_pin_row {names layer edge from to} {

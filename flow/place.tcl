@@ -7,29 +7,63 @@ load_stage pdn
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
-# Hold the placement blockages back from the global placer
-# It counts every blockage as fixed area inside the steering fence, which then shows a negative
-# utilization and diverges (GPL-0305). Rows are cut under the corridor and absent in the notch, so
-# the placer keeps out of both without them.
-set held_blockages {}
+# Find the strip between the block buffer and the corridor
+set corridor_x0 ""
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    lappend held_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft]]
-    odb::dbBlockage_destroy $blockage
+    if {![$blockage isSoft] && ![$blockage isSystemReserved] && ($corridor_x0 eq "" || [$box xMin] < $corridor_x0)} {
+        set corridor_x0 [$box xMin]
+        set strip_y0 [$box yMin]
+        set strip_y1 [$box yMax]
+    }
 }
+set strip_x0 [[[find_macro *u_bb_e0*] getBBox] xMax]
+set strip_x0 [expr {$strip_x0 + round(5.0 * [$block getDbUnitsPerMicron])}]
+set strip_x1 $corridor_x0
+
+# Keep the strip free during global placement
+set strip_blockage [odb::dbBlockage_create $block $strip_x0 $strip_y0 $strip_x1 $strip_y1]
 
 # Global placement
 set place_density 0.62
 global_placement -density $place_density -routability_driven -timing_driven
+odb::dbBlockage_destroy $strip_blockage
 
-# Restore the blockages
-foreach held $held_blockages {
-    lassign $held x0 y0 x1 y1 soft
-    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-    if {$soft} {
-        $blockage setSoft
+# Move the operand steering into the strip
+# The placer packs u_steer into the odd block buffer channel, and its 256 operand bits then cross
+# u_bb_o1 on TopMetal1, where global routing overflows. Its cells are mapped into the strip keeping
+# their relative order, so the buses leave through the channel mouths and the strip. OpenROAD's
+# fence regions can't be used here, because the global placer counts the notch as fixed area inside
+# every region and diverges (GPL-0305).
+set steer {}
+foreach inst [$block getInsts] {
+    if {[string match u_steer/* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend steer [list $inst $x $y]
     }
 }
+if {[llength $steer] == 0} {
+    stage_fail "no u_steer cells found"
+}
+set xs [lsort -integer [lmap entry $steer {lindex $entry 1}]]
+set ys [lsort -integer [lmap entry $steer {lindex $entry 2}]]
+set from_x0 [lindex $xs 0]
+set from_x1 [expr {max([lindex $xs end], $from_x0 + 1)}]
+set from_y0 [lindex $ys 0]
+set from_y1 [expr {max([lindex $ys end], $from_y0 + 1)}]
+set edge [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+set to_x0 [expr {$strip_x0 + $edge}]
+set to_x1 [expr {$strip_x1 - $edge}]
+set to_y0 [expr {$strip_y0 + $edge}]
+set to_y1 [expr {$strip_y1 - $edge}]
+foreach entry $steer {
+    lassign $entry inst x y
+    set new_x [expr {round($to_x0 + double($x - $from_x0) / ($from_x1 - $from_x0) * ($to_x1 - $to_x0))}]
+    set new_y [expr {round($to_y0 + double($y - $from_y0) / ($from_y1 - $from_y0) * ($to_y1 - $to_y0))}]
+    $inst setLocation $new_x $new_y
+}
+puts [format "place: moved %d u_steer cells from x %.0f to %.0f, y %.0f to %.0f into the strip" [llength $steer] \
+    [microns $from_x0] [microns $from_x1] [microns $from_y0] [microns $from_y1]]
 
 # Stitch the scan chains by location
 source $flow_dir/scan_chains.tcl

@@ -14,7 +14,7 @@ package scd_model_pkg;
   typedef logic [127:0] plane_value_t;
   typedef logic [287:0] profile_value_t;
 
-  // Rounding helpers
+  // Rounding steps
 
   function automatic longint twiddle_round(longint value);
     longint product;

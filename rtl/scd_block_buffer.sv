@@ -162,11 +162,11 @@ module scd_block_buffer (
 
   // Check one access per macro per cycle
   for (genvar b = 0; b < 4; b++) begin : gen_check
-    single_access: assert property (@(posedge clk) !(bank_read[b] && bank_write[b]));
+    single_access: assert property (@(posedge clk) disable iff (!rst_n) !(bank_read[b] && bank_write[b]));
   end
 
   // Check the stall and the queue bound
-  stall_respected: assert property (@(posedge clk) !(stall && (rd_even || rd_odd)));
-  queue_bounded: assert property (@(posedge clk) !(count[2] && wr_valid && !grant));
+  stall_respected: assert property (@(posedge clk) disable iff (!rst_n) !(stall && (rd_even || rd_odd)));
+  queue_bounded: assert property (@(posedge clk) disable iff (!rst_n) !(count[2] && wr_valid && !grant));
 
 endmodule

@@ -343,6 +343,6 @@ module scd_pair_sequencer #(
     end
   end
 
-  pairs_per_block: assert property (@(posedge clk) !block_end || (pair_count == 9'd506));
+  pairs_per_block: assert property (@(posedge clk) disable iff (!rst_n) !block_end || (pair_count == 9'd506));
 
 endmodule

@@ -108,8 +108,8 @@ module scd_plane_accum (
   assign rd_data = bank_q[2] ? rdata_1_q : rdata_0_q;
 
   // Check port usage
-  read_port_exclusive: assert property (@(posedge clk) !(engine_read && rd_en));
-  same_word_collision: assert property (@(posedge clk)
+  read_port_exclusive: assert property (@(posedge clk) disable iff (!rst_n) !(engine_read && rd_en));
+  same_word_collision: assert property (@(posedge clk) disable iff (!rst_n)
     !(valid_q[2] && (read_en_0_q || read_en_1_q) && addr_q[2] == read_addr_q));
 
 endmodule

@@ -328,8 +328,8 @@ module scd_profile (
   // Check port usage
   assign engine_requests = {valid_q & last_q, second_write_q, prefetch_q[1:0]};
 
-  engine_accesses_exclusive: assert property (@(posedge clk)
+  engine_accesses_exclusive: assert property (@(posedge clk) disable iff (!rst_n)
     (engine_requests & (engine_requests - 4'd1)) == 4'd0);
-  readout_when_idle: assert property (@(posedge clk) !(rd_en && engine_access));
+  readout_when_idle: assert property (@(posedge clk) disable iff (!rst_n) !(rd_en && engine_access));
 
 endmodule

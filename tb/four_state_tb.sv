@@ -201,6 +201,8 @@ module four_state_tb;
     logic [31:0] data;
     int waited;
 
+    $timeformat(-9, 1, " ns", 0);
+
     // Assert both resets with a falling edge before the first clock edge
     #1;
     rst_n = 1'b0;
