@@ -13,6 +13,9 @@ all: place
 include flow/synth.mk
 include flow/pnr.mk
 
+# Own checks beside sign-off
+include flow/checks.mk
+
 # Sign-off checks that need only the sources
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -39,7 +42,9 @@ ci:
 
 # Whole sign-off from a clean checkout
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

@@ -7,10 +7,21 @@ requirements and working concrete cases through it: ordinary operation,
 limits and errors, mode changes, and the area, timing and routing budgets.
 Rows DR-1 to DR-14 are the findings of that review of the plan. Rows R2-1 to
 R2-4 were found later by the same kind of reading, in the reset and restart
-cases. Every fix is part of the Zabrze-SCD specification.
+cases. Row B-1 was not found by review. The testbench's both_resets run
+found it in an earlier version of the AHB slave, and its fix changed the
+slave's synchronizers, so it is kept here with the others. Every fix is part
+of the Zabrze-SCD specification.
 
-The last column names the bench run, RTL assertion or flow run that covers
-the row. A row marked "planned" is not yet covered by a run that has passed.
+The last column names the testbench run (test=...), RTL assertion or run
+record that covers the row. "Passed in" a testbench run means that the run
+passes on the current RTL, with every RTL assertion compiled in. "Passed in"
+a run record means that the record shows the result. Where a result is
+still open, the row says so.
+
+Several later changes of the implementation have not had this review: the
+lanes moved inside ``scd_frame_dft``, the Booth lane multipliers, the copied
+select and distance registers of the profile loop, and the steering strip
+with the 135 um corridor. They must get it before the RTL is frozen.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +39,8 @@ the row. A row marked "planned" is not yet covered by a run that has passed.
        pairs and plane words 0 to 31 stayed unwritten.
      - high
      - Offset 0 reads one column per pair and steers it to both operands.
-     - Planned: test=tones (single-bin tone), assertion "507 pairs per
-       block"
+     - Passed in test=tones (tone in bin 9, every word against the model).
+       Assertion ``pairs_per_block`` held in all nine bench runs.
    * - DR-2
      - Bank conflict at the start of even offsets
      - With odd offsets walked upward, pair (31 - d, 31) read all four banks
@@ -39,8 +50,10 @@ the row. A row marked "planned" is not yet covered by a run that has passed.
      - medium
      - Odd offsets walk k downward and end on (0, d). Column 0 stays in the
        hold register as the start of chain 0.
-     - Planned: assertion "one access per macro port per cycle", test=tones
-       (bins 0 and 2 at word 63), test=workload (block_cycles)
+     - Passed in test=tones (tones in bins 0 and 2 at word 63) and
+       test=workload (532.2 cycles per block). Assertions ``single_access``,
+       ``stall_respected`` and ``strobes_exclusive`` held in all nine bench
+       runs.
    * - DR-3
      - Profile never cleared
      - Block 0 loaded its starting sums from ``u_prof``, which holds unknown
@@ -49,7 +62,9 @@ the row. A row marked "planned" is not yet covered by a run that has passed.
      - high
      - The first block of every integration writes plane and profile without
        reading the stored values.
-     - Planned: test=restart (second integration with a zero stream)
+     - Passed in test=restart (zero stream right after an integration) and
+       in the run record "Four-state reset simulation" (all 104 profile words
+       known after the first integration).
    * - DR-4
      - Slot ownership and idle behaviour undefined
      - With length 4 and the stream running, ingest filled both slots after
@@ -59,7 +74,8 @@ the row. A row marked "planned" is not yet covered by a run that has passed.
      - A full flag per slot. Idle ingest keeps ``s_axis_tready`` high and
        discards. START clears slots and staging and begins with the next
        complete frame.
-     - Planned: test=restart (pattern change, idle with the stream offered)
+     - Passed in test=restart (20,000 idle cycles with ``s_axis_tready``
+       checked, then pattern B alone at lengths 1 and 3).
    * - DR-5
      - DONE could precede the last writes
      - DONE at the last pair's issue let a polling read reach plane word 506
@@ -69,7 +85,8 @@ the row. A row marked "planned" is not yet covered by a run that has passed.
      - medium
      - The engine stops after the last block and sets DONE after its last
        plane write and profile write-back.
-     - Planned: test=ahb (reads in the first cycle after DONE)
+     - Passed in test=ahb (plane word 506 and profile words 100 to 103 read
+       right after DONE).
    * - DR-6
      - Bin order of the stream not stated
      - A signal at 8 samples per symbol shows its feature at offset 4 in
@@ -77,7 +94,7 @@ the row. A row marked "planned" is not yet covered by a run that has passed.
      - medium
      - Beats arrive in ascending frequency, beat b at (b - 16)/32 of the
        sample rate.
-     - Planned: test=tones (offset order)
+     - Passed in test=tones (tones 11 and 4 bins apart, read at their offsets).
    * - DR-7
      - Long integrations stall the plane sums
      - With a 10-bit fraction a cell of constant power stops growing at 2,048
@@ -85,8 +102,8 @@ the row. A row marked "planned" is not yet covered by a run that has passed.
      - medium
      - Length is limited to 1 to 1,024 blocks and the rounding error there is
        stated.
-     - Planned: test=long (length 1,024, rounding bound), test=ahb (LENGTH
-       out of range)
+     - Passed in test=long (1,024 blocks, largest error 0.1195 against a bound
+       of 0.2985) and test=ahb (LENGTH 0 and 1,025 give ERROR).
    * - DR-8
      - Orders that the bit-exact model depends on
      - Profile sums in chain order differ in the last bits from sums in k
@@ -94,8 +111,8 @@ the row. A row marked "planned" is not yet covered by a run that has passed.
        half-column turns q into -q.
      - low
      - The issue order and the frame order in a half-column are fixed.
-     - Planned: model comparison in every bench run, test=tones (offset
-       order)
+     - Passed in all nine bench runs, each of which compares all 1,118 result
+       words with the model.
    * - DR-9
      - A synchronized ``hresetn`` lost transfers
      - With a two-flop release, the transfers of the first two ``hclk``
@@ -104,7 +121,8 @@ the row. A row marked "planned" is not yet covered by a run that has passed.
      - high
      - ``hresetn`` is used as AMBA delivers it, released on an ``hclk``
        edge, with recovery and removal timed.
-     - Planned: test=fabric_reset
+     - Passed in test=fabric_reset (LENGTH written in the first address phase
+       after release reads back).
    * - DR-10
      - A malformed frame corrupted the staged frames
      - A frame ending at beat 19 left 20 words in the staging register. Every
@@ -113,7 +131,8 @@ the row. A row marked "planned" is not yet covered by a run that has passed.
      - high
      - A malformed frame drops the whole block, staging refills from the
        next frame and DROPPED counts it. The model does the same.
-     - Planned: test=framing
+     - Passed in test=framing (20-beat frames at frames 1, 3, 7 and 20, a
+       40-beat frame at frame 5, five blocks dropped, against the model).
    * - DR-11
      - A core reset left software waiting
      - A core reset in block 5 of an integration of 16 stopped the engine
@@ -122,7 +141,9 @@ the row. A row marked "planned" is not yet covered by a run that has passed.
      - medium
      - ABORTED and ``irq`` on a core reset during an integration. ERROR for
        START and for plane and profile accesses while the core is in reset.
-     - Planned: test=core_reset
+     - Passed in test=core_reset (10-cycle reset in block 5 of 16, ERROR for
+       START during it and in the first cycle after it, ABORTED and ``irq``,
+       then 16 blocks against the model).
    * - DR-12
      - The column buses had no route through the corner
      - Over a macro only Metal5 and TopMetal1 are free, and 256 bits need
@@ -134,7 +155,11 @@ the row. A row marked "planned" is not yet covered by a run that has passed.
        Metal2 and Metal4, which cross macros only on Metal5. TopMetal1 is
        left to the straps. The profile macro moved beside the plane pair and
        ingest below the block buffer.
-     - Planned: global route of the placed design, CI floorplan check
+     - Passed in the run records "First global route" and "Timing-driven
+       placement" (overflow 0 in the corridor and the corner, 234 and 306
+       elsewhere), and the floorplan check in the second. Both ran before the
+       steering strip and the 135 um corridor, which have no record yet. The
+       flow still lets signals use TopMetal1 between the straps.
    * - DR-13
      - The profile loop had about 1 ns less than planned
      - Clock to Q of 0.40 ns, setup of 0.38 ns, 260 ps of uncertainty and 5%
@@ -144,7 +169,9 @@ the row. A row marked "planned" is not yet covered by a run that has passed.
      - The exponent difference is computed a cycle early against both
        possible next exponents, and add and round are merged in a compound
        adder.
-     - Planned: profile alone at placement (runs record profile_alone)
+     - Passed in the run record "Profile unit placed alone" (+0.694 ns). In the
+       full design the record "Timing-driven placement" gives +0.757 ns at
+       placement and -0.191 ns after global route, so closure is open.
    * - DR-14
      - The example outline missed 52%, and the cell estimate may be low
      - The example L of 2.079 mm² gave 53.6%. Counting the registers of the
@@ -153,7 +180,9 @@ the row. A row marked "planned" is not yet covered by a run that has passed.
      - low
      - The outline is set from the measured synthesis area. The datapath uses
        three-multiplier complex products, squarers and a pruned transform.
-     - Planned: CI floorplan check (utilization over the L)
+     - Measured in the run record "First synthesis" at 50,325 cells, 57% above
+       the plan and inside the limit of 64,000. The floorplan check passed at
+       54.8% over the L in "Timing-driven placement".
    * - R2-1
      - START while the engine is still finishing a block
      - A START that arrived while a block was still in the engine, after a
@@ -161,7 +190,8 @@ the row. A row marked "planned" is not yet covered by a run that has passed.
      - high
      - The start stays pending in the core until the block and its
        write-backs have drained. The old integration's DONE is suppressed.
-     - Planned: test=restart (start while busy), test=fabric_reset
+     - Passed in test=restart (START while busy) and test=fabric_reset (START
+       in the first cycle after release).
    * - R2-2
      - The fabric could miss a short core reset
      - A ``rst_n`` pulse between two ``hclk`` edges could pass unseen, so
@@ -170,7 +200,8 @@ the row. A row marked "planned" is not yet covered by a run that has passed.
      - ``rst_n`` asynchronously sets a sticky flag that passes through two
        ``hclk`` flops not reset by ``rst_n`` and is cleared after the fabric
        has seen it.
-     - Planned: test=core_reset (short pulse)
+     - Passed in test=core_reset (5 ns pulse between ``hclk`` edges with a
+       BLOCKS read in flight).
    * - R2-3
      - An old acknowledge could complete a new read
      - After a fabric reset during a core read, the late acknowledge of that
@@ -179,7 +210,8 @@ the row. A row marked "planned" is not yet covered by a run that has passed.
      - The handshake is realigned before the first core access. The core
        drops the old request and the fabric waits until it sees the
        acknowledge low.
-     - Planned: test=fabric_reset (plane read in flight at the reset)
+     - Passed in test=fabric_reset (plane read in flight at the reset, then two
+       reads against the model).
    * - R2-4
      - Plane readout during an integration undefined
      - A plane or profile read while the engine was running had no defined
@@ -187,4 +219,19 @@ the row. A row marked "planned" is not yet covered by a run that has passed.
      - medium
      - ERROR from an accepted START until the engine has drained, decided by
        the core.
-     - Planned: test=ahb (accesses against the running engine)
+     - Passed in test=ahb (PLANE0, PLANE1 and PROFILE reads during an
+       integration give ERROR).
+   * - B-1
+     - The fabric lost the core reset across a fabric reset
+     - Both resets were asserted in block 2 of an integration of 4. With
+       ``hresetn`` released first, a START in the first address phase was
+       answered OKAY while the core was still in reset, and STATUS then
+       showed a stale ABORTED. With ``rst_n`` released 30 cycles earlier,
+       the core reset was reported two cycles after the ``hresetn`` release
+       and aborted the START taken in the first cycle.
+     - high
+     - The fabric's synchronizers of core signals take no reset, and the
+       held request and response data lost theirs, so the fabric keeps
+       following the core through a fabric reset.
+     - Passed in test=both_resets (both release orders, START in the first
+       address phase, results against the model).

@@ -56,11 +56,12 @@ with ``s_axis_tlast`` high on beat 31 only.
 ==========================================  ===================================================
 State of the block                          ``s_axis_tready``
 ==========================================  ===================================================
-Core in reset, and a few cycles after it    low
 No integration running                      high, every beat is discarded
 Integration running, a slot free            high
 Integration running, both slots full        low from the first beat of frame 3 of the next
                                             block until a slot is free
+Core in reset                               low until the third ``clk`` edge after ``rst_n``
+                                            rises
 ==========================================  ===================================================
 
 Framing
@@ -80,44 +81,52 @@ TLAST before beat 31 (early)                Block in progress dropped, next bloc
 No TLAST on beat 31 (long)                  Frame runs on until its TLAST, block in progress
                                             dropped, next block starts after that TLAST
 Any frame while no integration runs         Discarded, nothing counted
-Frame in flight when an integration ends    Discarded
+Frame after the integration has its blocks  Discarded, nothing counted
+Rest of a frame cut by a core reset         Early, and the first block is dropped, if a START
+                                            takes effect before its first beat is accepted
 ==========================================  ===================================================
 
 Every dropped block increments DROPPED. The counter has 16 bits, wraps, and
-is cleared when a start takes effect in the core.
+is cleared when a start takes effect in the core. A block that ingest is
+still assembling when STOP, a pending START or a fabric reset arrives is
+abandoned without being counted.
 
 AHB-Lite slave
 ==============
 
 The slave takes a transfer when ``hsel`` and ``hready`` are high and
-``htrans`` is NONSEQ or SEQ. IDLE and BUSY transfers get a zero-wait OKAY.
-Only word transfers (``hsize`` = 2) at word-aligned addresses are accepted.
+``htrans`` is NONSEQ or SEQ. IDLE and BUSY transfers get a zero-wait OKAY,
+and a transfer with ``hsel`` low is ignored. Only word transfers (``hsize`` =
+2) at word-aligned addresses are accepted.
 
-=============================================  =============================================
-Access                                         Response
-=============================================  =============================================
-Read of CTRL, LENGTH or STATUS                 OKAY with no wait state
-Write of STATUS                                OKAY with no wait state
-Write of LENGTH or CTRL                        One wait state, then OKAY or ERROR
-Write of CTRL with START or STOP set           Waits until the command is handed to the
-                                               core, then OKAY or ERROR
-BLOCKS, DROPPED, PROFILE, PLANE0, PLANE1       Several wait states, then OKAY or ERROR
-Address, size or write-access error            Two-cycle ERROR at once
-IDLE or BUSY transfer                          OKAY with no wait state
-=============================================  =============================================
+``hreadyout``, ``hresp``, ``hrdata`` and ``irq`` come straight from
+registers. A path from an input port to an output port could not meet the
+two 10 ns port budgets in one 20 ns cycle, so any response that depends on
+``hwdata`` costs one wait state.
 
-LENGTH and CTRL writes take one wait state because the range check and the
-command need ``hwdata``, which arrives in the data phase. Commands and core
-reads share one four-phase request and acknowledge into the core domain, so
-they reach the core in the order you issue them. A CTRL write with START or
-STOP set waits until the previous handshake has completed.
+==================================================  ==================================================
+Access                                              Wait states, then response
+==================================================  ==================================================
+Read of CTRL, LENGTH or STATUS                      none, OKAY
+Write of STATUS                                     none, OKAY
+Write of LENGTH                                     one, then OKAY or ERROR
+Write of CTRL                                       one, then OKAY or ERROR, and more while an earlier
+                                                    command or core read holds the handshake
+Read of BLOCKS, DROPPED, PLANE0, PLANE1, PROFILE    several, then OKAY or ERROR
+IDLE or BUSY transfer                               none, OKAY
+==================================================  ==================================================
 
-The number of wait states of a core access depends on the phase of the two
-clocks, so a testbench must not expect a fixed count. An ERROR response
-holds ``hresp`` high for two cycles with ``hreadyout`` low in the first and
-high in the second, and leaves every register unchanged. ``hrdata`` is
-defined only in the last cycle of an OKAY read, and unused bits read as
-zero.
+Commands and core reads share one four-phase request and acknowledge into
+the core domain, so they reach the core in the order you issue them. A CTRL
+write with START or STOP set completes once its command is posted, and the
+command then crosses to the core in the background. A later command or core
+read waits with ``hreadyout`` low until that handshake has completed.
+
+The number of wait states of a core read depends on the phase of the two
+clocks, so a testbench must not expect a fixed count. The first plane read
+after a core reset took 8 in the ``core_reset`` run of the testbench.
+``hrdata`` is defined only in the last cycle of an OKAY read, and unused bits
+read as zero.
 
 While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` is low.
 
@@ -196,24 +205,66 @@ yourself.
 The core takes LENGTH together with the START, so a LENGTH write during an
 integration affects only the next one.
 
-ERROR cases
------------
+A STATUS read returns the value that the register takes at the end of its
+address phase. A read whose address phase follows a W1C write therefore
+returns the cleared value. CORE_RESET reads 1 from two or three ``hclk``
+edges after ``rst_n`` falls until three to five ``hclk`` cycles after it
+rises.
 
-A transfer ends with ERROR in each of these cases:
+ERROR responses
+---------------
 
-* an address that is not in the map, including plane words 507 to 511,
-  profile words 104 and above and unaligned addresses,
-* ``hsize`` other than word,
-* a write to BLOCKS, DROPPED, PROFILE, PLANE0 or PLANE1,
-* a LENGTH write of 0 or of a value above 1,024 (all 32 bits of ``hwdata``
-  are compared),
-* a CTRL write with START set while the core is in reset,
-* any access to PROFILE, PLANE0, PLANE1, BLOCKS or DROPPED while the core is
-  in reset,
-* any access to PROFILE, PLANE0 or PLANE1 while the engine is busy. Busy
-  runs from an accepted START until the engine has drained, and includes a
-  pending start and the drain after a fabric reset. The core makes this
-  decision in the handshake.
+An ERROR response holds ``hresp`` high for two cycles, with ``hreadyout``
+low in the first and high in the second, and leaves every register
+unchanged. When the error is decided sets how many wait states come before
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 54 20
+
+   * - Decided
+     - Case
+     - Wait states
+   * - In the address phase
+     - An address that is not in the map, including plane words 507 to 511,
+       profile words 104 and above and unaligned addresses.
+     - none
+   * - In the address phase
+     - ``hsize`` other than word.
+     - none
+   * - In the address phase
+     - A write to BLOCKS, DROPPED, PROFILE, PLANE0 or PLANE1.
+     - none
+   * - In the address phase
+     - Any access to BLOCKS, DROPPED, PROFILE, PLANE0 or PLANE1 while
+       CORE_RESET reads 1.
+     - none
+   * - With ``hwdata``
+     - A LENGTH write of 0 or of a value above 1,024. All 32 bits of
+       ``hwdata`` are compared.
+     - one
+   * - With ``hwdata``
+     - A CTRL write with START or STOP set while CORE_RESET reads 1.
+     - one
+   * - While waiting for the handshake
+     - A CTRL write with START or STOP set that is still waiting when the core
+       enters reset.
+     - several
+   * - In the handshake
+     - A PROFILE, PLANE0 or PLANE1 read while the engine is busy. Busy runs
+       from an accepted START until the engine has drained, and includes a
+       pending start and the drain after a fabric reset. The core makes this
+       decision.
+     - several
+   * - In the handshake
+     - Any core read in flight when the core enters reset.
+     - several
+
+A CTRL write with START or STOP set while the core is in reset ends with
+ERROR and does nothing, because no port accepts a command while the logic
+behind it is in reset. A CTRL write with neither bit set is answered OKAY
+after one wait state and does nothing.
 
 Readout
 =======
@@ -247,8 +298,10 @@ abort their contents are undefined.
 Interrupt
 =========
 
-``irq`` is DONE or ABORTED, as a level on ``hclk``. It falls when you clear
-both bits, and it is low while ``hresetn`` is asserted.
+``irq`` is DONE or ABORTED, as a level on ``hclk``. It is a register that
+changes on the same ``hclk`` edge as those two bits, so it falls when you
+clear both. It is low while ``hresetn`` is asserted, and a core reset with no
+integration running leaves it unchanged.
 
 Requests that meet
 ==================
@@ -266,10 +319,10 @@ Engine and readout
 
    * - Case
      - Outcome
-   * - PLANE0, PLANE1 or PROFILE access while the engine is busy
+   * - PLANE0, PLANE1 or PROFILE read while the engine is busy
      - ERROR. This includes a read issued right after the START is accepted.
    * - CTRL, LENGTH or STATUS access while the engine is busy
-     - Normal response with no wait state.
+     - Normal response, with the wait states of the table above.
    * - BLOCKS or DROPPED read while the engine is busy
      - OKAY with the count at the moment the core answers.
    * - BLOCKS or DROPPED read while a start is pending
@@ -279,6 +332,8 @@ Engine and readout
        100 to 103.
    * - DONE set by the core and cleared by a W1C in the same cycle
      - DONE stays set.
+   * - Core read or command while an earlier command is still crossing
+     - Waits with ``hreadyout`` low, then answers normally.
 
 Start and stop
 --------------
@@ -293,19 +348,25 @@ Start and stop
      - Pending in the core until the current block and its write-backs have
        drained. The old integration ends without DONE, the new one runs
        intact and sets its own DONE. BUSY stays set throughout.
-   * - START while the core is in reset
+   * - START while CORE_RESET reads 1
      - ERROR, nothing changes.
    * - STOP during an integration
      - The engine finishes the block in flight and stops. DONE is set and
        BLOCKS holds the blocks completed.
    * - STOP with no integration running
      - Ignored, OKAY.
+   * - STOP while CORE_RESET reads 1
+     - ERROR, nothing changes.
    * - STOP while a start is pending
      - Ignored, because the pending start already ends the old integration.
        A STOP that arrives after the new integration has begun stops the new
        one. Which of the two happens depends on the clock phases.
    * - START and STOP in one write
      - Acts as START alone.
+   * - Second START or STOP right after the first
+     - The second write waits until the first command's handshake has
+       completed, then answers OKAY. If the core enters reset while a START
+       waits, that START ends with ERROR.
    * - LENGTH write of 0 or above 1,024
      - ERROR, LENGTH unchanged.
    * - LENGTH write during an integration
@@ -318,6 +379,12 @@ Start and stop
 Resets
 ------
 
+After a core reset, the first access that reaches the core is the first one
+whose address phase comes after STATUS.CORE_RESET reads 0. A START or core
+access before then, including one in the first ``hclk`` cycle after
+``rst_n`` rises, ends with ERROR. After a fabric reset the fabric registers
+answer from the first address phase after ``hresetn`` rises.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -325,7 +392,7 @@ Resets
    * - Case
      - Outcome
    * - ``rst_n`` alone during an integration
-     - Engine and ingest stop, ``s_axis_tready`` is low. A pending or
+     - Engine and ingest stop and ``s_axis_tready`` is low. A pending or
        accepted start is lost. The fabric sets ABORTED, clears BUSY and
        raises ``irq``. CORE_RESET reads 1 until the core is out of reset.
    * - ``rst_n`` alone with no integration running
@@ -334,22 +401,32 @@ Resets
      - Same as a long one. The sticky flag is never missed.
    * - Core access in flight when ``rst_n`` falls
      - ERROR.
+   * - START or core access after ``rst_n`` rises, while CORE_RESET still
+       reads 1
+     - ERROR.
+   * - First access after CORE_RESET reads 0
+     - A START is accepted. A first core read waits with ``hreadyout`` low
+       until the handshake is realigned, then answers normally.
    * - ``hresetn`` alone during an integration
      - Fabric registers and ``irq`` are cleared. The engine finishes the block
        in flight and stops without DONE, and a start pending in the core is
-       cancelled. Plane and profile accesses give ERROR until that drain is
+       cancelled. Plane and profile reads give ERROR until that drain is
        over.
    * - Core access in flight when ``hresetn`` falls
      - Abandoned. Its acknowledge never completes a later read.
-   * - ``rst_n`` and ``hresetn`` together
-     - Both domains reset. ABORTED is not set, because ``hresetn`` clears
-       BUSY. The two releases may come in either order.
    * - First access after ``hresetn`` is released
      - Fabric registers answer at once, so a LENGTH write in the first address
        phase takes effect and reads back. A START in the first cycle is
        accepted and stays pending until the old block has drained. A first
-       core access waits with ``hreadyout`` low until the handshake is
+       core read waits with ``hreadyout`` low until the handshake is
        realigned.
-   * - First access after ``rst_n`` is released
-     - A START is accepted. A first core access waits with ``hreadyout`` low
-       until the handshake is realigned, then answers normally.
+   * - ``rst_n`` and ``hresetn`` together
+     - Both domains reset. ABORTED is not set, because ``hresetn`` clears
+       BUSY. The two releases may come in either order.
+   * - ``hresetn`` released while ``rst_n`` is still low
+     - CORE_RESET reads 1 from the first cycle after the release, and every
+       other STATUS bit reads 0. A START there ends with ERROR.
+   * - ``rst_n`` released before ``hresetn``
+     - CORE_RESET is valid from the first cycle after the ``hresetn``
+       release. Once it reads 0, a START in the first address phase is
+       accepted and runs with its own DONE.

@@ -32,9 +32,9 @@ Data moves through the block in one direction:
 #. ``scd_pair_sequencer`` issues one bin pair per cycle and reads the columns
    it needs. ``scd_operand_steer`` turns the 256-bit column bus into the two
    128-bit operands of the pair.
-#. Eight ``scd_lane`` instances form the conjugate products, one per frame.
-   ``scd_frame_dft`` transforms them across the frames and ``scd_power``
-   rounds each kept output and squares it.
+#. ``scd_frame_dft`` forms the conjugate products in its eight lanes, one per
+   frame, and transforms them across the frames. ``scd_power`` rounds each
+   kept output and squares it.
 #. ``scd_plane_accum`` adds each power into its plane word and
    ``scd_profile`` sums the powers along each offset.
 #. ``scd_ahb_slave`` holds the control and status registers on ``hclk`` and
@@ -42,7 +42,8 @@ Data moves through the block in one direction:
 
 Plane word (k, d, q) holds the power at a cycle frequency of magnitude
 ``|2d - q|/64`` of the sample rate, centred between bins k and k + d. The
-ports and registers are specified in the Zabrze-SCD interface guide.
+ports and registers are specified in the Zabrze-SCD interface document, and
+the hand-off to the chip in the Zabrze-SCD integration notes.
 
 Names
 -----
@@ -52,7 +53,7 @@ The sign-off limits use these names, so keep them.
 =====================================  ==========================================
 Item                                   Name
 =====================================  ==========================================
-Level, top module, sign-off design     ``zabrze_scd`` (one flat level)
+Level, top module, sign-off design     ``zabrze_scd`` (one level)
 Modes                                  ``func``, ``shift``
 Clocks                                 ``clk`` (core), ``hclk`` (AHB fabric)
 Resets, active low                     ``rst_n`` (core), ``hresetn`` (fabric)
@@ -61,51 +62,139 @@ Module prefix                          ``scd_``
 Sizing parameter                       ``LANES``, 8 (default) or 4
 =====================================  ==========================================
 
-The block is hardened flat. Both timing-critical loops sit next to macros
-that a partition boundary would cut, and a flat run of about 32,000 cells and
-seven macros is short enough.
+The block is hardened as one level. Both timing-critical loops sit next to
+macros that a partition boundary would cut. Synthesis keeps the unit
+hierarchy, so gate names carry the instance prefix (``u_profile/...``) that
+the floorplan and the run reports use.
 
 Units
 =====
 
 Every unit is one module in one file. SRAMs, clock gates and synchronizers
-stand behind wrappers.
+stand behind wrappers. The top level holds these instances:
 
-========================  ==============================================================
-Module                    Function
-========================  ==============================================================
-``scd_ingest``            Framing check, three-frame staging register (96 words of
-                          16 bits), half-column writes, dropped-block counter
-``scd_block_buffer``      Banks ``u_bb_e0``, ``u_bb_e1``, ``u_bb_o0``, ``u_bb_o1``,
-                          slot flags, four-entry write queue, read capture registers
-``scd_pair_sequencer``    Integration control, pair issue, bank reads, operand selects
-``scd_operand_steer``     Column capture and hold registers, operand presentation
-``scd_lane``              Exact conjugate product of one frame, three real multipliers
-``scd_frame_dft``         Eight-point transform over frames, pruned to q = -2, -1, 0, +1
-``scd_power``             Block-float rounding, squares, conversion to P16 and P24
-``scd_plane_accum``       Read-modify-write of ``u_plane0`` and ``u_plane1``, readout
-``scd_profile``           Four running P24 sums, ``u_prof``, readout
-``scd_ahb_slave``         AHB-Lite slave, registers, interrupt, core handshake
-``scd_sram_sp64x64``      Wrapper for RM_IHPSG13_1P_64x64_c2_bm_bist
-``scd_sram_tp512x32``     Wrapper for RM_IHPSG13_2P_512x32_c2_bm_bist
-``scd_clock_gate``        Wrapper for ``sg13g2_slgcp_1``
-``scd_sync``              Two-flop synchronizer for one bit, reset value as parameter
-``scd_reset_sync``        ``rst_n`` release synchronizer with ``test_mode`` bypass
-``zabrze_scd``            Top level with wiring, reset synchronizer and clock gates
-========================  ==============================================================
+==============================  ======================  ======================================================
+Instance                        Module                  Function
+==============================  ======================  ======================================================
+``u_reset_sync``                ``scd_reset_sync``      ``rst_n`` release synchronizer with ``test_mode``
+                                                        bypass (flops ``stage1``, ``stage2``)
+``u_ingest_gate``               ``scd_clock_gate``      Clock of the ingest staging register
+``u_engine_gate``               ``scd_clock_gate``      Clock of ``u_dft`` and ``u_power``
+``u_ingest``                    ``scd_ingest``          Framing check, 96-word staging register, half-column
+                                                        writes, dropped-block counter
+``u_block_buffer``              ``scd_block_buffer``    Banks ``u_bb_e0``, ``u_bb_e1``, ``u_bb_o0``,
+                                                        ``u_bb_o1``, slot flags, four-entry write queue,
+                                                        column registers
+``u_sequencer``                 ``scd_pair_sequencer``  Integration control, pair issue, bank reads, operand
+                                                        selects
+``u_steer``                     ``scd_operand_steer``   Hold and prefetch registers, operand registers
+``u_dft``                       ``scd_frame_dft``       Lanes ``g_lane[r].u_lane``, pruned transform over
+                                                        the frames
+``u_power``                     ``scd_power``           Block-float rounding, squares, conversion to P16
+                                                        and P24
+``u_plane``                     ``scd_plane_accum``     Read-modify-write of ``u_plane0`` and ``u_plane1``,
+                                                        readout
+``u_profile``                   ``scd_profile``         Four running P24 sums (``g_sum[k]``), ``u_prof``,
+                                                        readout, block completion
+``u_ahb``                       ``scd_ahb_slave``       AHB-Lite slave, registers, interrupt, handshake into
+                                                        the core, synchronizers ``u_sync_*``
+==============================  ======================  ======================================================
 
-With ``LANES = 8`` the engine takes one pair per cycle. With ``LANES = 4`` a
-pair is presented in two beats (frames 0 to 3, then 4 to 7), which halves the
-supported sample rate. That setting is a fallback for an oversized synthesis
-and cannot hold a block every 600 cycles.
+The lanes sit inside ``scd_frame_dft`` rather than in the top level,
+because the transform gathers the lane products itself and does the two-beat
+gather for ``LANES = 4``. Each macro stands inside its wrapper as
+``u_macro``, so the full names are ``u_block_buffer/u_bb_e0/u_macro``,
+``u_plane/u_plane0/u_macro``, ``u_profile/u_prof/u_macro`` and so on. The
+clock gate cell is ``u_cell`` inside each gate.
+
+These modules serve the units above:
+
+==========================  =================================  ==============================================
+Module                      Instances                          Function
+==========================  =================================  ==============================================
+``scd_lane``                ``u_dft.g_lane[r].u_lane``         Conjugate product of frame r from three real
+                                                               products, registered and then combined
+``scd_lane_multiply``       ``u_k1``, ``u_k2``, ``u_k3``       Radix-4 Booth multiplier, 9 by 8 bits
+``scd_frame_twiddle``       ``u_dft.u_twiddle_*``              Product with 23170 as shifted rows, rounded
+                                                               ties away from zero, carry-save reduction
+``scd_power_round``         ``u_power.g_output[k].u_round_*``  Round of one component onto 12 bits with the
+                                                               2047 clamp
+``scd_p16_add``             ``u_plane.g_add[k].u_add``         P16 adder, both operand orders formed and
+                                                               chosen late
+``scd_p16_add_ordered``     ``u_a_big``, ``u_b_big``           P16 sum for one operand order
+``scd_profile_add``         ``u_profile.g_sum[k].u_add``       Adder of the profile loop
+``scd_profile_order``       ``u_order_same``, ``u_order_up``,  Exponent difference of the next addend against
+                            ``u_order_start``                  each possible next sum
+``scd_compound_add``        ``u_sum`` in the adders above      Prefix adder giving the sum and the sum plus
+                                                               one
+``scd_sram_sp64x64``        ``u_bb_*``, ``u_prof``             Wrapper for RM_IHPSG13_1P_64x64_c2_bm_bist
+``scd_sram_tp512x32``       ``u_plane0``, ``u_plane1``         Wrapper for RM_IHPSG13_2P_512x32_c2_bm_bist
+``scd_sync``                ``u_ahb.u_sync_*``                 Two-flop synchronizer for one bit, reset value
+                                                               as parameter
+==========================  =================================  ==============================================
+
+Pipeline
+--------
 
 The pair tag travels down the pipeline with the data: ``pair_valid``,
 ``pair_addr`` (plane word), ``pair_offset``, ``pair_offset_first``,
 ``pair_offset_last``, ``pair_block_first`` and ``pair_block_last``. Nothing
-stalls downstream of issue. When the sequencer must stall it inserts a bubble
-with ``op_valid`` low. ``scd_plane_accum`` and ``scd_profile`` report a
-finished block once the pair tagged ``pair_block_last`` has its plane write
-and the offset-25 profile write-back done.
+stalls downstream of issue. When the sequencer must stall it issues nothing,
+and the gap travels down the pipeline with ``op_valid`` low. Every latency is
+fixed and counted on direct connections, so no register may be added between
+the units. With ``LANES = 8``, counting from the cycle in which the sequencer
+issues a pair:
+
+===============================================================  =======
+Event                                                            Cycle
+===============================================================  =======
+Pair issued, block buffer read                                   0
+Operands at the lanes (``op_valid``)                             3
+Transform output (``y_valid``)                                   7
+Plane read through port A                                        8
+Powers at the ``scd_power`` output, plane write through port B   10
+Profile running sum updated                                      11
+``u_prof`` write-back after an offset's last pair                12, 13
+``block_written`` after the block's last pair                    14
+===============================================================  =======
+
+``block_written`` comes from ``scd_profile`` alone. The plane write of the
+block's last pair lands four cycles earlier, so the pulse means that both
+the last plane write and the offset-25 write-back are done. The sequencer
+raises done from it. The readout ports return data three cycles after
+``rd_en`` and are used only while no pair is in flight.
+
+The profile reads the next offset's two ``u_prof`` entries two and three
+cycles after an offset's first pair reaches its loop. Each offset therefore
+must span at least six cycles, and the schedule gives it at least seven
+pairs.
+
+Number of lanes
+---------------
+
+With ``LANES = 8`` the engine takes one pair per cycle. With ``LANES = 4`` a
+pair is presented in two beats (frames 0 to 3, then 4 to 7), the sequencer
+issues a pair at most every second cycle, and pair issue alone takes 1,014
+cycles per block. That cannot hold a block every 600 cycles, which the
+specification's block rate requires, so ``LANES = 8`` is kept.
+
+Four lanes also save little. In the run record "First synthesis" the two
+settings give:
+
+==========  ===============  =============  =========
+``LANES``   Standard cells   Area (um²)     Registers
+==========  ===============  =============  =========
+8           50,325           668,888        5,195
+4           43,634           601,780        5,143
+==========  ===============  =============  =========
+
+Four lanes save 6,691 cells (13%) and 67,108 um² (10%) of standard-cell
+area, or about 5% of cells and macros together. Both counts leave out the
+ABC buffers and the macros. The eight-lane count is 57% above the 32,000
+cells first estimated for the block and inside the specification's limit of
+64,000.
+The lanes have since been rebuilt with radix-4 Booth multipliers. No run
+record yet gives the synthesis count after that change.
 
 Pair schedule and bank access
 =============================
@@ -144,8 +233,23 @@ Even d >= 2          Both bins share two banks. Each pair reads one new column a
 ===================  ===============================================================
 
 Every pair therefore issues in one cycle, with at most one access per macro
-port per cycle. An assertion in the SRAM wrappers and the block buffer checks
-that rule, and one in the sequencer counts 507 pairs per block.
+port per cycle. These assertions hold the design to that schedule:
+
+====================================  ===============================================================
+Assertion                             Rule
+====================================  ===============================================================
+``gen_check[b].single_access``        No bank of ``scd_block_buffer`` is read and written in one
+                                      cycle
+``stall_respected``                   No block buffer read while the write queue stalls the engine
+``queue_bounded``                     The write queue never overflows
+``strobes_exclusive``                 No 64x64 macro sees its read and write strobes together
+``pairs_per_block``                   ``scd_pair_sequencer`` issues exactly 507 pairs per block
+``read_port_exclusive``               Plane port A is never asked for by the engine and the readout
+                                      in one cycle
+``same_word_collision``               No plane read meets a write to the same word
+``engine_accesses_exclusive``         At most one engine access to ``u_prof`` per cycle
+``readout_when_idle``                 No profile readout while the engine uses ``u_prof``
+====================================  ===============================================================
 
 Ingest writes 64 half-columns per block. A write waits in the four-entry
 queue until its bank is free in that cycle. When the queue is full the engine
@@ -335,15 +439,18 @@ Integration and framing
 You write LENGTH (1 to 1,024 blocks) and then START. The core takes the
 length together with the start, so a later LENGTH write changes only the next
 integration. A start that takes effect in the core clears both slot flags,
-the staging register, BLOCKS and DROPPED. The first block begins with the
-next frame whose first beat is accepted after that point.
+the block assembly in ingest, BLOCKS and DROPPED. The first block begins with
+the next frame whose first beat is accepted after that point. The staging
+register itself has no reset and is not cleared, but ingest refills all 96
+words before its first write, so no old word is ever used.
 
 Blocks are consecutive groups of eight good frames and the engine processes
-them in order. After LENGTH blocks the engine stops, and done is raised only
-after the last block's last plane write and its offset-25 profile write-back.
-A read in the first cycle after DONE therefore sees the final values. Frames
-still in flight when the integration ends are discarded and ingest returns to
-idle.
+them in order. Ingest stops capturing once LENGTH good blocks are in the
+slots. After LENGTH blocks the engine stops, and done is raised only after
+the last block's last plane write and its offset-25 profile write-back. A
+read in the first cycle after DONE therefore sees the final values. Frames
+still in flight when the integration ends are discarded and ingest returns
+to idle.
 
 While no integration runs, ingest holds ``s_axis_tready`` high and discards
 every beat, so the channelizer is never stalled by an idle block. Ingest
@@ -362,15 +469,21 @@ A frame is good when it has exactly 32 beats with TLAST on beat 31. A frame
 whose TLAST comes early, or that has no TLAST on beat 31, drops the whole
 block in progress. A long frame runs on until its TLAST. The next block
 starts with the frame after the TLAST that ended the bad frame, and DROPPED
-increments. DROPPED has 16 bits, wraps, and counts only during an
-integration. The reference model drops the same blocks.
+increments. DROPPED has 16 bits, wraps, and counts only while ingest is
+capturing, so framing errors while idle or after the last block are not
+counted. The reference model drops the same blocks.
+
+If a core reset ends in the middle of a frame and a start takes effect before
+any beat of the rest of that frame is accepted, ingest takes the rest for a
+short frame. The first block is dropped, and DROPPED reads 1.
 
 Stop and restart
 ----------------
 
 STOP lets the engine finish the block in flight, if there is one, and then
-stop. DONE is set as for a normal end, and the blocks completed so far stay
-in plane and profile. STOP with no integration running is ignored.
+stop. Blocks already waiting in a slot are not processed. DONE is set as for
+a normal end, and the blocks completed so far stay in plane and profile.
+STOP with no integration running is ignored.
 
 A START while the engine is busy stays pending in the core until the current
 block and its write-backs have drained. The old integration then ends without
@@ -378,13 +491,15 @@ DONE and the new one runs intact with a DONE of its own. The same holds for a
 START in the first cycle after a fabric reset, while the engine is still
 finishing its block. A STOP that reaches the core while a start is pending is
 ignored, because the pending start already ends the old integration. A write
-with both START and STOP set acts as START alone.
+with both START and STOP set acts as START alone. A block that ingest is still
+assembling when STOP, a pending START or a fabric reset arrives is abandoned
+and is not counted in DROPPED.
 
 Resets
 ======
 
 Both resets are asserted asynchronously. ``rst_n`` is released through
-``scd_reset_sync`` (two flops in the core domain), which ``test_mode``
+``u_reset_sync`` (two flops in the core domain), which ``test_mode``
 bypasses so that a shift never resets a register. ``hresetn`` is used as AMBA
 delivers it, released on an ``hclk`` edge, with recovery and removal timed
 against an input delay. A release synchronizer there would let the transfers
@@ -395,42 +510,96 @@ Core reset alone
 ----------------
 
 ``rst_n`` stops the engine and ingest, holds ``s_axis_tready`` low and aborts
-an integration, including a pending or accepted start. The reset
-asynchronously sets a sticky flag that passes through two ``hclk`` flops not
-reset by ``rst_n``. The flag is cleared only after the fabric has seen it, so
-a pulse shorter than an ``hclk`` period is never missed. The fabric then
-clears BUSY, and if BUSY was set it sets ABORTED, which raises ``irq``.
+an integration, including a pending or accepted start. ``s_axis_tready``
+rises on the third ``clk`` edge after ``rst_n`` rises, one cycle after the
+synchronizer has released the core.
 
-The fabric treats the core as in reset while that flag is set or while the
-synchronized "core out of reset" level is low. During that time a START, and
-every access to BLOCKS, DROPPED, PLANE0, PLANE1 and PROFILE, ends with an
-ERROR response. A core access in flight when the core enters reset ends with
-ERROR as well. After an abort, plane and profile hold no valid result until
+The fabric learns of the reset through a sticky flag (``core_reset_flag``).
+``rst_n`` sets it asynchronously, and it passes through ``u_sync_core_reset``
+to the fabric. The flag clears only once its synchronized copy has been
+seen, so a pulse that falls between two ``hclk`` edges is never missed. The
+core side also drives a ready level (``core_ready``) that rises only after
+the core has seen the request line low after its reset, and it reaches the
+fabric through ``u_sync_core_ready``. The fabric treats the core as in reset
+while the synchronized flag is set or the synchronized ready level is low,
+and shows that state as STATUS.CORE_RESET. Neither synchronizer is reset by
+either reset, so the view stays true through a fabric reset.
+
+When the fabric sees the core in reset it clears BUSY, drops any request it
+holds, and sets ABORTED if BUSY was set, which raises ``irq``. During that
+time a START, and every access to BLOCKS, DROPPED, PLANE0, PLANE1 and
+PROFILE, ends with an ERROR response, and a core access in flight ends with
+ERROR as well. CORE_RESET falls about three to five ``hclk`` cycles after
+``rst_n`` rises. After an abort, plane and profile hold no valid result until
 the next integration completes.
 
 Fabric reset alone
 ------------------
 
-``hresetn`` clears the fabric registers and ``irq``. The engine finishes the
-block in flight and stops without reporting done, and a start pending in the
-core is cancelled. Plane and profile accesses
-during that drain end with ERROR, because the core decides busy for them.
+``hresetn`` clears the fabric registers, the request line and ``irq``. The
+fabric-alive level (``fabric_alive``) falls with it and reaches the core
+through ``u_sync_fabric_alive``. The engine then finishes the block in flight
+and stops without reporting done, and a start pending in the core is
+cancelled. Plane and profile accesses during that drain end with ERROR,
+because the core decides busy for them. The fabric registers answer from the
+first address phase after release, so a START there is accepted and stays
+pending in the core until the drain is over.
 
-Handshake realignment
----------------------
+Handshake
+---------
 
-After either reset the first core access waits, with ``hreadyout`` low,
-until the handshake is realigned. The core must have dropped any old request
-and the fabric must have seen its acknowledge low. The acknowledge
-synchronizer is not reset by ``hresetn``, so an old acknowledge can never
-complete a new read.
+Commands and core reads cross to the core through one four-phase request and
+acknowledge. The fabric holds the request kind and argument
+(``request_kind``, ``request_arg``) from before the request rises until the
+acknowledge returns, and the core holds its response (``response_data``,
+``response_error``) while the acknowledge is high. These data registers have
+no reset, so neither reset can change them under a handshake.
+
+The core serves a request only after it has stayed high for three cycles. A
+fabric reset drops the request, and the drop needs up to three cycles to
+reach the core, so a request cancelled in that window is never acted on. The
+request synchronizer (``u_sync_request``) resets to 1 in the core, so after a
+core reset the core must see the line low before it serves anything.
+
+The fabric raises a new request only while the channel is idle, that is with
+its own request low and the synchronized acknowledge (``u_sync_ack``) low.
+After either reset the first core access therefore waits, with
+``hreadyout`` low, until the core has dropped any old request and its
+acknowledge has been seen low. An old acknowledge can never complete a new
+read.
+
+Done count
+----------
+
+The core counts done pulses in a two-bit Gray code (``done_count``), and
+each bit crosses through its own synchronizer (``u_sync_done0``,
+``u_sync_done1``). The fabric takes a new count only once it has been stable
+for one further ``hclk`` cycle and equals the successor of the last count it
+accepted. A core reset moves both bits at once, and by the time they agree
+the fabric also sees the reset flag, so a reset is never read as a done. The
+acknowledge of a START carries the count as of the cycle in which the
+sequencer takes the start, so a done of the integration that the start
+replaces is ignored.
 
 Crossings
 ---------
 
-Every path between ``clk`` and ``hclk`` goes through ``scd_sync`` or the
-four-phase request and acknowledge, whose address and data are held stable
-until the acknowledge returns.
+Every path between ``clk`` and ``hclk`` ends in the first stage of an
+``scd_sync`` or in a register whose data is held until a synchronized
+request or acknowledge selects it. The raw ``rst_n`` reaches exactly one
+``hclk`` flop, the asynchronous set of ``core_reset_flag``.
+
+=========================  ========  ==========================  ===============================
+Synchronizer               Clock     Reset                       Input
+=========================  ========  ==========================  ===============================
+``u_sync_core_reset``      ``hclk``  none                        ``core_reset_flag``
+``u_sync_core_ready``      ``hclk``  none                        ``core_ready``
+``u_sync_ack``             ``hclk``  none                        ``ack``
+``u_sync_done0``           ``hclk``  none                        ``done_count[0]``, Gray code
+``u_sync_done1``           ``hclk``  none                        ``done_count[1]``, Gray code
+``u_sync_request``         ``clk``   core reset, to 1            ``request``
+``u_sync_fabric_alive``    ``clk``   core reset, to 0            ``fabric_alive``
+=========================  ========  ==========================  ===============================
 
 Memories
 ========
@@ -453,12 +622,17 @@ middle, and both block Metal1 to Metal4 over their whole area.
 The plane uses port A to read and port B to write. The wrappers tie the bit
 masks (``A_BM``, ``B_BM``) to all ones, the BIST enables and other BIST
 inputs to 0 and ``A_DLY``, ``B_DLY`` to 1. They never assert a read and a
-write enable together. The hierarchical names carry the instance names above,
-and the flow finds the macros by master name and by pattern.
+write enable together. The flow finds the macros by master name and by
+instance pattern.
 
 At the slow corner the 512x32 macro gives read data 6.62 ns after its clock
 and the 64x64 macro 5.22 ns, and the data inputs need up to 1.05 ns of hold.
 These figures come from the kit's SRAM Liberty views and are estimates.
+
+Every macro output goes straight into a register. ``B_DIN`` of both plane
+macros is driven straight by the P16 adders, with no register in front,
+because its setup time is negative. Hold repair will therefore add delay on
+those 64 nets.
 
 Clocks and modes
 ================
@@ -470,26 +644,20 @@ Clock      ``func``             ``shift``                   Uncertainty setup/ho
 ``hclk``   20 ns (50 MHz)       40 ns, same source as clk   600 ps / 50 ps
 =========  ===================  ==========================  ========================
 
-In ``func`` the two clocks are asynchronous. In ``shift`` the tester drives
-both clock ports from one 25 MHz source, so they are timed together and a
-chain may cross between them behind a lockup latch. Setup and hold are
-checked at the slow corner (1.08 V, 125 C) and at the fast corner, with 5%
-derate early and late.
+In ``func`` the two clocks are asynchronous. Every path between them is
+bounded to 8.695 ns without clock latency in each direction and is not
+checked for hold. No clock groups and no blanket false path are used. In
+``shift`` the tester drives both clock ports from one 25 MHz source, so they
+are timed together and a chain may cross between them behind a lockup latch.
+Setup and hold are checked at the slow corner (1.08 V, 125 C) and at the fast
+corner, with 5% derate early and late on cells and nets in both modes.
 
-+------------------------------+----------+------------------------+----------------------+
-| Ports                        | Clock    | Input and output delay | Driver, load         |
-+==============================+==========+========================+======================+
-| ``s_axis_*``                 | ``clk``  | 3.9 ns                 | sg13g2_buf_4, 10 fF  |
-+------------------------------+----------+------------------------+----------------------+
-| AHB-Lite and ``irq``         | ``hclk`` | 10 ns                  | sg13g2_buf_4, 20 fF  |
-+------------------------------+----------+------------------------+----------------------+
-| ``clk``, ``hclk``, ``rst_n``,| none     | none                   | sg13g2_buf_8         |
-| ``hresetn``                  |          |                        |                      |
-+------------------------------+----------+------------------------+----------------------+
-
-The port budgets bind in ``func`` only. The functional constraints hold
-``test_mode`` at 0 and leave ``scan_en`` free, so that shift paths get hold
-repair. The shift constraints hold both at 1.
+The functional constraints hold ``test_mode`` at 0 and leave ``scan_en``
+free, so that shift paths get hold repair. The shift constraints hold both
+at 1. ``rst_n`` is bounded to one core period without clock latency and is
+not checked for hold. The port budgets, which count from the mean clock arrival
+at the registers, are listed in the Zabrze-SCD integration notes, section
+Port budgets.
 
 Floorplan
 =========
@@ -505,44 +673,49 @@ starting target is 52%, so::
 
     A_L = (A_cells + A_macros) / 0.52
 
-The seven macros cover 0.554 mm² (five 64x64 macros of 0.0505 mm² and two
-512x32 macros of 0.1507 mm²). Until the synthesis area is frozen, the working
-outline is a 1,740 x 1,580 um bounding box with a 696 x 632 um notch. Its L
-covers 2.309 mm², which holds about 0.63 mm² of standard cells at 52% once
-the core inset is taken off.
-
-At RTL freeze the floorplan script sizes the outline from the measured
-synthesis area with the formula above, keeping the proportions of the
-working outline. Two minimums override the formula:
+The floorplan stage measures ``A_cells`` on the netlist after the ABC
+buffers are removed and scan flops are swapped in, and ``A_macros`` is
+553,746 um² for the seven macros. The bounding box keeps the proportions of
+the first working outline (1,740 x 1,580 um), and the die is snapped to whole
+sites and rows. Two minimums override the formula:
 
 * The width is at least 1,541 um, so that the north-west arm (60% of the
-  width) holds a block buffer macro, its 5 um halo and the 125 um corridor.
-* The height is at least 1,152 um, so that the south arm (60% of the height)
-  holds the plane pair, the profile macro and their channels, and the
-  north-west arm holds the block buffer stack.
+  width) holds a block buffer macro, its 5 um halo and 125 um east of it.
+* The height is at least 1,219 um, so that the north-west arm (40% of the
+  height) holds the block buffer stack with its two 100 um channels.
 
 A minimum leaves utilization below target, which only a netlist far smaller
-than planned can cause. Note that below a width of 1,714 um the notch is narrower than
-a plane macro (685.49 um), and the plane pair then reaches west past the
-notch line into the corner where the buses turn. A global route must confirm
-such an outline.
+than planned can cause. The latest outline is the one in the run record
+"Timing-driven placement", sized from 735,596 um² of cells with scan flops:
+
+===========================  ============================
+Item                         Value
+===========================  ============================
+Die bounding box             1,813.92 x 1,648.08 um
+Notch                        725.76 x 657.72 um
+Core area of the L           2,482,676 um²
+Utilization at floorplan     51.9%
+Utilization after placement  54.8%
+===========================  ============================
+
+That netlist predates the Booth lane multipliers, which make the design
+smaller. The outline will shrink when the floorplan is rerun on a new
+synthesis, so treat every coordinate below as following from this outline.
 
 Regions
 -------
-
-With the working outline the north-west arm spans x = 0 to 1,044 um and
-y = 948 to 1,580 um, and the south arm spans the full width below
-y = 948 um.
 
 ===================  ============================================================
 Region               Contents
 ===================  ============================================================
 North-west arm       Block buffer macros against the north and west edges, ingest
                      below them, stream pins on the west edge beside ingest
-Corridor             Placement-blocked strip between the block buffer's east
-                     ends and the notch's west edge, turning the notch corner
-South arm, middle    Operand steering, lanes, transform and power unit, next to
-                     the corner where the column buses arrive
+Steering strip       ``u_steer``, between the block buffer's east ends and the
+                     corridor
+Corridor             Placement-blocked strip against the notch's west edge, where
+                     the buses run south and turn the notch corner
+South arm, middle    Lanes, transform and power unit, next to the corner where the
+                     buses arrive
 South arm, east      Plane pair and profile macro along the east edge under the
                      notch, with the plane and profile adders between them
 South edge           AHB slave, synchronizers, clock and reset entry, scan ports
@@ -554,98 +727,153 @@ Macro placement
 Both macro types have their signal pins on the bottom edge. A macro in R0
 faces its pins south and one in MX faces them north. Every macro faces its
 pins to the logic that uses them, sits flush with the core edge where it
-borders one and has a 5 um halo.
+borders one and has a 5 um halo. The lower-left corners below follow from
+the outline above.
 
-=============  ===========  ==================================================
-Instance       Orientation  Position
-=============  ===========  ==================================================
-``u_bb_e0``    R0           Flush with the north and west core edges
-``u_bb_e1``    MX           Below ``u_bb_e0``, across the even channel
-``u_bb_o0``    R0           Below ``u_bb_e1``, back to back with it
-``u_bb_o1``    MX           Below ``u_bb_o0``, across the odd channel
-``u_plane0``   R0           Flush with the east edge, top on the notch line
-``u_plane1``   MX           Below ``u_plane0``, across the plane channel
-``u_prof``     MX           Flush with the east edge, below ``u_plane1``
-                            across the profile channel
-=============  ===========  ==================================================
+=============  ===========  ======================  =================================================
+Instance       Orientation  Lower left (um)         Position
+=============  ===========  ======================  =================================================
+``u_bb_e0``    R0           4.80, 1,579.94          Flush with the north and west core edges
+``u_bb_e1``    MX           4.80, 1,415.58          Across the 100 um even channel from ``u_bb_e0``
+``u_bb_o0``    R0           4.80, 1,341.22          Back to back with ``u_bb_e1``, 10 um apart
+``u_bb_o1``    MX           4.80, 1,176.86          Across the 100 um odd channel from ``u_bb_o0``
+``u_plane0``   R0           1,123.63, 766.81        Flush with the east edge, top on the notch line
+``u_plane1``   MX           1,123.63, 467.04        Across the 80 um plane channel from ``u_plane0``
+``u_prof``     MX           1,024.64, 342.68        Flush with the east edge, 60 um below ``u_plane1``
+=============  ===========  ======================  =================================================
 
 The even and odd channels hold the capture registers and write multiplexers
-of one parity each and open east into the corridor. The plane channel holds
+of one parity each and open east toward the corridor. The plane channel holds
 the read-modify-write registers and adders, and the profile channel the
 profile adders. The profile macro is wider than the notch, so it sits below
-the plane pair rather than beside it under the notch.
+the plane pair rather than beside it under the notch. Every channel is wider
+than the 40 um minimum.
 
-The block buffer channels and the plane channel are 80 um wide and the
-profile channel 60 um, above the 40 um that any macro channel needs. An
-80 um channel has 190 tracks on each of Metal3 and Metal5 (0.42 um pitch),
-so the 128 bits of one column take about a third of them. Soft blockages
-keep the placer from filling channels with unrelated logic.
+The channels are left open. Soft blockages there pushed the plane adders out
+of the plane channel, and partial blockages made the legalizer move cells by
+up to 480 um (run record "Placement and the macro channels"). The logic that
+fills the channels is the logic that uses the macro pins.
 
-Corridor
---------
+Corridor and steering strip
+---------------------------
 
-The two 128-bit columns leave the block buffer channels east, run south in
-the corridor on Metal2 and Metal4 and turn the notch corner into the south
-arm. 256 bits on two vertical layers need 128 tracks each, or 61 um at the
-0.48 um pitch. The corridor is at least 125 um wide, so the buses take at
-most half of its tracks and leave room for the turn. It is a placement
-blockage from the block buffer halo to the notch's west core edge, about
-245 um wide with the working outline.
+The corridor is a hard placement blockage 135 um wide (134.88 um after
+snapping to sites), from the notch's west core edge westward and from the
+notch line to the top core edge. With the outline above it spans
+x = 948.48 to 1,083.36 um and y = 986.58 to 1,644.30 um. The notch carries a
+hard blockage of its own, because the global placer spreads cells over the
+bounding box.
 
-The buses cross macros only east to west, on Metal5. TopMetal1 is left to
-the supply straps. A global route of the placed design must show no overflow
-in the corridor and the corner before detailed routing.
+The strip between the block buffer's east ends plus halo (x = 794.28 um) and
+the corridor holds ``u_steer``. Left free, the placer packs ``u_steer`` into
+the odd channel, and its 256 operand bits then cross ``u_bb_o1`` on
+TopMetal1, where global routing overflows. The placement stage therefore
+keeps the strip blocked during global placement and then moves the
+``u_steer`` cells into it, 10 um inside its edges, keeping their relative
+order. A fence region can't be used, because the global placer counts the
+notch as fixed area inside every region and diverges. The column buses thus
+stay short, and the two 128-bit operand buses run from the strip south
+through the corridor and turn the notch corner into the south arm. 256 bits
+on Metal2 and Metal4 need 128 tracks each, or 61 um at the 0.48 um pitch,
+which the corridor holds twice over.
+
+The placement and global route records so far ran before the strip existed,
+with a corridor that filled the whole 289 um between the block buffer halo
+and the notch. Their results are summarized in the section Timing budgets.
 
 Pins
 ----
 
-The west edge carries the 19 stream pins, beside ingest. The south edge
-carries the other 110 pins: AHB-Lite, ``clk``, ``hclk``, both resets,
+The west edge carries the 19 stream pins on Metal3, beside ingest and below
+the block buffer stack. The south edge carries the other 110 pins on Metal2,
+west of the profile macro: AHB-Lite, ``clk``, ``hclk``, both resets,
 ``irq``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``. No pin
-sits on the north edge, the east edge or either notch edge.
+sits on the north edge, the east edge or either notch edge. The supply pins
+are the TopMetal1 straps.
 
 Layers and power grid
 =====================
 
-Signals and clocks route on Metal1 to Metal5 and TopMetal1. TopMetal2
-belongs to the chip grid and the block draws nothing on it.
+Signals route on Metal1 to TopMetal1 and clocks on Metal3 to TopMetal1.
+TopMetal2 belongs to the chip grid, and the block draws nothing on it. Over
+the SRAMs, global routing closes Metal2 and Metal4 except for an 8 um strip
+along the pin edge, because the macro obstructions leave slivers there that
+the detailed router can't use.
 
-+-----------+------------+---------------------------+------------------------------------------+
-| Layer     | Direction  | Width and pitch           | Use                                      |
-+===========+============+===========================+==========================================+
-| Metal1    | horizontal | 0.44 um, every row        | Followpins                               |
-+-----------+------------+---------------------------+------------------------------------------+
-| Metal5    | horizontal | 1.8 um, 75.6 um           | Straps across the cell area              |
-+-----------+------------+---------------------------+------------------------------------------+
-| Metal5    | horizontal | 1.8 um, pairs every 15 um | Straps over every macro, reaching its    |
-|           |            |                           | Metal4 ``VDD!``, ``VDDARRAY!`` and       |
-|           |            |                           | ``VSS!`` pins                            |
-+-----------+------------+---------------------------+------------------------------------------+
-| TopMetal1 | vertical   | 2.2 um, 75.6 um           | Straps that are the block's supply pins  |
-|           |            |                           | for the chip grid                        |
-+-----------+------------+---------------------------+------------------------------------------+
++-----------+------------+-------------------------------+------------------------------------------+
+| Layer     | Direction  | Width, pitch per net          | Use                                      |
++===========+============+===============================+==========================================+
+| Metal1    | horizontal | 0.44 um, every row            | Followpins                               |
++-----------+------------+-------------------------------+------------------------------------------+
+| Metal5    | horizontal | 1.8 um, 75.6 um               | Straps over the cell area, each centred  |
+|           |            |                               | on a rail of its own net and tied to it  |
+|           |            |                               | by a short via stack                     |
++-----------+------------+-------------------------------+------------------------------------------+
+| Metal5    | horizontal | 1.8 um, pairs every 15 um     | Straps over every macro, reaching its    |
+|           |            |                               | Metal4 ``VDD!``, ``VDDARRAY!`` and       |
+|           |            |                               | ``VSS!`` pins                            |
++-----------+------------+-------------------------------+------------------------------------------+
+| TopMetal1 | vertical   | 2.2 um, 75.6 um (nets         | Straps that are the block's supply pins  |
+|           |            | alternate every 37.8 um)      | for the chip grid                        |
++-----------+------------+-------------------------------+------------------------------------------+
 
-``VDD!`` and ``VDDARRAY!`` both connect to ``VDD``. The pitch is the
-distance between two straps of the same net.
+``VDD!`` and ``VDDARRAY!`` both connect to ``VDD``. A Metal5 strap lies
+exactly on a rail of its own net, because a strap over a rail of the other
+net would block that rail's via stacks. Each strap is tied to its rail by one
+short stack only, because a full-length stack would wall off Metal2 and
+Metal4. The pdn and placement stages stop if ``check_power_grid`` finds an
+unconnected shape or instance on either net.
 
-Static IR drop must stay under 3% on each rail (32 mV at 1.08 V). This is
-the block's own share, because the chip grid above adds its drop to it.
+IR drop
+-------
 
-A Metal1 rail of width w between two TopMetal1 straps of the same net at
-pitch p drops ``J h R_s p^2 / (8 w)`` at its midpoint, with current density
-J, row height h = 3.78 um and sheet resistance R_s = 0.135 ohm per square.
-With the rails and straps above, 100 mW spread over the L gives about
-0.03 mV. The rails are far from the budget, so it binds at the via stacks
-and the macro connections, where the sign-off IR analysis measures it. Any
-power figure that includes the macros rests on the kit's SRAM models and is
-an estimate.
+Static IR drop must stay under 3% of the supply on each rail. The drop of the
+chip grid down to the block's TopMetal1 pins adds to the block's own drop,
+and the Zabrze-SCD integration notes, section Power, share the limit between
+the two. The figures below are a hand estimate at the typical corner
+(1.2 V). The sign-off IR check has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Part
+     - Basis
+     - Drop
+   * - Current per rail
+     - About 300 mW, which is 249 mW from ``report_power`` on the placed
+       design (activity 0.2, ideal clocks) plus a clock tree. That gives
+       0.25 A over 1.97 mm² of cell area, or 0.48 uA per um of Metal1 rail.
+     -
+   * - Metal1 rail
+     - 0.31 ohm/um, fed from both sides every 75.6 um
+     - 0.1 mV
+   * - Via stack, Metal1 to TopMetal1
+     - About 18 ohm, carrying 36 uA
+     - 0.65 mV
+   * - Block's own drop
+     - Rails and stacks, fed at every TopMetal1 strap
+     - about 1 mV
+   * - TopMetal1 strap fed at both block edges
+     - 9.5 mohm/um, 9.6 uA per um, 1,650 um long
+     - 31 mV
+   * - TopMetal1 strap fed every 200 um
+     - The same strap, crossed by chip straps every 200 um or closer
+     - under 0.5 mV
+
+The block's own drop is about 0.1%. A TopMetal1 strap fed only at its two
+ends would drop 2.6% by itself, so the chip grid must feed the straps along
+their length.
 
 Clock structure
 ===============
 
-``clk`` enters on the south edge and feeds about 4,000 registers and the
-seven macros. The fanout limit of 8 in the IHP Liberty binds the tree, so it
-needs at least four levels (8^4 = 4,096) and about 570 buffers.
+``clk`` enters on the south edge and feeds the core registers, the two clock
+gates and the seven macros. ``hclk`` has a small tree at the AHB slave. Of
+the 5,206 scan flops in the run record "Timing-driven placement", all but the
+AHB slave's fabric side are on ``clk``. The fanout limit of 8 in the IHP
+Liberty binds the trees too, so the ``clk`` tree needs five levels and about
+750 buffers. No run record covers a clock tree yet.
 
 The macro data inputs need up to 1.05 ns of hold at the slow corner
 (estimate). With 50 ps of hold uncertainty and a clock to Q of 0.40 ns,
@@ -653,26 +881,47 @@ The macro data inputs need up to 1.05 ns of hold at the slow corner
 their launch and capture registers. The same skew gives the macro read paths
 extra time. Hold repair covers whatever the skew does not.
 
-``hclk`` has a small tree at the AHB slave.
+Two clock gates (``scd_clock_gate`` around ``sg13g2_slgcp_1``) cut the core
+clock. Their test enable ``SCE`` is ``test_mode | scan_en``, so every gated
+flop shifts. The flow keeps ``sg13g2_slgcp_1`` off its list of usable cells,
+so repair never adds or resizes one.
 
-Two clock gates (``scd_clock_gate`` around ``sg13g2_slgcp_1``) cut the clock
-of the ingest staging registers and of the engine datapath (lanes, transform,
-power). Their test enable ``SCE`` is ``test_mode | scan_en``, so every gated
-flop shifts.
+=================  ======================================  ================================================
+Gate               Enable                                  Clocks
+=================  ======================================  ================================================
+``u_ingest_gate``  ``stage_enable``, a beat accepted       The 1,536 staging flops of ``u_ingest``, which
+                   while ingest captures                   shift on every edge of their gated clock
+``u_engine_gate``  ``u_sequencer.busy``                    ``u_dft`` and ``u_power``
+=================  ======================================  ================================================
+
+``u_plane`` and ``u_profile`` stay on the ungated clock. The engine gate
+opens from the cycle after an accepted start until the sequencer has seen the
+last block's ``block_written``, which covers the seven cycles that the
+transform and power stages need after the last operands.
 
 Test
 ====
 
-Every flop is a scan flop, in eight chains stitched by location and balanced
-in length. A lockup latch sits wherever a chain changes clock. No chain ends
-on the first stage of a synchronizer, because that flop can go metastable at
-capture and would drive ``scan_out`` directly. The SRAM BIST ports are tied
-to functional mode.
+Every flop is a scan flop. The floorplan stage swaps them in, and
+``flow/scan_chains.tcl`` stitches eight chains after global placement. It
+orders the flops along a serpentine through the placement in 50 um bands,
+with the ``hclk`` flops first, and cuts that order into eight chains that
+differ by at most one flop. Exactly one chain therefore changes clock, and a
+lockup latch (``scan_lockup_0``, ``sg13g2_dllrq_1``) sits where chain 0
+passes from ``hclk`` to ``clk``. The latch is transparent while ``hclk`` is
+low, which holds the bit for the half cycle that covers the skew between the
+two clocks. ``scan_in[i]`` feeds chain i and chain i drives ``scan_out[i]``,
+whose tie in the RTL the stitching removes. No chain ends on the first stage
+of a synchronizer, because that flop can go metastable at capture and would
+drive ``scan_out`` directly.
 
-The RTL declares ``scan_in``, ``scan_en`` and ``test_mode`` and ties
-``scan_out`` to 0, so the LEF, the netlist and the RTL agree. The flow
-replaces flops with scan flops before the grid and stitches the chains after
-placement. A scan shift simulation flushes every chain.
+On the database of the run record "Timing-driven placement" the chains hold
+650 or 651 flops, 5,206 in all, with one lockup latch. The run record "Scan
+shift simulation of the placed design" traced every chain and shifted a
+pattern of 2,017 bits through each without error. That simulation has no
+delays, so shift timing is left to the shift mode of sign-off, which has not
+run on a routed design. The SRAM BIST ports are tied to functional mode, so
+the macros have no test access of their own.
 
 Timing budgets
 ==============
@@ -705,16 +954,37 @@ one. ``scd_profile`` is synthesized and placed alone with scan flops and must
 show at least 0.6 ns of slack at placement, because global routing reads
 about 0.6 ns worse.
 
+The select and distance registers of each sum are kept in three copies
+(``select_high_q``, ``select_low_q``, ``select_exp_q`` and the
+``distance_*_q`` registers), so that no copy drives more than nine gates.
+They sit in blocks with a keep attribute, because synthesis would otherwise
+merge them. Without the copies the fanout limit turned those nets into
+buffer trees that cost about 1.2 ns of the loop. The slack recorded so far
+predates the copies:
+
+==================================  ========================  =============  =============
+Run record                          Step                      Slow (ns)      Fast (ns)
+==================================  ========================  =============  =============
+Profile unit placed alone           Placement, after repair   +0.694         5.227
+Timing-driven placement             Placement                 +0.757         5.277
+Timing-driven placement             Global route              -0.191         4.890
+==================================  ========================  =============  =============
+
+The loop meets its 0.6 ns placement target in both placed runs and then
+misses by 0.191 ns on the global route estimate. That miss is open.
+
 Plane read-modify-write
 -----------------------
 
-A plane word is read, added and written back in four cycles: address to
-the macro, read, add16, write through port B. The read data arrives 6.62 ns
+A plane word is read, added and written back within four cycles: address to
+the macro, read, add16, write through port B. The pipeline uses three of
+them (cycles 8 to 10 of the pipeline table). The read data arrives 6.62 ns
 after the clock (estimate), so it goes straight into registers placed at the
 macro pins. That leaves 8.695 - 0.26 - 0.38 - 6.62 x 1.05 = 1.10 ns for the
-wire to those registers. Every plane word is touched once per block and a
-block spans more than 500 cycles, so no read can meet a pending write to the
-same word and the loop needs no bypass.
+wire to those registers. The run record "First synthesis" shows +1.346 ns at
+those registers with ideal clocks and no wires. Every plane word is touched
+once per block and a block spans more than 500 cycles, so no read can meet a
+pending write to the same word and the loop needs no bypass.
 
 The 64x64 macros give data after 5.22 ns (estimate) and are treated the same
 way, with 2.57 ns left.
@@ -735,5 +1005,27 @@ Stream at 12 Msps (64 samples per block)    613
 At 600 cycles per block the engine keeps up with 12.27 Msps. The sustained
 workload offers the stream with ``s_axis_tvalid`` held high and reports the
 mean number of core cycles between block completions after the first two
-blocks (``FIGURE block_cycles``), which must be 600 or less. With
-``LANES = 4`` pair issue alone takes 1,014 cycles.
+blocks (``FIGURE block_cycles``), which must be 600 or less. The
+``workload`` run of the testbench measures 532.2 cycles on the current RTL.
+
+Results so far
+--------------
+
+The full design has been placed and globally routed. No run record yet
+covers a clock tree, a detailed route or sign-off timing. These figures are
+from the run record "Timing-driven placement", at the slow corner for setup
+and the fast corner for hold, with ideal clocks.
+
+=======================  ==================  ==================
+Figure                   Placement           Global route
+=======================  ==================  ==================
+Setup WNS                -0.044 ns           -1.870 ns
+Setup TNS                -0.99 ns            -97.5 ns
+Hold WNS, unrepaired     -0.164 ns           -0.180 ns
+Overflow                                     306 (0 in the corridor and the corner)
+=======================  ==================  ==================
+
+The worst global-route paths end at the block buffer column registers, whose
+nets detour around a congestion hot spot at the east ends of the block buffer
+channels. The steering strip and the narrower corridor were added against
+that hot spot and have no record yet.

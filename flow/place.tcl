@@ -31,8 +31,8 @@ odb::dbBlockage_destroy $strip_blockage
 
 # Move the operand steering into the strip
 # The placer packs u_steer into the odd block buffer channel, and its 256 operand bits then cross
-# u_bb_o1 on TopMetal1, where global routing overflows. Its cells are mapped into the strip keeping
-# their relative order, so the buses leave through the channel mouths and the strip. OpenROAD's
+# u_bb_o1 on TopMetal1, where global routing overflows. Its cells are spread evenly over the strip
+# by rank, keeping their order in x and in y, so the buses leave through the channel mouths. OpenROAD's
 # fence regions can't be used here, because the global placer counts the notch as fixed area inside
 # every region and diverges (GPL-0305).
 set steer {}
@@ -45,25 +45,24 @@ foreach inst [$block getInsts] {
 if {[llength $steer] == 0} {
     stage_fail "no u_steer cells found"
 }
-set xs [lsort -integer [lmap entry $steer {lindex $entry 1}]]
-set ys [lsort -integer [lmap entry $steer {lindex $entry 2}]]
-set from_x0 [lindex $xs 0]
-set from_x1 [expr {max([lindex $xs end], $from_x0 + 1)}]
-set from_y0 [lindex $ys 0]
-set from_y1 [expr {max([lindex $ys end], $from_y0 + 1)}]
 set edge [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
 set to_x0 [expr {$strip_x0 + $edge}]
-set to_x1 [expr {$strip_x1 - $edge}]
 set to_y0 [expr {$strip_y0 + $edge}]
-set to_y1 [expr {$strip_y1 - $edge}]
-foreach entry $steer {
-    lassign $entry inst x y
-    set new_x [expr {round($to_x0 + double($x - $from_x0) / ($from_x1 - $from_x0) * ($to_x1 - $to_x0))}]
-    set new_y [expr {round($to_y0 + double($y - $from_y0) / ($from_y1 - $from_y0) * ($to_y1 - $to_y0))}]
-    $inst setLocation $new_x $new_y
+set width [expr {$strip_x1 - $strip_x0 - 2 * $edge}]
+set height [expr {$strip_y1 - $strip_y0 - 2 * $edge}]
+set count [llength $steer]
+set rank 0
+foreach entry [lsort -integer -index 1 $steer] {
+    dict set new_x [lindex $entry 0] [expr {round($to_x0 + ($rank + 0.5) / $count * $width)}]
+    incr rank
 }
-puts [format "place: moved %d u_steer cells from x %.0f to %.0f, y %.0f to %.0f into the strip" [llength $steer] \
-    [microns $from_x0] [microns $from_x1] [microns $from_y0] [microns $from_y1]]
+set rank 0
+foreach entry [lsort -integer -index 2 $steer] {
+    set inst [lindex $entry 0]
+    $inst setLocation [dict get $new_x $inst] [expr {round($to_y0 + ($rank + 0.5) / $count * $height)}]
+    incr rank
+}
+puts [format "place: moved %d u_steer cells into the strip, x %.2f to %.2f" $count [microns $strip_x0] [microns $strip_x1]]
 
 # Stitch the scan chains by location
 source $flow_dir/scan_chains.tcl

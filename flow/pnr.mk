@@ -2,30 +2,56 @@
 
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
 PNR_BUILD ?= $(BUILD)/flow
 PNR_NETLIST ?= $(PNR_BUILD)/synth/zabrze_scd.v
 PNR_SDC ?= constraints/zabrze_scd_func.sdc
-PNR_THREADS ?= 8
+PNR_THREADS := 8
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 FLOW_PYTHON ?= $(OPENROAD) -python -no_init -exit
 
-export FLOW_HOME PNR_BUILD PNR_NETLIST PNR_SDC PNR_THREADS
+export FLOW_HOME PDK_ROOT PNR_BUILD PNR_NETLIST PNR_SDC PNR_THREADS
 
 PNR_COMMON := flow/common.tcl $(PNR_SDC)
 FLOORPLAN_ODB := $(PNR_BUILD)/floorplan/zabrze_scd.odb
 PDN_ODB := $(PNR_BUILD)/pdn/zabrze_scd.odb
 PLACED_ODB := $(PNR_BUILD)/place/zabrze_scd.odb
 GLOBAL_ROUTE_ODB := $(PNR_BUILD)/global_route/zabrze_scd.odb
+CTS_ODB := $(PNR_BUILD)/cts/zabrze_scd.odb
+ROUTED_ODB := $(PNR_BUILD)/route/zabrze_scd.odb
+FINAL_ODB := $(PNR_BUILD)/final/zabrze_scd.odb
+FINAL_GDS := $(PNR_BUILD)/final/zabrze_scd.gds
 PLACED_CHECK_ARGS := $(PLACED_ODB)
+
+# Views merged into the GDS
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef)
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds)
+
+# The SRAM views hold empty bit-cell helpers, which the merge must accept.
+export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # Run one stage with its log beside its database
 define run_stage
 	mkdir -p $(PNR_BUILD)/$(1)
 	@echo "pnr: $(1)"
-	set -o pipefail; $(OPENROAD) -no_init -exit -threads $(PNR_THREADS) flow/$(1).tcl 2>&1 | tee $(PNR_BUILD)/$(1)/$(1).log
+	set -o pipefail; $(OPENROAD) -no_init -exit -threads $(PNR_THREADS) flow/$(2).tcl 2>&1 | tee $(PNR_BUILD)/$(1)/$(1).log
 endef
 
-.PHONY: floorplan pdn place global_route
+# Checksum the inputs of a stage
+# The stamp is rewritten only when the sum changes, so a stage reruns when the content of a script,
+# the constraints or the database before it changes, and never for a date alone.
+define stamp_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "pnr: inputs of $(notdir $(@D)) changed"; fi
+endef
+
+.PHONY: floorplan pdn place global_route cts route final FORCE
 
 floorplan: $(FLOORPLAN_ODB)
 
@@ -35,14 +61,78 @@ place: $(PLACED_ODB)
 
 global_route: $(GLOBAL_ROUTE_ODB)
 
-$(FLOORPLAN_ODB): $(PNR_NETLIST) flow/floorplan.tcl $(PNR_COMMON)
-	$(call run_stage,floorplan)
+cts: $(CTS_ODB)
 
-$(PDN_ODB): $(FLOORPLAN_ODB) flow/pdn.tcl $(PNR_COMMON)
-	$(call run_stage,pdn)
+route: $(ROUTED_ODB)
 
-$(PLACED_ODB): $(PDN_ODB) flow/place.tcl flow/picture.py $(PNR_COMMON)
-	$(call run_stage,place)
+final: $(FINAL_ODB) $(FINAL_GDS)
 
-$(GLOBAL_ROUTE_ODB): $(PLACED_ODB) flow/global_route.tcl flow/picture.py $(PNR_COMMON)
-	$(call run_stage,global_route)
+FORCE:
+
+# Floorplan
+$(PNR_BUILD)/floorplan/inputs.sha256: $(PNR_NETLIST) flow/floorplan.tcl $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+
+$(FLOORPLAN_ODB): $(PNR_BUILD)/floorplan/inputs.sha256
+	$(call run_stage,floorplan,floorplan)
+
+# Power grid
+$(PNR_BUILD)/pdn/inputs.sha256: $(FLOORPLAN_ODB) flow/pdn.tcl $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+
+$(PDN_ODB): $(PNR_BUILD)/pdn/inputs.sha256
+	$(call run_stage,pdn,pdn)
+
+# Placement and scan chains
+$(PNR_BUILD)/place/inputs.sha256: $(PDN_ODB) flow/place.tcl flow/scan_chains.tcl flow/picture.py $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+
+$(PLACED_ODB): $(PNR_BUILD)/place/inputs.sha256
+	$(call run_stage,place,place)
+
+# Global route of the placed design, a check of the floorplan
+$(PNR_BUILD)/global_route/inputs.sha256: $(PLACED_ODB) flow/global_route.tcl flow/picture.py $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+
+$(GLOBAL_ROUTE_ODB): $(PNR_BUILD)/global_route/inputs.sha256
+	$(call run_stage,global_route,global_route)
+
+# Clock tree and timing repair
+$(PNR_BUILD)/cts/inputs.sha256: $(PLACED_ODB) flow/cts.tcl $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+
+$(CTS_ODB): $(PNR_BUILD)/cts/inputs.sha256
+	$(call run_stage,cts,cts)
+
+# Global and detailed routing
+$(PNR_BUILD)/route/inputs.sha256: $(CTS_ODB) flow/route.tcl $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+
+$(ROUTED_ODB): $(PNR_BUILD)/route/inputs.sha256
+	$(call run_stage,route,route)
+
+# Final database, netlist, DEF and GDS
+# The technology file names its LEFs relative to the DEF, so it is written beside the DEF.
+$(PNR_BUILD)/final/inputs.sha256: $(ROUTED_ODB) flow/finish.tcl $(PNR_COMMON) $(GDS_CELLS) FORCE
+	$(stamp_inputs)
+
+$(FINAL_ODB): $(PNR_BUILD)/final/inputs.sha256
+	$(call run_stage,final,finish)
+
+$(FINAL_GDS): $(FINAL_ODB)
+	@echo "pnr: gds"
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PLATFORM_DIR)/sg13g2.lyt \
+		--output $(PNR_BUILD)/final/zabrze_scd.lyt \
+		--lef-files $(GDS_LEFS) \
+		--reference-dir $(PNR_BUILD)/final \
+		--map-files $(PLATFORM_DIR)/sg13g2.map
+	set -o pipefail; $(KLAYOUT) -zz \
+		-rd design_name=zabrze_scd \
+		-rd in_def=$(PNR_BUILD)/final/zabrze_scd.def \
+		-rd in_files="$(GDS_CELLS)" \
+		-rd seal_file="" \
+		-rd out_file=$@ \
+		-rd tech_file=$(PNR_BUILD)/final/zabrze_scd.lyt \
+		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PNR_BUILD)/final/gds.log

@@ -222,7 +222,7 @@ module scd_ahb_slave #(
 
   // Check the write data of LENGTH and CTRL
   assign length_valid = (hwdata != 32'd0) && (hwdata <= 32'd1024);
-  assign write_checked = (address == ADDR_LENGTH) ? length_valid : ~(hwdata[0] & core_in_reset);
+  assign write_checked = (address == ADDR_LENGTH) ? length_valid : ~((hwdata[0] | hwdata[1]) & core_in_reset);
 
   // Post a start or stop once the handshake is free
   assign ctrl_command = (phase == PHASE_WRITE) && (address == ADDR_CTRL) && write_checked
@@ -388,10 +388,10 @@ module scd_ahb_slave #(
         end
 
         PHASE_POST: begin
-          if (core_in_reset && pending_start) begin
+          if (core_in_reset) begin
             phase <= PHASE_ERROR;
             hresp <= 1'b1;
-          end else if (core_in_reset || channel_idle) begin
+          end else if (channel_idle) begin
             phase <= PHASE_IDLE;
             hreadyout <= 1'b1;
           end

@@ -46,7 +46,7 @@ yosys -q -p "read_liberty -ignore_miss_func $platform_dir/lib/sg13g2_stdcell_typ
 # Compile the bench on the netlist
 echo "scan_flush: compiling the netlist with Verilator ($threads jobs)"
 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-    --top-module scan_flush_tb --Mdir "$out_dir/obj" -o scan_flush_tb -CFLAGS -O1 \
+    --timescale 1ns/1ps --top-module scan_flush_tb --Mdir "$out_dir/obj" -o scan_flush_tb -CFLAGS -O1 \
     "$out_dir/sg13g2_cells.v" \
     "$sram_dir/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram_dir/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \

@@ -159,8 +159,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         incr errors
     }
     puts $summary "$chain $length $parity $latches $status"
-    puts [format "scan_flush: chain %d traced, %d flops, %d lockup latches, %s%s" $chain $length $latches \
-        [expr {$parity ? "inverting" : "not inverting"}] [expr {$problem eq "" ? "" : ", $problem"}]]
+    puts [format "scan_flush: chain %d traced, %d flops and %d lockup %s, %s%s" $chain $length $latches \
+        [expr {$latches == 1 ? "latch" : "latches"}] [expr {$parity ? "inverting" : "not inverting"}] \
+        [expr {$problem eq "" ? "" : ", $problem"}]]
 }
 
 # Every register must sit on a chain

@@ -84,7 +84,7 @@ reason = "rst_n sets the sticky core reset flag at once. The flag is read only t
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is released through u_reset_sync in the core and resets the fabric's acknowledge and done synchronizers directly"
+reason = "rst_n reaches the core registers only through u_reset_sync, which releases them on clk, and the fabric only through the sticky core reset flag listed above"
 
 # Fabric reset level into the core
 [[crossing]]

@@ -102,7 +102,7 @@ module four_state_tb;
     end
   end
 
-  // Sample plane words, both ends and the first words of offsets 0, 1 and 10
+  // Sample plane words from offsets 0, 1, 10 and 25
   function automatic int plane_word(int sample);
     case (sample)
       0: return 0;

@@ -848,6 +848,7 @@ module zabrze_scd_tb;
         repeat (2) next_hclk();
         expect_error(PLANE0 + 13'(4 * 9), 1'b0, 0, 3'd2, "plane read during core reset");
         expect_error(CTRL, 1'b1, START, 3'd2, "START during core reset");
+        expect_error(CTRL, 1'b1, STOP, 3'd2, "STOP during core reset");
         ahb_read(STATUS, status);
         if ((status & (CORE_RESET | ABORTED | BUSY)) != CORE_RESET)
           fail($sformatf("core_reset: STATUS 0x%0h during an idle core reset, CORE_RESET alone expected", status));

@@ -1,0 +1,180 @@
+# Clock tree
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_physical_libraries
+load_stage place
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set stage_dir $flow_build/cts
+file mkdir $stage_dir
+
+# Take the SRAM clock pins off the tree
+# The tree builder clocks macros on a tree of their own, balanced to the registers. They are hung on
+# the register tree afterwards, at a point that clocks them ahead of their launch and capture registers.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} {
+        continue
+    }
+    set pins {}
+    foreach name {A_CLK B_CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend pins $iterm
+            $iterm disconnect
+        }
+    }
+    lappend macro_clocks [list $inst $pins]
+}
+puts "cts: [llength $macro_clocks] macros taken off the clock net"
+
+# Build the trees
+# The IHP fanout limit of 8 binds the clock nets too, so leaf clusters hold 8 sinks at most.
+clock_tree_synthesis \
+    -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 \
+    -balance_levels \
+    -repair_clock_nets \
+    -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the register arrival at the slow corner
+set register_arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF" && $arrival > 0.0} {
+        lappend register_arrivals $arrival
+    }
+}
+set register_arrivals [lsort -real $register_arrivals]
+set count [llength $register_arrivals]
+set median_arrival [lindex $register_arrivals [expr {$count / 2}]]
+puts [format "cts: %d register clock pins, arrival %.3f to %.3f ns, median %.3f ns at the slow corner" \
+    $count [lindex $register_arrivals 0] [lindex $register_arrivals end] $median_arrival]
+
+# Hang each macro on the tree ahead of the registers
+# The macro data inputs need up to 1.05 ns of hold at the slow corner, while the macro reads leave
+# a few ns of setup to spare, so each macro is clocked about 0.5 ns before the median register. A
+# buffer beside the macro is driven from the clock buffer whose arrival, plus about 0.3 ns for the
+# new buffer and its wire, comes closest to that, with nearby buffers preferred.
+set macro_early 0.5
+set macro_stage 0.3
+set target [expr {$median_arrival - $macro_early}]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+
+# Walk the clk tree through its buffers, stopping at the clock gates
+set candidates {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+        lassign [$inst getLocation] x y
+        lappend candidates [list $output $arrival $x $y]
+        lappend nets $output
+    }
+}
+puts "cts: [llength $candidates] buffers in the clk tree"
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $macro_clocks {
+    lassign $entry macro pins
+    if {[llength $pins] == 0} {
+        continue
+    }
+    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+    set best ""
+    set best_cost ""
+    foreach candidate $candidates {
+        lassign $candidate net arrival x y
+        set distance [expr {hypot($x - $pin_x, $y - $pin_y) / $dbu}]
+        set cost [expr {abs($arrival + $macro_stage - $target) + 0.3 * $distance / 1000.0}]
+        if {$best_cost eq "" || $cost < $best_cost} {
+            set best $candidate
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        stage_fail "no clock buffer found to drive [$macro getName]"
+    }
+    set name "[string map {/ _} [$macro getName]]_clock"
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+    set macro_net [odb::dbNet_create $block $name]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect [lindex $best 0]
+    [$buffer findITerm X] connect $macro_net
+    foreach pin $pins {
+        $pin connect $macro_net
+    }
+    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s hung on %s (arrival %.3f ns)" [$macro getName] [[lindex $best 0] getName] [lindex $best 1]]
+}
+global_connect
+detailed_placement -max_displacement {500 300}
+estimate_parasitics -placement
+
+# Report the macro clock arrivals against the registers
+set lines {}
+foreach entry $macro_clocks {
+    lassign $entry macro pins
+    foreach pin $pins {
+        set name "[$macro getName]/[[$pin getMTerm] getName]"
+        set arrival [get_property [get_pins $name] arrival_max_rise]
+        lappend lines [format "%-40s %.3f ns, %.3f ns before the median register" $name $arrival \
+            [expr {$median_arrival - $arrival}]]
+    }
+}
+set report [open $stage_dir/macro_clocks.txt w]
+puts $report [join $lines "\n"]
+close $report
+puts [join $lines "\n"]
+
+# Time with the port budgets that follow the tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew -scenes slow -digits 3 > $stage_dir/skew_before_repair.rpt
+
+# Repair setup, then hold at both corners
+# The setup margin covers part of what global routing will take. The hold margin is the one that
+# left something at sign-off on this kit.
+repair_timing -setup -setup_margin 0.3
+repair_timing -hold -hold_margin 0.05
+
+# Legalize
+detailed_placement -max_displacement {500 300}
+tee -variable placement_log {check_placement -verbose}
+if {[regexp {ERROR|violation} $placement_log]} {
+    stage_fail "detailed placement left illegal cells"
+}
+global_connect
+
+# Report clock and timing
+estimate_parasitics -placement
+report_clock_skew -scenes slow -digits 3 > $stage_dir/skew_slow.rpt
+report_clock_skew -scenes fast -digits 3 > $stage_dir/skew_fast.rpt
+report_clock_latency -scenes slow -digits 3 > $stage_dir/latency_slow.rpt
+report_clock_latency -scenes fast -digits 3 > $stage_dir/latency_fast.rpt
+report_stage_timing cts
+report_utilization cts
+
+write_stage cts

@@ -1,0 +1,60 @@
+# Final database and views
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_physical_libraries
+set ::clock_tree_built 1
+load_stage route
+set block [ord::get_db_block]
+set stage_dir $flow_build/final
+file mkdir $stage_dir
+
+# Connect the supplies of fill and diodes
+global_connect
+foreach net {VDD VSS} {
+    tee -variable grid_log [list check_power_grid -net $net]
+    if {[regexp {WARNING|ERROR} $grid_log]} {
+        stage_fail "$net has unconnected shapes or instances"
+    }
+}
+
+# Check that no signal wire uses TopMetal2
+set top_layer [[ord::get_db_tech] findLayer TopMetal2]
+set misplaced 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    foreach shape [$wire getShapes] {
+        if {![$shape isVia] && [$shape getTechLayer] eq $top_layer} {
+            incr misplaced
+            break
+        }
+    }
+}
+if {$misplaced > 0} {
+    stage_fail "$misplaced signal nets have wires on TopMetal2"
+}
+puts "final: no signal wire on TopMetal2"
+
+# Write the database, DEF and netlist
+# extract_parasitics drops the router's patches, so everything is written before it.
+write_stage final
+write_def $stage_dir/$design.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $stage_dir/$design.v
+
+# Time on extracted parasitics
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/$design.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/$design.spef
+}
+report_stage_timing final
+report_utilization final
+report_clock_skew -scenes slow -digits 3 > $stage_dir/skew_slow.rpt
+report_clock_skew -scenes fast -digits 3 > $stage_dir/skew_fast.rpt

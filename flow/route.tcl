@@ -1,0 +1,90 @@
+# Routing
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_physical_libraries
+set ::clock_tree_built 1
+load_stage cts
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set stage_dir $flow_build/route
+file mkdir $stage_dir
+
+# Route globally
+set_routing_capacity
+global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt -allow_congestion -verbose
+
+# Stop on any overflow
+set overflow 0
+set report [open $stage_dir/congestion.rpt r]
+while {[gets $report line] >= 0} {
+    if {[regexp {overflow:(\d+)} $line -> amount]} {
+        incr overflow $amount
+    }
+}
+close $report
+puts "route: global route overflow $overflow"
+if {$overflow > 0} {
+    write_db $stage_dir/$design.failed.odb
+    stage_fail "global routing overflows by $overflow, detailed routing not started"
+}
+
+# Repair timing on the routed estimate
+# Repair moves cells, so the router updates its routes incrementally around it.
+estimate_parasitics -global_routing
+report_stage_timing route_global
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+detailed_placement -max_displacement {500 300}
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_incremental.rpt
+estimate_parasitics -global_routing
+report_stage_timing route_repaired
+
+# Repair antennas
+# The SRAM LEFs carry antenna areas, so the macro pins are covered too.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+tee -variable placement_log {check_placement -verbose}
+if {[regexp {ERROR|violation} $placement_log]} {
+    stage_fail "antenna repair left illegal cells"
+}
+
+# Fill the rows before detailed routing
+# Plain fill only, because the kit's decap cells break M1.b next to some cells.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+foreach net {VDD VSS} {
+    tee -variable grid_log [list check_power_grid -net $net]
+    if {[regexp {WARNING|ERROR} $grid_log]} {
+        stage_fail "$net has unconnected shapes or instances"
+    }
+}
+
+# Route in detail
+detailed_route \
+    -output_drc $stage_dir/drc.rpt \
+    -output_maze $stage_dir/maze.log \
+    -bottom_routing_layer Metal1 \
+    -top_routing_layer TopMetal1 \
+    -droute_end_iter 64 \
+    -verbose 1
+set violations 0
+if {[file exists $stage_dir/drc.rpt]} {
+    set drc [open $stage_dir/drc.rpt r]
+    while {[gets $drc line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr violations
+        }
+    }
+    close $drc
+}
+puts "route: $violations detailed routing violations"
+
+# Check antennas on the routed wires
+check_antennas -report_file $stage_dir/antenna.rpt
+
+write_stage route
+if {$violations > 0} {
+    stage_fail "detailed routing left $violations violations"
+}
