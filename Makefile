@@ -39,6 +39,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) own-checks DB=$(PLACED_ODB)
 
 # Whole sign-off from a clean checkout
 signoff: final

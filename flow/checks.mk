@@ -7,7 +7,9 @@ PDK_ROOT ?= /opt/pdk
 CHECKS_BUILD ?= $(BUILD)/checks
 CHECK_THREADS ?= 3
 DB ?= $(BUILD)/flow/final/zabrze_scd.odb
-SPEF ?=
+
+# The final stage writes its SPEF beside the database, and earlier stages have none
+SPEF ?= $(patsubst %.odb,%.spef,$(filter %/final/zabrze_scd.odb,$(DB)))
 RTL ?= rtl
 
 export FLOW_HOME PDK_ROOT CHECK_THREADS
@@ -27,7 +29,7 @@ four-state:
 profile-loop:
 	rm -rf $(CHECKS_BUILD)/profile_loop
 	mkdir -p $(CHECKS_BUILD)/profile_loop
-	set -o pipefail; PROFILE_LOOP_DB=$(DB) PROFILE_LOOP_SPEF=$(SPEF) PROFILE_LOOP_DIR=$(CHECKS_BUILD)/profile_loop \
+	@set -o pipefail; PROFILE_LOOP_DB=$(DB) PROFILE_LOOP_SPEF=$(SPEF) PROFILE_LOOP_DIR=$(CHECKS_BUILD)/profile_loop \
 		openroad -no_init -exit -threads $(CHECK_THREADS) scripts/profile_loop.tcl 2>&1 \
 		| tee $(CHECKS_BUILD)/profile_loop/profile_loop.log; \
 	status=$$?; \

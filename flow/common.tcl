@@ -61,6 +61,16 @@ proc write_stage {stage} {
     puts "$stage: wrote $flow_build/$stage/$design.odb"
 }
 
+# Check that every supply shape and instance reaches the grid
+proc check_supplies {} {
+    foreach net {VDD VSS} {
+        tee -variable grid_log [list check_power_grid -net $net]
+        if {[regexp {WARNING|ERROR} $grid_log]} {
+            stage_fail "$net has unconnected shapes or instances"
+        }
+    }
+}
+
 # Routing layers and global routing capacity
 # Metal1 carries the rails and most cell pins, so little of it is left to the global router.
 # TopMetal2 belongs to the chip grid.
@@ -195,8 +205,12 @@ proc corner_slack {corner delay {endpoints {}}} {
 }
 
 # Setup at slow, hold at fast, and the profile loop at both
-proc report_stage_timing {stage} {
+proc report_stage_timing {stage {step ""}} {
     global flow_build
+    set label [string trim "$stage $step"]
+    set prefix [expr {$step eq "" ? "" : "${step}_"}]
+    set stage_dir $flow_build/$stage
+    file mkdir $stage_dir
     lassign [corner_slack slow max] setup_wns setup_tns
     lassign [corner_slack fast min] hold_wns hold_tns
     set loop [get_pins -hierarchical -quiet {*u_profile*sum_*_q*/D}]
@@ -213,18 +227,18 @@ proc report_stage_timing {stage} {
         [format "profile_loop_slow_ns %.3f" $loop_slow] \
         [format "profile_loop_fast_ns %.3f" $loop_fast] \
         [format "profile_loop_endpoints %d" [llength $loop]]]
-    set metrics [open $flow_build/$stage/timing.txt w]
+    set metrics [open $stage_dir/${prefix}timing.txt w]
     puts $metrics [join $lines "\n"]
     close $metrics
     foreach line $lines {
-        puts "$stage: $line"
+        puts "$label: $line"
     }
     report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 3 \
-        > $flow_build/$stage/setup_slow.rpt
+        > $stage_dir/${prefix}setup_slow.rpt
     report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 3 \
-        > $flow_build/$stage/hold_fast.rpt
-    report_checks -path_delay max -scenes slow -to $loop -digits 3 > $flow_build/$stage/profile_loop_slow.rpt
-    report_checks -path_delay max -scenes fast -to $loop -digits 3 > $flow_build/$stage/profile_loop_fast.rpt
+        > $stage_dir/${prefix}hold_fast.rpt
+    report_checks -path_delay max -scenes slow -to $loop -digits 3 > $stage_dir/${prefix}profile_loop_slow.rpt
+    report_checks -path_delay max -scenes fast -to $loop -digits 3 > $stage_dir/${prefix}profile_loop_fast.rpt
 }
 
 # Layout picture from the stage's DEF

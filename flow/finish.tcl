@@ -11,12 +11,7 @@ file mkdir $stage_dir
 
 # Connect the supplies of fill and diodes
 global_connect
-foreach net {VDD VSS} {
-    tee -variable grid_log [list check_power_grid -net $net]
-    if {[regexp {WARNING|ERROR} $grid_log]} {
-        stage_fail "$net has unconnected shapes or instances"
-    }
-}
+check_supplies
 
 # Check that no signal wire uses TopMetal2
 set top_layer [[ord::get_db_tech] findLayer TopMetal2]

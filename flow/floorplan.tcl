@@ -66,8 +66,11 @@ if {$die_width < $width_min} {
 
 # Keep room for both macro stacks
 # The utilization then falls below target, which only a netlist far smaller than planned can cause.
-set south_min [expr {2 * 219.77 + 80.0 + 60.0 + $bb_height + 40.0 + 2 * $margin_y}]
-set north_min [expr {4 * $bb_height + 2 * 100.0 + 2 * $halo + 20.0}]
+set bb_channel 120.0
+set plane_channel 120.0
+set plane_height 219.77
+set south_min [expr {2 * $plane_height + $plane_channel + 2 * $halo + $bb_height + 40.0 + 2 * $margin_y}]
+set north_min [expr {4 * $bb_height + 2 * $bb_channel + 2 * $halo + 20.0}]
 set height_min [expr {max($south_min / (1.0 - $notch_share), $north_min / $notch_share)}]
 if {$die_height < $height_min} {
     puts [format "floorplan: height raised from %.0f to %.0f um to fit the macro stacks" $die_height $height_min]
@@ -111,31 +114,30 @@ set_routing_layers -signal Metal1-TopMetal1 -clock Metal3-TopMetal1
 # Block buffer stack
 # Both macro types have every signal pin on their bottom edge. R0 faces the pins south and MX faces
 # them north, so each pair faces a shared channel that opens east into the corridor.
-set bb_channel 100.0
-set bb_gap [expr {2 * $halo}]
+set macro_gap [expr {2 * $halo}]
 set y [expr {$core_y1 - $bb_height}]
 place_macro -macro_name [[find_macro *u_bb_e0*] getName] -location [list $core_x0 $y] -orientation R0 -exact
 set y [expr {$y - $bb_channel - $bb_height}]
 place_macro -macro_name [[find_macro *u_bb_e1*] getName] -location [list $core_x0 $y] -orientation MX -exact
-set y [expr {$y - $bb_gap - $bb_height}]
+set y [expr {$y - $macro_gap - $bb_height}]
 place_macro -macro_name [[find_macro *u_bb_o0*] getName] -location [list $core_x0 $y] -orientation R0 -exact
 set y [expr {$y - $bb_channel - $bb_height}]
 place_macro -macro_name [[find_macro *u_bb_o1*] getName] -location [list $core_x0 $y] -orientation MX -exact
 set bb_bottom $y
 
 # Plane pair and profile macro
+# The profile macro sits right under u_plane1 with its pins south, toward open rows. A channel
+# between the two would be a pocket on the pinless side of u_plane1, where plane logic spills and
+# then reaches its pins only around the macro's west end.
 set plane_width 685.49
-set plane_height 219.77
-set plane_channel 80.0
-set profile_channel 60.0
 set x [expr {$core_x1 - $plane_width}]
 set y [expr {$core_notch_y - $plane_height}]
 place_macro -macro_name [[find_macro *u_plane0*] getName] -location [list $x $y] -orientation R0 -exact
 set y [expr {$y - $plane_channel - $plane_height}]
 place_macro -macro_name [[find_macro *u_plane1*] getName] -location [list $x $y] -orientation MX -exact
 set x [expr {$core_x1 - $bb_width}]
-set y [expr {$y - $profile_channel - $bb_height}]
-place_macro -macro_name [[find_macro *u_prof*] getName] -location [list $x $y] -orientation MX -exact
+set y [expr {$y - $macro_gap - $bb_height}]
+place_macro -macro_name [[find_macro *u_prof*] getName] -location [list $x $y] -orientation R0 -exact
 set profile_x $x
 
 # Add macro halos

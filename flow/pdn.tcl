@@ -47,11 +47,6 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # Check that every supply reaches the grid
-foreach net {VDD VSS} {
-    tee -variable grid_log [list check_power_grid -net $net]
-    if {[regexp {WARNING|ERROR} $grid_log]} {
-        stage_fail "$net has unconnected shapes or instances"
-    }
-}
+check_supplies
 
 write_stage pdn

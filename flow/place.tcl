@@ -102,12 +102,7 @@ if {[regexp {ERROR|violation} $placement_log]} {
 
 # Connect the supplies of the new cells
 global_connect
-foreach net {VDD VSS} {
-    tee -variable grid_log [list check_power_grid -net $net]
-    if {[regexp {WARNING|ERROR} $grid_log]} {
-        stage_fail "$net has unconnected shapes or instances"
-    }
-}
+check_supplies
 
 # Report timing
 estimate_parasitics -placement

@@ -30,17 +30,18 @@ if {$overflow > 0} {
 }
 
 # Repair timing on the routed estimate
-# Repair moves cells, so the router updates its routes incrementally around it.
 estimate_parasitics -global_routing
-report_stage_timing route_global
-global_route -start_incremental
+report_stage_timing route global
 repair_design
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
+
+# Legalize and reroute the nets that moved
+global_route -start_incremental
 detailed_placement -max_displacement {500 300}
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_incremental.rpt
 estimate_parasitics -global_routing
-report_stage_timing route_repaired
+report_stage_timing route repaired
 
 # Repair antennas
 # The SRAM LEFs carry antenna areas, so the macro pins are covered too.
@@ -54,12 +55,7 @@ if {[regexp {ERROR|violation} $placement_log]} {
 # Plain fill only, because the kit's decap cells break M1.b next to some cells.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-foreach net {VDD VSS} {
-    tee -variable grid_log [list check_power_grid -net $net]
-    if {[regexp {WARNING|ERROR} $grid_log]} {
-        stage_fail "$net has unconnected shapes or instances"
-    }
-}
+check_supplies
 
 # Route in detail
 detailed_route \

@@ -2,8 +2,8 @@ Four-state reset simulation
 ===========================
 
 The RTL was simulated in Icarus with four-state values to show that no control output and no
-read data is unknown once reset has acted, and a copy of the RTL with one reset removed was run
-to show that the check fails on it.
+read data is unknown once reset has acted. Two copies of the RTL, each with one reset removed,
+were run to show that the check fails on them.
 
 How the check works
 -------------------
@@ -27,42 +27,52 @@ response or a missing DONE fails the run.
 Result on the RTL
 -----------------
 
-The run on ``rtl/`` passed in 4 s::
+The run on ``rtl/`` of 09:58 passed in 3 s::
 
     [7615.0 ns] four_state_tb: DONE after 827 beats, irq 1
     [28755.0 ns] four_state_tb: 104 profile words read
     four_state_tb: 0 unknown control samples, 0 unknown read words, 0 errors
     four_state: PASS no unknown control output after reset, 104 profile and 12 plane words known
 
-Run with a reset removed
-------------------------
+Runs with a reset removed
+-------------------------
 
-A copy of the RTL was made in ``build/checks/broken/rtl_no_aborted_reset`` with the line
-``aborted_reg <= 1'b0;`` deleted from the fabric reset of ``scd_ahb_slave``, so that the
-ABORTED status bit starts unknown::
+Each copy was made under ``build/checks/broken/`` by deleting one line of a reset branch.
 
-    scripts/four_state.sh build/checks/broken/rtl_no_aborted_reset build/checks/four_state_no_aborted_reset
-
-``irq`` is driven low while ``hresetn`` is asserted, so the fault shows on the first ``hclk``
-edge after the release, and every STATUS read carries it::
+In ``rtl_no_aborted_reset`` the line ``aborted_reg <= 1'b0;`` was deleted from the fabric reset
+of ``scd_ahb_slave``, so that the ABORTED status bit starts unknown. ``irq`` is driven low while
+``hresetn`` is asserted, so the fault shows on the first ``hclk`` edge after the release, and
+every STATUS read carries it::
 
     [215.0 ns] four_state_tb: both resets released
     [244.0 ns] four_state_tb: ERROR hreadyout 1, hresp 0, irq x
     [255.0 ns] four_state_tb: ERROR read of 0x0008 returned 0000000X
     four_state: FAIL 369 unknown control samples, 182 unknown read words, 552 errors
 
-The run exited with status 1.
+In ``rtl_no_ready_reset`` the line ``ready <= 1'b0;`` was deleted from the core reset of
+``scd_ingest``. ``s_axis_tready`` is then unknown for the whole core reset, and becomes known
+once the reset ends::
 
-=========================  ======================  ====================  ========  ====
-RTL                        Unknown control cycles  Unknown read words    Run time  Exit
-=========================  ======================  ====================  ========  ====
-``rtl/``                   0                       0                     4 s       0
-ABORTED reset removed      369                     182                   4 s       1
-=========================  ======================  ====================  ========  ====
+    [35.0 ns] four_state_tb: ERROR s_axis_tready is x
+    four_state: FAIL 17 unknown control samples, 0 unknown read words, 17 errors
+
+The first run of this copy also reported ``hreadyout``, ``hresp`` and ``irq`` as unknown on seven
+``hclk`` samples while printing them as 1, 0 and 0. Icarus 13 returned 1 from ``$isunknown`` on
+that fully known concatenation. The testbench now tests for an unknown bit with a reduction XOR
+compared against ``1'bx``, and the false reports are gone. Both broken runs exit with status 1.
+
+=========================  ======================  ==================  ========  ====
+RTL                        Unknown control cycles  Unknown read words  Run time  Exit
+=========================  ======================  ==================  ========  ====
+``rtl/``                   0                       0                   3 s       0
+ABORTED reset removed      369                     182                 3 s       1
+``ready`` reset removed    17                      0                   3 s       1
+=========================  ======================  ==================  ========  ====
 
 What this does not check
 ------------------------
 
-Only the reset of both domains together is simulated. A reset of one domain alone, in mid-traffic,
-is covered by the top-level testbench in two-state simulation and not here. The values read are
-not compared with the reference model, and the netlist is not simulated in four states.
+Only the reset of both domains together is simulated. A reset of one domain alone, in
+mid-traffic, is covered by the top-level testbench in two-state simulation and not here. The
+values read are not compared with the reference model, and the netlist is not simulated in four
+states.

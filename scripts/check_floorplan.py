@@ -170,9 +170,9 @@ def main():
         facing = sides[upper] == "south" and sides[lower] == "north"
         check(f"{upper} and {lower} face", facing and channel >= CHANNEL_MIN,
               f"pins {sides[upper]} and {sides[lower]}, channel {channel:.1f} um")
-    channel = boxes["u_plane1"][1] - boxes["u_prof"][3]
-    check("u_prof faces", sides["u_prof"] == "north" and channel >= CHANNEL_MIN,
-          f"pins {sides['u_prof']} toward u_plane1, channel {channel:.1f} um")
+    gap = boxes["u_plane1"][1] - boxes["u_prof"][3]
+    check("u_prof faces", sides["u_prof"] == "south" and 0.0 <= gap < CHANNEL_MIN,
+          f"pins {sides['u_prof']}, away from u_plane1, {gap:.1f} um below it")
 
     # Corridor blockage
     corridor = None

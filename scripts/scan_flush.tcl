@@ -154,6 +154,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$problem eq "" && $end ne "scan_out\[$chain\]"} {
         set problem "ends at $end"
     }
+    if {$problem eq "" && $length == 0} {
+        set problem "holds no flop"
+    }
     set status [expr {$problem eq "" ? "ok" : "broken"}]
     if {$problem ne ""} {
         incr errors

@@ -87,16 +87,22 @@ module four_state_tb;
       $display("[%0t] four_state_tb: ERROR %s", $time, message);
   endfunction
 
+  // Flag any X or Z bit
+  // Icarus 13 returned 1 from $isunknown on a fully known concatenation here, so the reduction is used.
+  function automatic bit unknown(logic [31:0] value);
+    return (^value) === 1'bx;
+  endfunction
+
   // Watch the control outputs once reset has acted
   always @(negedge clk) begin
-    if (judging && $isunknown(s_axis_tready)) begin
+    if (judging && unknown(32'(s_axis_tready))) begin
       unknown_samples++;
       fail($sformatf("s_axis_tready is %b", s_axis_tready));
     end
   end
 
   always @(negedge hclk) begin
-    if (judging && $isunknown({hreadyout, hresp, irq})) begin
+    if (judging && unknown(32'({hreadyout, hresp, irq}))) begin
       unknown_samples++;
       fail($sformatf("hreadyout %b, hresp %b, irq %b", hreadyout, hresp, irq));
     end
@@ -168,7 +174,7 @@ module four_state_tb;
     ahb_transfer(address, 1'b0, 32'h0, data, error);
     if (error)
       fail($sformatf("read of 0x%04h answered ERROR", address));
-    if ($isunknown(data)) begin
+    if (unknown(data)) begin
       unknown_words++;
       fail($sformatf("read of 0x%04h returned %h", address, data));
     end
@@ -181,11 +187,14 @@ module four_state_tb;
   initial begin
     int beat;
     int frame;
+    bit accepted;
     beat = 0;
     frame = 0;
     forever begin
+      @(negedge clk);
+      accepted = s_axis_tvalid && s_axis_tready === 1'b1;
       next_clk();
-      if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+      if (accepted) begin
         beats_accepted++;
         beat = (beat + 1) % 32;
         if (beat == 0)

@@ -133,6 +133,11 @@ module scan_flush_tb;
     // Compare each scan_out with its own scan_in delayed by the chain length
     failures = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
+      if (chain_length[chain] < 1) begin
+        failures++;
+        $display("scan_flush_tb: chain %0d length %0d FAIL, no flop to compare through", chain, chain_length[chain]);
+        continue;
+      end
       mismatches = 0;
       first_mismatch = -1;
       for (int n = 0; n < pattern_bits; n++) begin
