@@ -35,7 +35,7 @@ check-floorplan: place
 
 # Landing checks
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan

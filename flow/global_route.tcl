@@ -12,6 +12,8 @@ file mkdir $stage_dir
 set_routing_capacity
 
 # Route
+# The router writes no congestion report when nothing overflows, so an old one is removed first.
+file delete -force $stage_dir/congestion.rpt
 global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt -allow_congestion -verbose
 
 # Find the corridor and the notch corner
@@ -33,7 +35,11 @@ set regions [dict create \
 # Sum the overflow by region and draw each overflowing cell of the routing grid
 set overflow [dict create total 0 corridor 0 corner 0]
 set overlay [open $stage_dir/overflow.txt w]
-set report [open $stage_dir/congestion.rpt r]
+if {[file exists $stage_dir/congestion.rpt]} {
+    set report [open $stage_dir/congestion.rpt r]
+} else {
+    set report [open /dev/null r]
+}
 while {[gets $report line] >= 0} {
     if {[regexp {overflow:(\d+)} $line -> amount]} {
         continue

@@ -11,18 +11,22 @@ set stage_dir $flow_build/route
 file mkdir $stage_dir
 
 # Route globally
+# The router writes no congestion report when nothing overflows, so an old one is removed first.
 set_routing_capacity
+file delete -force $stage_dir/congestion.rpt
 global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt -allow_congestion -verbose
 
 # Stop on any overflow
 set overflow 0
-set report [open $stage_dir/congestion.rpt r]
-while {[gets $report line] >= 0} {
-    if {[regexp {overflow:(\d+)} $line -> amount]} {
-        incr overflow $amount
+if {[file exists $stage_dir/congestion.rpt]} {
+    set report [open $stage_dir/congestion.rpt r]
+    while {[gets $report line] >= 0} {
+        if {[regexp {overflow:(\d+)} $line -> amount]} {
+            incr overflow $amount
+        }
     }
+    close $report
 }
-close $report
 puts "route: global route overflow $overflow"
 if {$overflow > 0} {
     write_db $stage_dir/$design.failed.odb

@@ -17,24 +17,33 @@ and the hand-off notes [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The design is **not signed off**. Figures below name the run record in `runs/` and the commit they
-come from.
+The design is **not signed off**. Figures below name the run record in `runs/` that gave them; the
+records name their commit.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock `clk` | 115 MHz (8.695 ns) at 1.08 V, 125 C, 5% OCV, 260 ps | FILL | FILL |
-| profile sum loop, one cycle | slack at both corners, at least 0.6 ns placed alone | FILL | FILL |
-| sustained block period | 600 cycles or less | 532.2 cycles (`FIGURE block_cycles`) | bench test=workload, FILL |
-| cells | about 32,000 planned, 64,000 limit | FILL | FILL |
-| utilization over the L | 52% at the start | FILL | FILL |
-| global-route overflow in corridor and notch corner | 0 | FILL | FILL |
+| core clock `clk`, setup at the slow corner | 115 MHz (8.695 ns), 1.08 V, 125 C, 5% OCV, 260 ps | placed: -0.019 ns WNS, -0.04 ns TNS; global route before repair: -1.574 ns | `runs/global_route_mouths.rst` |
+| profile sum loop, one cycle, no exception | at least 0.6 ns placed alone; slack at both corners | alone: +0.694 ns slow; in the placed design: +0.772 ns slow, +0.389 ns hold fast | `runs/profile_alone.rst`, `runs/scan_flush.rst` (profile-loop check) |
+| sustained block period | 600 cycles or less | 532.2 cycles (`FIGURE block_cycles`) | bench `test=workload` |
+| cells | about 32,000 planned, 64,000 limit | 50,311 without ABC buffers, 60,016 placed with scan and repair | `runs/synthesis.rst`, `runs/global_route_mouths.rst` |
+| utilization over the L | 52% at the start | 52.0% at the floorplan, 54.9% placed | `runs/global_route_mouths.rst` |
+| global-route overflow, corridor and notch corner | 0 | 0 (0 in the whole design) | `runs/global_route_mouths.rst` |
+| scan | eight chains, flushed | 8 chains of 660 or 661 flops, one lockup latch, flush passes | `runs/scan_flush.rst` |
 | static IR drop | under 3% per rail | not measured | |
-| hold at the fast corner | met | not repaired yet | |
+| hold at the fast corner | met | -0.191 ns placed, not repaired yet | `runs/global_route_mouths.rst` |
 | full sign-off run | SIGNOFF PASS | not run | |
 
 ## Status
 
-FILL
+Closed: the specification with its bit-exact model, the RTL of every unit at full size, the
+testbench (nine runs against the model, all passing, with mutants and coverage at 98.3% of lines
+and 97.6% of branches), constraints for `func` and `shift`, and the flow through placement and
+global route on the designed L floorplan. `signoff run --early` passes on the placed database.
+
+Open: the clock tree, hold repair, detailed routing, the GDS and the whole sign-off run. The cell
+count is 57% over the plan's 32,000 (area only 3% over), within the specification's limit.
+`LANES` stays at 8 although 4 lanes give the count nearer 32,000 (43,634 cells), because four
+lanes need 1,014 issue cycles a block and cannot meet the 600-cycle block period.
 
 ## Tools
 
@@ -50,7 +59,7 @@ from committed files.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: lock, design, bench and mutants through `signoff`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make bench` | the testbench against the reference model |
 | `make synth` | synthesis (`build/flow/synth/zabrze_scd.v`) |
 | `make place` | floorplan, power grid, scan, placement (`build/flow/place/zabrze_scd.odb`) |
