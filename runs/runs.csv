@@ -9,3 +9,4 @@ place_open_channels,2026-12-21,6079ff7-dirty,place,-0.574,-24.716,-0.175,n/a,n/a
 global_route_open_channels,2026-12-21,6079ff7-dirty,global_route,n/a,n/a,n/a,234,n/a,818352,60196,"overflow 0 in the corridor and the corner, hot spots at the block buffer channel mouths"
 place_timing_driven,2026-12-21,35c41bc-dirty,place,-0.044,-0.990,-0.164,n/a,n/a,806895,60213,"timing-driven global placement, 100 um block buffer channels, netlist of 09:17; profile loop 0.757 slow, 5.277 fast"
 global_route_timing_driven,2026-12-21,35c41bc-dirty,global_route,-1.870,-97.533,-0.180,306,n/a,806895,60213,"corridor 0 and corner 0; worst paths into block buffer column registers at the congested channel mouths; profile loop -0.191 slow, 4.890 fast"
+profile_loop_placed,2026-12-21,46078f0,place,0.772,n/a,0.389,n/a,n/a,810890,60016,"profile loop alone of the placed design: setup slow, hold fast"

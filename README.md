@@ -23,7 +23,7 @@ records name their commit.
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock `clk`, setup at the slow corner | 115 MHz (8.695 ns), 1.08 V, 125 C, 5% OCV, 260 ps | placed: -0.019 ns WNS, -0.04 ns TNS; global route before repair: -1.574 ns | `runs/global_route_mouths.rst` |
-| profile sum loop, one cycle, no exception | at least 0.6 ns placed alone; slack at both corners | alone: +0.694 ns slow; in the placed design: +0.772 ns slow, +0.389 ns hold fast | `runs/profile_alone.rst`, `runs/scan_flush.rst` (profile-loop check) |
+| profile sum loop, one cycle, no exception | at least 0.6 ns placed alone; slack at both corners | alone: +0.694 ns slow; in the placed design: +0.772 ns slow, +0.389 ns hold fast | `runs/profile_alone.rst`, `runs/profile_loop_placed.rst` |
 | sustained block period | 600 cycles or less | 532.2 cycles (`FIGURE block_cycles`) | bench `test=workload` |
 | cells | about 32,000 planned, 64,000 limit | 50,311 without ABC buffers, 60,016 placed with scan and repair | `runs/synthesis.rst`, `runs/global_route_mouths.rst` |
 | utilization over the L | 52% at the start | 52.0% at the floorplan, 54.9% placed | `runs/global_route_mouths.rst` |
