@@ -13,34 +13,29 @@ file mkdir $stage_dir
 global_connect
 check_supplies
 
-# Check that no signal wire uses TopMetal2
-set top_layer [[ord::get_db_tech] findLayer TopMetal2]
-set misplaced 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [$shape getTechLayer] eq $top_layer} {
-            incr misplaced
-            break
-        }
-    }
-}
-if {$misplaced > 0} {
-    stage_fail "$misplaced signal nets have wires on TopMetal2"
-}
-puts "final: no signal wire on TopMetal2"
-
 # Write the database, DEF and netlist
 # extract_parasitics drops the router's patches, so everything is written before it.
 write_stage final
 write_def $stage_dir/$design.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $stage_dir/$design.v
+
+# Check that no signal net has wires on TopMetal2
+set def [open $stage_dir/$design.def r]
+set section ""
+set misplaced 0
+while {[gets $def line] >= 0} {
+    if {[regexp {^(NETS|SPECIALNETS|END NETS|END SPECIALNETS)\M} $line -> section]} {
+        continue
+    }
+    if {$section eq "NETS" && [string match *TopMetal2* $line]} {
+        incr misplaced
+    }
+}
+close $def
+if {$misplaced > 0} {
+    stage_fail "$misplaced signal wire segments on TopMetal2"
+}
+puts "final: no signal wire on TopMetal2"
 
 # Time on extracted parasitics
 define_process_corner -ext_model_index 0 nominal
@@ -53,3 +48,4 @@ report_stage_timing final
 report_utilization final
 report_clock_skew -scenes slow -digits 3 > $stage_dir/skew_slow.rpt
 report_clock_skew -scenes fast -digits 3 > $stage_dir/skew_fast.rpt
+draw_picture final

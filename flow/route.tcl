@@ -65,8 +65,6 @@ check_supplies
 detailed_route \
     -output_drc $stage_dir/drc.rpt \
     -output_maze $stage_dir/maze.log \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer TopMetal1 \
     -droute_end_iter 64 \
     -verbose 1
 set violations 0

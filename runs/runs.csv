@@ -10,3 +10,9 @@ global_route_open_channels,2026-12-21,6079ff7-dirty,global_route,n/a,n/a,n/a,234
 place_timing_driven,2026-12-21,35c41bc-dirty,place,-0.044,-0.990,-0.164,n/a,n/a,806895,60213,"timing-driven global placement, 100 um block buffer channels, netlist of 09:17; profile loop 0.757 slow, 5.277 fast"
 global_route_timing_driven,2026-12-21,35c41bc-dirty,global_route,-1.870,-97.533,-0.180,306,n/a,806895,60213,"corridor 0 and corner 0; worst paths into block buffer column registers at the congested channel mouths; profile loop -0.191 slow, 4.890 fast"
 profile_loop_placed,2026-12-21,46078f0,place,0.772,n/a,0.389,n/a,n/a,810890,60016,"profile loop alone of the placed design: setup slow, hold fast"
+place_steer_fence,2026-12-21,8501b2f-dirty,floorplan,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"exclusive fence for u_steer in the strip east of the block buffer; global placement diverged (GPL-0305), fences dropped"
+place_steer_strip,2026-12-21,8501b2f-dirty,place,0.056,0.000,-0.163,n/a,n/a,813283,60219,"netlist of 10:13, corridor 135 um, u_steer spread over the strip east of the block buffer; profile loop 0.695 slow, 5.224 fast"
+global_route_steer_strip,2026-12-21,8501b2f-dirty,global_route,-6.283,-169.498,-0.187,70,n/a,813283,60219,"no overflow over the block buffer; plane logic spilled under u_plane1 and routed round its west end"
+place_profile_south,2026-12-21,8501b2f-dirty,place,-0.019,-0.042,-0.191,n/a,n/a,810890,60016,"channels 120 um, profile macro under u_plane1 with pins south; profile loop 0.809 slow, 5.268 fast"
+global_route_profile_south,2026-12-21,8501b2f-dirty,global_route,-1.574,-25.700,-0.198,0,n/a,810890,60016,"first clean global route (23 s); profile loop -0.008 slow, 4.940 fast; ideal clocks, no repair after routing"
+cts,2026-12-21,8501b2f-dirty,cts,0.292,0.000,0.050,n/a,n/a,873761,61788,"tree built, macros 0.50 to 0.67 ns ahead of the median register, repaired with placement parasitics; profile loop 0.726 slow, 5.212 fast"

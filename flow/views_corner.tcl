@@ -1,0 +1,159 @@
+# Parasitics and timing model of one corner
+
+set design zabrze_scd
+set corner $::env(VIEWS_CORNER)
+set database $::env(VIEWS_DB)
+set views_dir $::env(VIEWS_DIR)
+set model_sdc $::env(VIEWS_MODEL_SDC)
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set_thread_count $::env(VIEWS_THREADS)
+
+proc views_fail {message} {
+    puts "views: FAIL $message"
+    exit 1
+}
+
+# Pick the corner's libraries and RC scale
+# The platform's extraction rules are nominal only. Capacitance is scaled by the spread of the
+# kit's maximum and minimum rule sets, the same factors that sign-off timing applies.
+switch $corner {
+    slow {
+        set cell_corner slow_1p08V_125C
+        set sram_corner slow_1p08V_125C
+        set capacitance_scale 1.12
+    }
+    fast {
+        set cell_corner fast_1p32V_m40C
+        set sram_corner fast_1p32V_m55C
+        set capacitance_scale 0.88
+    }
+    default {
+        views_fail "unknown corner $corner"
+    }
+}
+foreach input [list $database $model_sdc] {
+    if {![file exists $input]} {
+        views_fail "$input does not exist"
+    }
+}
+
+# Load one corner only
+# With two corners in one session the model would take the slow clock-to-output times for both.
+read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
+foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+    read_liberty $sram_dir/lib/${master}_$sram_corner.lib
+}
+puts "views: $corner corner, reading $database"
+read_db $database
+set block [ord::get_db_block]
+
+# Extract and scale the parasitics
+set spef $views_dir/${design}_$corner.spef
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+adjust_rc -cc_factor $capacitance_scale -gndc_factor $capacitance_scale
+write_spef $spef
+
+# Declare another divider when names hold a slash
+# The netlist is flat, so a slash inside an instance name is part of the name. Left as the divider,
+# a reader would look for a module there.
+if {![catch {exec grep -m1 -E {^\*([0-9]+|D_NET) [^ ]*[^\\ ]/} $spef}]} {
+    exec sed -i {0,/^\*DIVIDER \//s//*DIVIDER |/} $spef
+}
+set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+puts "views: wrote $spef, capacitance scaled by $capacitance_scale, divider $divider"
+
+# Annotate every net with a load
+# Drivers without a load (dummy clock loads, unused macro outputs, htrans[0]) are left out of the
+# SPEF and are not counted.
+sta::set_path_divider $divider
+read_spef $spef
+sta::set_path_divider /
+tee -variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated 0
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    set iterm [$block findITerm $name]
+    set terminal [expr {$iterm ne "NULL" ? $iterm : [$block findBTerm $name]}]
+    if {$terminal eq "NULL"} {
+        views_fail "unknown driver $name in the annotation report"
+    }
+    set net [$terminal getNet]
+    if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+        incr unannotated
+    }
+}
+if {$unannotated > 0 || ![regexp {Found 0 partially unannotated} $annotation]} {
+    views_fail "the SPEF leaves $unannotated loaded nets unannotated"
+}
+puts "views: every loaded net annotated"
+
+# Read the constraints without drivers
+# A driving cell on the clock ports would be counted into every arc of the model.
+set ::clock_tree_built 1
+tee -variable sdc_log [list read_sdc $model_sdc]
+if {[regexp {WARNING|ERROR} $sdc_log]} {
+    views_fail "$model_sdc did not read cleanly"
+}
+
+# Write the model
+set liberty $views_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $liberty.raw
+
+# Mend the area and supplies of the model
+# The writer leaves the area statement without its semicolon and gives the cell area, while the
+# block takes its whole L. Its supplies come out as signal inputs, so they are turned into
+# pg_pin groups with a voltage map.
+set points [[$block getDieAreaPolygon] getPoints]
+set twice 0.0
+set count [$points size]
+for {set i 0} {$i < $count} {incr i} {
+    set a [$points get $i]
+    set b [$points get [expr {($i + 1) % $count}]]
+    set twice [expr {$twice + double([$a getX]) * [$b getY] - double([$b getX]) * [$a getY]}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set outline_area [expr {abs($twice) / 2.0 / $dbu / $dbu}]
+set raw_file [open $liberty.raw r]
+set text [read $raw_file]
+close $raw_file
+if {![regsub {\n(\s*)area : [0-9.]+ *\n} $text "\n\\1area : [format %.3f $outline_area];\n" text]} {
+    views_fail "the model has no area statement"
+}
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+    views_fail "the model has no nominal voltage"
+}
+set voltage_maps ""
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    switch [$bterm getSigType] {
+        POWER {
+            set type primary_power
+            set level $voltage
+        }
+        GROUND {
+            set type primary_ground
+            set level 0.0
+        }
+        default {
+            continue
+        }
+    }
+    set pattern "pin\\(\"$name\"\\) \{\[^\}\]*\}"
+    set replacement "pg_pin(\"$name\") \{\n      voltage_name : $name;\n      pg_type : $type;\n    \}"
+    if {![regsub $pattern $text $replacement text]} {
+        views_fail "the model has no pin $name"
+    }
+    append voltage_maps "  voltage_map ($name, $level);\n"
+}
+regsub {(nom_voltage\s*:\s*[0-9.]+;\n)} $text "\\1$voltage_maps" text
+set liberty_file [open $liberty w]
+puts -nonewline $liberty_file $text
+close $liberty_file
+file delete $liberty.raw
+puts "views: wrote $liberty, area [format %.0f $outline_area] um2"
+
