@@ -16,6 +16,9 @@ include flow/pnr.mk
 # Own checks beside sign-off
 include flow/checks.mk
 
+# Hand-off views from the final database
+include flow/views.mk
+
 # Sign-off checks that need only the sources
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench

@@ -22,79 +22,119 @@ specification, section Timing budgets.
 Hand-off views
 ==============
 
-Every view is built under ``build/``, which is a link to a cache folder
-outside the checkout, and none of them is committed. The table lists the
-targets of the Makefile that write them. Each physical stage writes its
-database as ``build/flow/<stage>/zabrze_scd.odb`` with its log beside it.
+``make views`` writes the views of the block into ``build/views/`` from the
+final database, ``build/flow/final/zabrze_scd.odb``, and builds that database
+first if it is out of date. Each view is rebuilt when its database, script
+or constraints change, and a missing input stops the build. ``build/`` is a
+link to a cache folder outside the checkout, so no view is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 38 26
+   :widths: 16 26 34 24
 
    * - View
-     - Make target
-     - Output
-     - State
-   * - Synthesized netlist
-     - ``synth``
-     - ``build/flow/synth/zabrze_scd.v`` (with ABC buffers) and
-       ``zabrze_scd.odb`` (buffers removed)
-     - Built and recorded.
-   * - Placed database with scan chains
-     - ``place``
-     - ``build/flow/place/zabrze_scd.odb``, ``.def``, ``.png``
-     - Built and recorded.
-   * - Global route check
-     - ``global_route``
-     - ``build/flow/global_route/zabrze_scd.odb``, written only if the
-       corridor and the notch corner have no overflow
-     - Built and recorded.
-   * - Final netlist
-     - ``final``
-     - ``build/flow/final/zabrze_scd.v``, without fill cells
-     - Target exists, no recorded run.
-   * - SPEF
-     - ``final``
-     - ``build/flow/final/zabrze_scd.spef``
-     - Target exists, no recorded run.
-   * - GDS
-     - ``final``
-     - ``build/flow/final/zabrze_scd.gds``, merged with the cell and SRAM
-       layouts of the PDK
-     - Target exists, no recorded run.
-   * - LEF abstract
-     - none
-     -
-     - Not built.
-   * - Liberty, slow and fast corners
-     - none
-     -
-     - Not built.
-   * - SDC by mode
-     - none
-     - ``constraints/zabrze_scd_func.sdc``, ``constraints/zabrze_scd_shift.sdc``
-     - Source files only. They call a procedure of the sign-off tool to place
-       port delays at the mean clock arrival, so a stand-alone SDC for the
-       chip is still to be written.
+     - File in ``build/views/``
+     - Contents
+     - Checked by ``make views``
+   * - Layout
+     - ``zabrze_scd.gds``
+     - Copy of the flow's GDS, merged with the cell and SRAM layouts of the
+       PDK.
+     - Not checked again. Sign-off runs DRC and LVS on the flow's GDS.
+   * - Abstract
+     - ``zabrze_scd.lef``
+     - Pins, the L outline and obstructions (see Outline and pins), and the
+       antenna gate and diffusion area behind each signal pin.
+     - Read back in OpenROAD: size, pins against the ports, pin edges,
+       obstruction cover.
+   * - Netlist
+     - ``zabrze_scd.v``
+     - Plain Verilog without supply connections. Fill cells are left out,
+       and antenna diodes stay.
+     - Read in OpenSTA with each SPEF.
+   * - Parasitics
+     - ``zabrze_scd_slow.spef``, ``zabrze_scd_fast.spef``
+     - Extracted with the platform's OpenRCX rules, capacitance scaled by
+       1.12 for the slow corner and 0.88 for the fast corner.
+     - Every net with a load is annotated, in OpenROAD on the database and
+       in OpenSTA on the netlist.
+   * - Timing models
+     - ``zabrze_scd_slow.lib``, ``zabrze_scd_fast.lib``
+     - Functional mode, one corner each.
+     - Read in OpenSTA: every port, ``clk`` and ``hclk`` as clocks, setup
+       and hold arcs on the stream and AHB inputs, clock-to-output arcs on
+       their outputs.
+   * - Constraints
+     - ``zabrze_scd_func.sdc``, ``zabrze_scd_shift.sdc``
+     - The committed mode constraints as read on the built clock tree.
+     - Read in OpenSTA on the netlist with each SPEF. The worst setup and
+       hold slack equal the flow's.
 
-``final`` runs the clock tree (``cts``) and routing (``route``) stages before
-it, and ``signoff`` builds ``final`` and then runs the sign-off command.
-The other targets are ``synth-lanes4`` (size reference), ``early-synth``,
-``profile-alone``, ``floorplan``, ``pdn``, ``bench``, ``mutants``,
-``coverage``, ``early``, ``check-floorplan``, ``ci`` and ``clean``. Until
-the LEF and Liberty views exist, take the outline and pin positions from the
-DEF of the latest placed database, and do not time the chip against this
-block.
+``make views-check`` also times the netlist with its SPEF and the model of the
+same corner under the same port constraints, and compares the slack port by
+port. It fails when the model promises more than 10 ps of slack that the
+netlist does not have. The logs and tables are in ``build/views/check/``.
+
+The other targets are ``synth``, ``synth-lanes4`` (size reference),
+``early-synth``, ``profile-alone``, ``floorplan``, ``pdn``, ``place``,
+``global_route``, ``cts``, ``route``, ``final``, ``bench``, ``mutants``,
+``coverage``, ``early``, ``check-floorplan``, ``ci``, ``signoff`` and
+``clean``. Each physical stage writes ``build/flow/<stage>/zabrze_scd.odb``
+with its log beside it.
+
+Timing models
+-------------
+
+Each model was written from the functional constraints with the clock tree
+propagated, at one corner. The constraints were read without their driving
+cells, because the model would otherwise count the clock driver into every
+arc. Use the slow model for setup and the fast model for hold.
+
+The arcs count from the clock pins of the block, so they contain the clock
+insertion delay, which the model also states as its minimum and maximum
+clock tree path. They contain no clock uncertainty and no on-chip variation,
+so you must apply both at the chip as you do for your own registers. The
+port budgets in the section Port budgets count from the mean clock arrival
+inside the block instead, and the written constraints show that reference
+register for each port.
+
+The clock-to-output arc of ``s_axis_tready`` carries its longest path only,
+so its hold time at the chip is too optimistic. On the clock tree database,
+with parasitics estimated from the placement, the error was 1.21 ns at the
+slow corner and 0.44 ns at the fast corner. Time that port from the netlist
+and SPEF if your hold margin there is smaller. Every other port of those
+models agreed with the netlist within 1 ps. The comparison has not yet run
+on a routed database.
+
+Constraints and parasitics
+--------------------------
+
+Each SPEF declares ``/`` as its divider, although the flat instance names
+hold a slash. That suits a reader that takes the names from the netlist view,
+such as OpenSTA. A tool that reads the SPEF against a flat database instead
+must read a copy that declares another divider (``|``).
+
+The committed constraints place the port delays at the mean clock arrival
+through a procedure of the sign-off tool. The written files resolve that
+procedure on the built tree, so each delay names its reference register pin
+and the files need nothing beyond the netlist. Write them again whenever the
+block is placed or its tree is built again.
 
 Outline and pins
 ================
 
 The outline is an L, drawn as a rectilinear die. The notch takes 40% of the
 width and 40% of the height at the north-east corner, and the block draws
-nothing there. The outline is sized from the synthesized area, so it will
-shrink once the netlist with the Booth lane multipliers is placed. The
-latest figures and their derivation are in the specification, section
-Floorplan. The LEF will be the reference once it exists.
+nothing there. The figures and their derivation are in the specification,
+section Floorplan, and the LEF is the reference.
+
+LEF has no polygon outline, so the abstract's ``SIZE`` is the bounding box.
+The L is stated on the ``OVERLAP`` layer as two rectangles, which is how LEF
+describes a rectilinear block to a placer that reads it. Metal1 to TopMetal1
+are obstructed over the L, except for the pin shapes. The notch carries no
+obstruction on any layer, and TopMetal2 is free over the whole block. A
+placer that ignores ``OVERLAP`` treats the whole bounding box as taken, so
+you must then place the telemetry controller in the notch by hand.
 
 ==========================  ======================================  ==========  ==========================================
 Edge                        Pins                                    Layer       Span, with the latest outline
@@ -178,8 +218,8 @@ Port budgets
 ============
 
 Every delay counts from the mean clock arrival at the block's registers, so
-the chip must see the block's clock insertion delay, which the Liberty model
-will give. An input delay is the time that the chip may use outside the
+the chip must see the block's clock insertion delay, which the timing models
+give as their clock tree path. An input delay is the time that the chip may use outside the
 block, from its launching clock edge to the pin. An output delay is the time
 that the chip needs outside the block, from the pin to its capturing register.
 

@@ -83,10 +83,18 @@ proc set_routing_capacity {} {
     set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
     set_macro_extension 2
 
-    # Close Metal2 and Metal4 over the SRAMs
-    # Their obstructions leave slivers beside the supply pins that the global router counts as tracks,
-    # which the detailed router can't use. A strip of 8 um along the pin edge stays open.
+    # Keep via stacks off the SRAMs
+    # Their obstructions leave Metal4 slivers beside the supply pins that the global router counts as
+    # tracks. A net sent across a macro on TopMetal1 also gets its via stack in the gcell over the
+    # macro edge, where the detailed router can only short it to the Metal4 supply pins. Metal4 is
+    # therefore closed over each macro and one gcell (7.2 um) around it, so that every stack lands
+    # clear of the macro. Metal2 is closed over the macro except in a strip of 8 um along the pin
+    # edge, where the pins are reached.
+    set gcell 7.2
     set pin_edge 8.0
+    set die [[ord::get_db_block] getDieArea]
+    set die_x1 [microns [$die xMax]]
+    set die_y1 [microns [$die yMax]]
     foreach inst [[ord::get_db_block] getInsts] {
         if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} {
             continue
@@ -96,14 +104,15 @@ proc set_routing_capacity {} {
         set y0 [microns [$box yMin]]
         set x1 [microns [$box xMax]]
         set y1 [microns [$box yMax]]
+        set around [list [expr {max($x0 - $gcell, 0.0)}] [expr {max($y0 - $gcell, 0.0)}] \
+            [expr {min($x1 + $gcell, $die_x1)}] [expr {min($y1 + $gcell, $die_y1)}]]
+        set_global_routing_region_adjustment $around -layer Metal4 -adjustment 1.0
         if {[$inst getOrient] eq "MX"} {
             set y1 [expr {$y1 - $pin_edge}]
         } else {
             set y0 [expr {$y0 + $pin_edge}]
         }
-        foreach layer {Metal2 Metal4} {
-            set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment 1.0
-        }
+        set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer Metal2 -adjustment 1.0
     }
 }
 

@@ -65,6 +65,7 @@ check_supplies
 detailed_route \
     -output_drc $stage_dir/drc.rpt \
     -output_maze $stage_dir/maze.log \
+    -drc_report_iter_step 1 \
     -droute_end_iter 64 \
     -verbose 1
 set violations 0

@@ -23,10 +23,11 @@ VIEWS_ENV = VIEWS_DB=$(DB) VIEWS_DIR=$(VIEWS_BUILD) VIEWS_CHECK_DIR=$(VIEWS_CHEC
 
 .PHONY: views views-check
 
-views: $(VIEW_FILES) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/$(corner)_structure.log)
-
-views-check: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/$(corner)_compare.log) \
+views: $(VIEW_FILES) \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/$(corner)_structure.log $(VIEWS_CHECK_DIR)/$(corner)_design.log) \
 	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/$(mode)_$(corner)_sdc.log))
+
+views-check: views $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK_DIR)/$(corner)_compare.log)
 
 # Run one openroad session with its log
 # Its views are removed when it fails, so that a half-checked view is never taken as built.
@@ -54,7 +55,8 @@ $(VIEWS_BUILD)/zabrze_scd.gds: $(VIEWS_GDS_SOURCE)
 
 # Abstract and netlist
 $(VIEWS_BUILD)/zabrze_scd.lef $(VIEWS_BUILD)/zabrze_scd.v &: $(DB) flow/views.tcl
-	$(call views_session,,flow/views.tcl,$(VIEWS_BUILD)/abstract.log,$(VIEWS_BUILD)/zabrze_scd.lef $(VIEWS_BUILD)/zabrze_scd.v)
+	$(call views_session,,flow/views.tcl,$(VIEWS_BUILD)/abstract.log, \
+		$(VIEWS_BUILD)/zabrze_scd.lef $(VIEWS_BUILD)/zabrze_scd.v)
 
 # Constraints for the timing models
 # The driving cells are filtered out, because the model would count the clock driver into every arc.
@@ -65,7 +67,8 @@ $(VIEWS_BUILD)/model_func.sdc: constraints/zabrze_scd_func.sdc
 
 # Parasitics and timing model, one corner a session
 $(VIEWS_BUILD)/zabrze_scd_%.spef $(VIEWS_BUILD)/zabrze_scd_%.lib: $(DB) $(VIEWS_BUILD)/model_func.sdc flow/views_corner.tcl
-	$(call views_session,VIEWS_CORNER=$* VIEWS_MODEL_SDC=$(VIEWS_BUILD)/model_func.sdc,flow/views_corner.tcl,$(VIEWS_BUILD)/corner_$*.log,$(VIEWS_BUILD)/zabrze_scd_$*.spef $(VIEWS_BUILD)/zabrze_scd_$*.lib)
+	$(call views_session,VIEWS_CORNER=$* VIEWS_MODEL_SDC=$(VIEWS_BUILD)/model_func.sdc,flow/views_corner.tcl, \
+		$(VIEWS_BUILD)/corner_$*.log,$(VIEWS_BUILD)/zabrze_scd_$*.spef $(VIEWS_BUILD)/zabrze_scd_$*.lib)
 
 # Mode constraints on the built tree
 $(VIEWS_BUILD)/zabrze_scd_%.sdc: constraints/zabrze_scd_%.sdc $(DB) flow/views_sdc.tcl \

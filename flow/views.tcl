@@ -87,6 +87,31 @@ proc box_rect {box} {
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# Antenna gate and diffusion areas of library pins, keyed by master, pin and kind
+proc library_antenna_areas {paths} {
+    set areas [dict create]
+    foreach path $paths {
+        set file [open $path r]
+        set macro ""
+        set pin ""
+        while {[gets $file line] >= 0} {
+            if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+                set pin ""
+            } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+                set pin $name
+            } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+                set pin ""
+            } elseif {$pin ne "" && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+([0-9.eE+-]+)} $line -> kind value]} {
+                if {![dict exists $areas $macro $pin $kind] || $value > [dict get $areas $macro $pin $kind]} {
+                    dict set areas $macro $pin $kind $value
+                }
+            }
+        }
+        close $file
+    }
+    return $areas
+}
+
 # Load the final database
 if {![file exists $database]} {
     views_fail "database $database does not exist"
@@ -175,11 +200,58 @@ set finish [string first "\nEND $design\n" $text]
 if {$start < 0 || $finish < $start} {
     views_fail "the abstract has no obstruction section to replace"
 }
+set text "[string range $text 0 $start]$obstructions[string range $text [expr {$finish + 1}] end]"
+
+# Add the antenna areas that each signal pin reaches inside the block
+# The abstract writer gives none, so the chip's antenna check would see a pin with no gate behind
+# it. The areas are summed from the kit LEFs over every cell pin on the net. Metal inside the
+# block is not counted.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set antenna_areas [library_antenna_areas [list $platform_dir/lef/sg13g2_stdcell.lef \
+    $sram_dir/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef $sram_dir/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef]]
+set antenna_pins 0
+set gate_pins 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+        continue
+    }
+    set gate 0.0
+    set diffusion 0.0
+    foreach iterm [$net getITerms] {
+        set key [list [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+        if {[dict exists $antenna_areas {*}$key GATE]} {
+            set gate [expr {$gate + [dict get $antenna_areas {*}$key GATE]}]
+        }
+        if {[dict exists $antenna_areas {*}$key DIFF]} {
+            set diffusion [expr {$diffusion + [dict get $antenna_areas {*}$key DIFF]}]
+        }
+    }
+    set lines ""
+    if {$diffusion > 0.0} {
+        append lines [format "    ANTENNADIFFAREA %.4f ;\n" $diffusion]
+    }
+    if {$gate > 0.0} {
+        append lines [format "    ANTENNAMODEL OXIDE1 ;\n    ANTENNAGATEAREA %.4f ;\n" $gate]
+        incr gate_pins
+    }
+    set pin_start [string first "\n  PIN [$bterm getName]\n" $text]
+    set use [string first "    USE SIGNAL ;\n" $text $pin_start]
+    if {$pin_start < 0 || $use < 0} {
+        views_fail "the abstract has no signal pin [$bterm getName]"
+    }
+    set insert [expr {$use + [string length "    USE SIGNAL ;\n"]}]
+    set text "[string range $text 0 [expr {$insert - 1}]]$lines[string range $text $insert end]"
+    if {$lines ne ""} {
+        incr antenna_pins
+    }
+}
 set lef_file [open $lef w]
-puts -nonewline $lef_file "[string range $text 0 $start]$obstructions[string range $text [expr {$finish + 1}] end]"
+puts -nonewline $lef_file $text
 close $lef_file
 file delete $lef.raw
-puts "views: wrote $lef"
+puts "views: wrote $lef, antenna areas on $antenna_pins signal pins"
 
 # Write the netlist without fill
 # Fill and tap cells have no function. Antenna diodes stay, since they are connected.
@@ -254,6 +326,13 @@ foreach mterm [$master getMTerms] {
         }
     }
     incr $edge
+}
+set modelled 0
+foreach mterm [$master getMTerms] {
+    incr modelled [$mterm hasDefaultAntennaModel]
+}
+if {$modelled != $gate_pins} {
+    views_fail "$modelled pins read back with a gate area, $gate_pins were written"
 }
 puts "views: abstract pins: $west on the west edge, $south on the south edge, $supply supplies on TopMetal1, none on the notch edges"
 

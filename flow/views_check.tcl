@@ -16,24 +16,34 @@ proc views_fail {message} {
     exit 1
 }
 
-# Ports of the netlist, one bit each, as {name direction}
-proc netlist_ports {netlist} {
-    set ports {}
+# Port declarations of the netlist, as {direction range name}
+proc netlist_header {netlist} {
+    set declarations {}
     set file [open $netlist r]
     while {[gets $file line] >= 0} {
-        if {[regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);} $line -> direction high low name]} {
-            if {$high eq ""} {
-                lappend ports [list $name $direction]
-            } else {
-                for {set bit $low} {$bit <= $high} {incr bit} {
-                    lappend ports [list "$name\[$bit\]" $direction]
-                }
-            }
+        if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+);} $line -> direction range name]} {
+            lappend declarations [list $direction [string trim $range] $name]
         } elseif {[regexp {^\s*wire\s|^\s+[A-Za-z_]\w*\s+\S+\s*\(} $line]} {
             break
         }
     }
     close $file
+    return $declarations
+}
+
+# Ports of the netlist, one bit each, as {name direction}
+proc netlist_ports {netlist} {
+    set ports {}
+    foreach declaration [netlist_header $netlist] {
+        lassign $declaration direction range name
+        if {[regexp {\[(\d+):(\d+)\]} $range -> high low]} {
+            for {set bit $low} {$bit <= $high} {incr bit} {
+                lappend ports [list "$name\[$bit\]" $direction]
+            }
+        } else {
+            lappend ports [list $name $direction]
+        }
+    }
     return $ports
 }
 
@@ -55,13 +65,11 @@ proc read_netlist_views {corner netlist spef} {
     }
     read_verilog $netlist
     link_design $design
-    sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
     sta::redirect_string_begin
     read_spef $spef
     report_parasitic_annotation
     set annotation [sta::redirect_string_end]
-    sta::set_path_divider /
-    if {![regexp {Found 0 partially unannotated} $annotation] || [regexp {WARNING|ERROR} $annotation]} {
+    if {![regexp {Found 0 partially unannotated} $annotation] || [regexp {Warning|Error} $annotation]} {
         views_fail "the SPEF does not annotate the netlist cleanly: [string range $annotation 0 400]"
     }
     puts "views: $corner netlist and SPEF read"
@@ -96,7 +104,7 @@ proc port_figures {} {
     set figures [dict create]
     foreach port [get_ports {s_axis_* h* irq}] {
         set name [get_full_name $port]
-        if {$name in {hclk}} {
+        if {$name eq "hclk"} {
             continue
         }
         set way [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
@@ -201,17 +209,12 @@ switch $side {
         set names {}
         set declarations {}
         set connections {}
-        set file [open $netlist r]
-        while {[gets $file line] >= 0} {
-            if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+);} $line -> direction range name]} {
-                lappend names $name
-                lappend declarations "  $direction $range$name;"
-                lappend connections ".$name\($name\)"
-            } elseif {[regexp {^\s*wire\s|^\s+[A-Za-z_]\w*\s+\S+\s*\(} $line]} {
-                break
-            }
+        foreach declaration [netlist_header $netlist] {
+            lassign $declaration direction range name
+            lappend names $name
+            lappend declarations "  [string trim "$direction $range"] $name;"
+            lappend connections ".$name\($name\)"
         }
-        close $file
         set wrapper $check_dir/${corner}_wrapper.v
         set file [open $wrapper w]
         puts $file "module ${design}_wrapper ([join $names {, }]);"
@@ -248,12 +251,12 @@ switch $side {
             }
         }
         set report [open $check_dir/${corner}_compare.txt w]
-        set header [format "%-22s %-14s %10s %10s %10s" "ports, check" "worst port" "netlist" "model" "difference"]
+        set header [format "%-22s %-18s %10s %10s %10s" "ports, check" "port" "netlist" "model" "difference"]
         puts $header
         puts $report $header
         foreach key [lsort [dict keys $groups]] {
             lassign [dict get $groups $key] name difference slack model
-            set line [format "%-22s %-14s %10.3f %10.3f %+10.3f" $key $name $slack $model $difference]
+            set line [format "%-22s %-18s %10.3f %10.3f %+10.3f" $key $name $slack $model $difference]
             puts $line
             puts $report $line
         }
@@ -262,7 +265,7 @@ switch $side {
             puts "views: $corner model is optimistic at [llength $failed] port checks, worst first:"
             foreach entry [lrange [lsort -decreasing -real -index 0 $failed] 0 9] {
                 lassign $entry difference name delay
-                puts [format "  %-14s %s %.3f ns" $name $delay $difference]
+                puts [format "  %-18s %s %.3f ns" $name $delay $difference]
             }
             views_fail "$corner model timing differs from the netlist"
         }

@@ -54,22 +54,21 @@ define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 adjust_rc -cc_factor $capacitance_scale -gndc_factor $capacitance_scale
 write_spef $spef
-
-# Declare another divider when names hold a slash
-# The netlist is flat, so a slash inside an instance name is part of the name. Left as the divider,
-# a reader would look for a module there.
-if {![catch {exec grep -m1 -E {^\*([0-9]+|D_NET) [^ ]*[^\\ ]/} $spef}]} {
-    exec sed -i {0,/^\*DIVIDER \//s//*DIVIDER |/} $spef
+if {![file exists $spef] || [catch {exec grep -q -m1 {^\*D_NET} $spef}]} {
+    views_fail "extraction found no routed net in $database"
 }
-set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-puts "views: wrote $spef, capacitance scaled by $capacitance_scale, divider $divider"
+puts "views: wrote $spef, capacitance scaled by $capacitance_scale"
 
 # Annotate every net with a load
+# The database reader takes the slash inside flat instance names as a divider, so it reads a copy
+# that declares another one. The SPEF itself keeps the slash, which a reader of the netlist needs.
 # Drivers without a load (dummy clock loads, unused macro outputs, htrans[0]) are left out of the
 # SPEF and are not counted.
-sta::set_path_divider $divider
-read_spef $spef
+exec sed {0,/^\*DIVIDER \//s//*DIVIDER |/} $spef > $spef.bar
+sta::set_path_divider |
+read_spef $spef.bar
 sta::set_path_divider /
+file delete $spef.bar
 tee -variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated 0
 foreach line [split $annotation "\n"] {

@@ -32,12 +32,15 @@ foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} 
 puts "views: $mode mode, reading $database"
 read_db $database
 
-# Read each SPEF with the divider that its header names
+# Read each SPEF with another divider
+# The database reader takes the slash inside flat instance names as a divider.
 foreach corner {slow fast} {
     set spef $views_dir/${design}_$corner.spef
-    sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-    read_spef -corner $corner $spef
+    exec sed {0,/^\*DIVIDER \//s//*DIVIDER |/} $spef > $check_dir/$corner.spef
+    sta::set_path_divider |
+    read_spef -corner $corner $check_dir/$corner.spef
     sta::set_path_divider /
+    file delete $check_dir/$corner.spef
 }
 
 # Resolve the port budgets on the built tree

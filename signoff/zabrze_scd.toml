@@ -2,6 +2,9 @@
 include = "signoff/zabrze_scd.limits.toml"
 design = "design.json"
 
+# A flat run of 60,000 cells and seven macros needs longer tool time-outs
+patience = 4
+
 # Kit SRAM macros
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -129,3 +132,9 @@ reason = "the slave treats NONSEQ like SEQ and BUSY like IDLE, so htrans[1] alon
 workload = "test=workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
+
+# Scan lockup latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "the lockup latch where scan chain 0 passes from hclk to clk registers holds the last hclk bit for half a cycle, so shift hold is met across the two clocks"
