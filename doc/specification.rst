@@ -685,17 +685,19 @@ sites and rows. Two minimums override the formula:
   height) holds the block buffer stack with its two 100 um channels.
 
 A minimum leaves utilization below target, which only a netlist far smaller
-than planned can cause. The latest outline is the one in the run record
-"Timing-driven placement", sized from 735,596 um² of cells with scan flops:
+than planned can cause. The outline below is fixed by the synthesis of the
+frozen RTL (run record "RTL freeze"), sized from 738,370 um² of cells with
+scan flops:
 
 ===========================  ============================
 Item                         Value
 ===========================  ============================
-Die bounding box             1,813.92 x 1,648.08 um
-Notch                        725.76 x 657.72 um
-Core area of the L           2,482,676 um²
-Utilization at floorplan     51.9%
-Utilization after placement  54.8%
+Die bounding box             1,815.84 x 1,648.08 um
+Bounding box area            2,992,650 um²
+Notch                        726.24 x 657.72 um
+Area of the L                2,514,987 um²
+Core area of the L           2,485,510 um²
+Utilization at floorplan     52.0%
 ===========================  ============================
 
 That netlist predates the Booth lane multipliers, which make the design
@@ -1029,3 +1031,11 @@ The worst global-route paths end at the block buffer column registers, whose
 nets detour around a congestion hot spot at the east ends of the block buffer
 channels. The steering strip and the narrower corridor were added against
 that hot spot and have no record yet.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 188ddf3, with ``LANES`` = 8, a coverage of
+98.3% of lines and 97.6% of branches over the nine bench runs, and the
+outline above. Every later change to ``rtl/`` names its reason in its commit
+message: a report, a finding of the review table or a failing test.

@@ -16,3 +16,4 @@ global_route_steer_strip,2026-12-21,8501b2f-dirty,global_route,-6.283,-169.498,-
 place_profile_south,2026-12-21,8501b2f-dirty,place,-0.019,-0.042,-0.191,n/a,n/a,810890,60016,"channels 120 um, profile macro under u_plane1 with pins south; profile loop 0.809 slow, 5.268 fast"
 global_route_profile_south,2026-12-21,8501b2f-dirty,global_route,-1.574,-25.700,-0.198,0,n/a,810890,60016,"first clean global route (23 s); profile loop -0.008 slow, 4.940 fast; ideal clocks, no repair after routing"
 cts,2026-12-21,8501b2f-dirty,cts,0.292,0.000,0.050,n/a,n/a,873761,61788,"tree built, macros 0.50 to 0.67 ns ahead of the median register, repaired with placement parasitics; profile loop 0.726 slow, 5.212 fast"
+rtl_freeze,2026-12-21,188ddf3,floorplan,n/a,n/a,n/a,n/a,n/a,661672,50279,"frozen RTL: synthesis without ABC buffers, outline 1815.84 x 1648.08 um with a 726.24 x 657.72 um notch at 52%"

@@ -40,6 +40,10 @@ testbench (nine runs against the model, all passing, with mutants and coverage a
 and 97.6% of branches), constraints for `func` and `shift`, and the flow through placement and
 global route on the designed L floorplan. `signoff run --early` passes on the placed database.
 
+The RTL is frozen at commit 188ddf3 (run record `runs/rtl_freeze.rst`). At 52% starting
+utilization its synthesis gives a 1,815.84 x 1,648.08 um bounding box (2,992,650 um²) with a
+726.24 x 657.72 um notch. Every later RTL change names its reason.
+
 Open: the clock tree, hold repair, detailed routing, the GDS and the whole sign-off run. The cell
 count is 57% over the plan's 32,000 (area only 3% over), within the specification's limit.
 `LANES` stays at 8 although 4 lanes give the count nearer 32,000 (43,634 cells), because four
