@@ -34,10 +34,12 @@ if {$overflow > 0} {
 }
 
 # Repair timing on the routed estimate
+# Extraction after detailed routing read up to 0.67 ns worse than this estimate on long nets with
+# weak drivers, so setup is repaired to a 0.4 ns margin here.
 estimate_parasitics -global_routing
 report_stage_timing route global
-repair_design
-repair_timing -setup -setup_margin 0.05
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.4
 repair_timing -hold -hold_margin 0.05
 
 # Legalize and reroute the nets that moved
@@ -62,12 +64,24 @@ global_connect
 check_supplies
 
 # Route in detail
-detailed_route \
-    -output_drc $stage_dir/drc.rpt \
-    -output_maze $stage_dir/maze.log \
-    -drc_report_iter_step 1 \
-    -droute_end_iter 64 \
-    -verbose 1
+set detail_args [list -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log -drc_report_iter_step 1 \
+    -droute_end_iter 64 -verbose 1]
+detailed_route {*}$detail_args
+
+# Repair the antennas that routing left
+# The rows are full of fill, so it is taken out while the diodes go in.
+set antenna_rounds 0
+while {[check_antennas -report_file $stage_dir/antenna.rpt] > 0 && $antenna_rounds < 3} {
+    incr antenna_rounds
+    puts "route: antenna round $antenna_rounds"
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route {*}$detail_args
+}
+
+# Count what is left
 set violations 0
 if {[file exists $stage_dir/drc.rpt]} {
     set drc [open $stage_dir/drc.rpt r]
@@ -78,12 +92,10 @@ if {[file exists $stage_dir/drc.rpt]} {
     }
     close $drc
 }
-puts "route: $violations detailed routing violations"
-
-# Check antennas on the routed wires
-check_antennas -report_file $stage_dir/antenna.rpt
+set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+puts "route: $violations detailed routing violations, $antennas nets with antenna violations"
 
 write_stage route
-if {$violations > 0} {
-    stage_fail "detailed routing left $violations violations"
+if {$violations > 0 || $antennas > 0} {
+    stage_fail "routing left $violations violations and $antennas antenna nets"
 }

@@ -17,3 +17,7 @@ place_profile_south,2026-12-21,8501b2f-dirty,place,-0.019,-0.042,-0.191,n/a,n/a,
 global_route_profile_south,2026-12-21,8501b2f-dirty,global_route,-1.574,-25.700,-0.198,0,n/a,810890,60016,"first clean global route (23 s); profile loop -0.008 slow, 4.940 fast; ideal clocks, no repair after routing"
 cts,2026-12-21,8501b2f-dirty,cts,0.292,0.000,0.050,n/a,n/a,873761,61788,"tree built, macros 0.50 to 0.67 ns ahead of the median register, repaired with placement parasitics; profile loop 0.726 slow, 5.212 fast"
 rtl_freeze,2026-12-21,188ddf3,floorplan,n/a,n/a,n/a,n/a,n/a,661672,50279,"frozen RTL: synthesis without ABC buffers, outline 1815.84 x 1648.08 um with a 726.24 x 657.72 um notch at 52%"
+route_m2_m4_closed,2026-12-21,8501b2f-dirty,route,-0.286,-1.209,0.051,0,545,n/a,62008,"global-route estimate after repair; detailed route stopped at iteration 10, Metal4 shorts to SRAM supply pins where TopMetal1 crossings landed on the macro edge"
+route_topmetal1_closed,2026-12-21,8501b2f-dirty,route,n/a,n/a,n/a,16,n/a,n/a,n/a,"TopMetal1 closed over the SRAMs; three nets could not go round the block buffer stack, detailed routing not started"
+route_edge_gcell,2026-12-21,8501b2f-dirty,route,-0.194,-0.746,0.050,0,0,n/a,62195,"Metal4 closed one gcell round each SRAM; detailed route 0 violations in 8 iterations; 24 antenna nets left"
+final_a,2026-12-21,8501b2f-dirty,final,-0.863,-14.739,-0.013,0,0,878284,62195,"own extraction; worst paths u_plane/_271_ (0.235 pF on sg13g2_o21ai_1) into u_ahb readout and u_steer operands into lane 1; profile loop 0.916 slow, 5.293 fast; 24 antenna nets"
