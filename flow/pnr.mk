@@ -136,3 +136,4 @@ $(FINAL_GDS): $(FINAL_ODB)
 		-rd tech_file=$(PNR_BUILD)/final/zabrze_scd.lyt \
 		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PNR_BUILD)/final/gds.log
+	$(KLAYOUT) -zz -r flow/layout_picture.py -rd gds=$@ -rd out=$(PNR_BUILD)/final/zabrze_scd_layout.png

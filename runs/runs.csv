@@ -21,3 +21,7 @@ route_m2_m4_closed,2026-12-21,8501b2f-dirty,route,-0.286,-1.209,0.051,0,545,n/a,
 route_topmetal1_closed,2026-12-21,8501b2f-dirty,route,n/a,n/a,n/a,16,n/a,n/a,n/a,"TopMetal1 closed over the SRAMs; three nets could not go round the block buffer stack, detailed routing not started"
 route_edge_gcell,2026-12-21,8501b2f-dirty,route,-0.194,-0.746,0.050,0,0,n/a,62195,"Metal4 closed one gcell round each SRAM; detailed route 0 violations in 8 iterations; 24 antenna nets left"
 final_a,2026-12-21,8501b2f-dirty,final,-0.863,-14.739,-0.013,0,0,878284,62195,"own extraction; worst paths u_plane/_271_ (0.235 pF on sg13g2_o21ai_1) into u_ahb readout and u_steer operands into lane 1; profile loop 0.916 slow, 5.293 fast; 24 antenna nets"
+frozen_place,2026-12-21,e05d704,place,0.160,0.000,-0.194,n/a,n/a,810801,60011,"frozen RTL, netlist of 12:00; profile loop 0.658 slow, 5.214 fast"
+frozen_cts,2026-12-21,e05d704,cts,0.248,0.000,0.049,n/a,n/a,874374,61818,"macros 0.51 to 0.64 ns ahead of the median register at slow; 223 hold buffers; profile loop 0.552 slow, 5.162 fast"
+frozen_route,2026-12-21,c0aabd7,route,-0.208,-0.409,0.006,0,0,n/a,62604,"global-route estimate after repair to a 0.4 ns margin; detailed route 0 violations in 7 iterations; one antenna round, 33 diodes, 0 antenna nets"
+frozen_final,2026-12-21,c0aabd7,final,-0.648,-1.907,-0.074,0,0,883593,62604,"own extraction, one nominal SPEF for both corners; profile loop 1.031 slow, 5.360 fast; not sign-off timing"
