@@ -155,11 +155,11 @@ with the 135 um corridor. They must get it before the RTL is frozen.
        Metal2 and Metal4, which cross macros only on Metal5. TopMetal1 is
        left to the straps. The profile macro moved beside the plane pair and
        ingest below the block buffer.
-     - Passed in the run records "First global route" and "Timing-driven
-       placement" (overflow 0 in the corridor and the corner, 234 and 306
-       elsewhere), and the floorplan check in the second. Both ran before the
-       steering strip and the 135 um corridor, which have no record yet. The
-       flow still lets signals use TopMetal1 between the straps.
+     - Passed in the run record "Global route without overflow" (overflow 0
+       in the whole design, the corridor and the corner included, with the
+       steering strip and the 135 um corridor) and in "Routed database of the
+       frozen RTL" (0 detailed routing violations). The flow still lets
+       signals use TopMetal1 between the straps.
    * - DR-13
      - The profile loop had about 1 ns less than planned
      - Clock to Q of 0.40 ns, setup of 0.38 ns, 260 ps of uncertainty and 5%
@@ -170,8 +170,9 @@ with the 135 um corridor. They must get it before the RTL is frozen.
        possible next exponents, and add and round are merged in a compound
        adder.
      - Passed in the run record "Profile unit placed alone" (+0.694 ns). In the
-       full design the record "Timing-driven placement" gives +0.757 ns at
-       placement and -0.191 ns after global route, so closure is open.
+       full design the record "Profile loop in the placed design" gives
+       +0.772 ns at placement, and "Routed database of the frozen RTL" gives
+       +1.031 ns at the slow corner on the flow's own extraction.
    * - DR-14
      - The example outline missed 52%, and the cell estimate may be low
      - The example L of 2.079 mm² gave 53.6%. Counting the registers of the
@@ -181,8 +182,8 @@ with the 135 um corridor. They must get it before the RTL is frozen.
      - The outline is set from the measured synthesis area. The datapath uses
        three-multiplier complex products, squarers and a pruned transform.
      - Measured in the run record "First synthesis" at 50,325 cells, 57% above
-       the plan and inside the limit of 64,000. The floorplan check passed at
-       54.8% over the L in "Timing-driven placement".
+       the plan and inside the limit of 64,000, and in "RTL freeze" at 50,279
+       cells, which size the L at 52.0%.
    * - R2-1
      - START while the engine is still finishing a block
      - A START that arrived while a block was still in the engine, after a

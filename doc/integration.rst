@@ -7,7 +7,7 @@ processor, built as one hard macro on IHP SG13G2. The chip carries one
 instance. It takes 32-bin frames from the channelizer on ``clk`` at 115 MHz,
 is controlled and read over an AHB-Lite slave on ``hclk`` at 50 MHz, and
 raises one level interrupt. Inside it are seven SRAM macros and, in the run
-record "First synthesis", 50,325 standard cells. The outline is an L whose
+record "RTL freeze", 50,279 standard cells (62,604 in the final layout). The outline is an L whose
 notch at the north-east corner is left to the telemetry controller. The block
 is hardened with ``LANES = 8``, and that is the only setting handed over.
 
@@ -15,9 +15,11 @@ The behaviour at the ports and registers is specified in the Zabrze-SCD
 interface document, and the design, floorplan and clocking in the Zabrze-SCD
 specification. The bit-exact reference model is ``model/scd_model_pkg.sv``.
 
-The block is not signed off. No run record yet covers a clock tree, a
-detailed route or sign-off timing. The figures reached so far are in the
-specification, section Timing budgets.
+The block is not signed off. The first whole sign-off run (run record
+"First whole sign-off run") passes DRC, LVS, routing, the grid and the
+function checks, and misses setup and hold after routing, slew and
+capacitance limits, port-register skew and the IR drop. Those misses are
+listed in ``signoff/pending``, and the views handed over now carry them.
 
 Hand-off views
 ==============

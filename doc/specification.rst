@@ -1027,10 +1027,12 @@ Hold WNS, unrepaired     -0.164 ns           -0.180 ns
 Overflow                                     306 (0 in the corridor and the corner)
 =======================  ==================  ==================
 
-The worst global-route paths end at the block buffer column registers, whose
-nets detour around a congestion hot spot at the east ends of the block buffer
-channels. The steering strip and the narrower corridor were added against
-that hot spot and have no record yet.
+The worst global-route paths ended at the block buffer column registers, whose
+nets detoured around a congestion hot spot at the east ends of the block
+buffer channels. The steering strip and the narrower corridor removed that
+hot spot (run record "Global route without overflow"). The routed figures of
+the frozen RTL are in the run records "Routed database of the frozen RTL" and
+"First whole sign-off run".
 
 RTL freeze
 ==========

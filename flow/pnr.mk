@@ -32,7 +32,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 	$(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef)
 GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds)
 
-# The SRAM views hold empty bit-cell helpers, which the merge must accept.
+# The SRAM views hold empty bit-cell masters, which the merge must accept.
 export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # Run one stage with its log beside its database

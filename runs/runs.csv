@@ -25,3 +25,4 @@ frozen_place,2026-12-21,e05d704,place,0.160,0.000,-0.194,n/a,n/a,810801,60011,"f
 frozen_cts,2026-12-21,e05d704,cts,0.248,0.000,0.049,n/a,n/a,874374,61818,"macros 0.51 to 0.64 ns ahead of the median register at slow; 223 hold buffers; profile loop 0.552 slow, 5.162 fast"
 frozen_route,2026-12-21,c0aabd7,route,-0.208,-0.409,0.006,0,0,n/a,62604,"global-route estimate after repair to a 0.4 ns margin; detailed route 0 violations in 7 iterations; one antenna round, 33 diodes, 0 antenna nets"
 frozen_final,2026-12-21,c0aabd7,final,-0.648,-1.907,-0.074,0,0,883593,62604,"own extraction, one nominal SPEF for both corners; profile loop 1.031 slow, 5.360 fast; not sign-off timing"
+signoff_first,2026-12-21,6c1346c,signoff,-1.265,-14.09,-0.967,0,0,883593,62604,"whole sign-off run on the frozen RTL's final database: 24 checks pass, slack, electrical, clocks, ir and rtl fail; DRC and LVS pass"

@@ -9,7 +9,7 @@ Ground software starts an integration of 1 to 1,024 blocks and reads both result
 The block is one hard macro on IHP SG13G2 at 115 MHz, with seven SRAM macros on an L-shaped outline
 whose notch at the north-east corner is left to a neighbouring controller.
 
-![Placed layout](runs/placed.png)
+![Final layout](runs/final_layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the port and register guide
 [doc/interface.rst](doc/interface.rst), the review table [doc/design_review.rst](doc/design_review.rst)
@@ -22,32 +22,39 @@ records name their commit.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock `clk`, setup at the slow corner | 115 MHz (8.695 ns), 1.08 V, 125 C, 5% OCV, 260 ps | placed: -0.019 ns WNS, -0.04 ns TNS; global route before repair: -1.574 ns | `runs/global_route_mouths.rst` |
-| profile sum loop, one cycle, no exception | at least 0.6 ns placed alone; slack at both corners | alone: +0.694 ns slow; in the placed design: +0.772 ns slow, +0.389 ns hold fast | `runs/profile_alone.rst`, `runs/profile_loop_placed.rst` |
-| sustained block period | 600 cycles or less | 532.2 cycles (`FIGURE block_cycles`) | bench `test=workload` |
-| cells | about 32,000 planned, 64,000 limit | 50,311 without ABC buffers, 60,016 placed with scan and repair | `runs/synthesis.rst`, `runs/global_route_mouths.rst` |
-| utilization over the L | 52% at the start | 52.0% at the floorplan, 54.9% placed | `runs/global_route_mouths.rst` |
-| global-route overflow, corridor and notch corner | 0 | 0 (0 in the whole design) | `runs/global_route_mouths.rst` |
+| core clock `clk`, setup at the slow corner | 115 MHz (8.695 ns), 1.08 V, 125 C, 5% OCV, 260 ps | -1.265 ns WNS, 57 endpoints (sign-off); placed -0.019 ns | `runs/signoff_first.rst`, `runs/global_route_mouths.rst` |
+| hold | met at every corner and mode | -0.067 ns at the fast corner in `func`, -0.967 ns in `shift` | `runs/signoff_first.rst` |
+| profile sum loop, one cycle, no exception | at least 0.6 ns placed alone; slack at both corners | alone +0.694 ns; final +0.810 ns setup slow, +0.342 ns hold fast (sign-off parasitics) | `runs/profile_alone.rst`, `runs/signoff_first.rst` |
+| sustained block period | 600 cycles or less | 532.2 cycles (`FIGURE block_cycles`) | bench `test=workload`, `runs/signoff_first.rst` |
+| cells | about 32,000 planned, 64,000 limit | 50,279 synthesized without ABC buffers, 62,604 in the final layout | `runs/rtl_freeze.rst`, `runs/final_route.rst` |
+| utilization over the L | 52% at the start | 52.0% at the floorplan, 57.8% final | `runs/rtl_freeze.rst`, `runs/final_route.rst` |
+| global-route overflow, corridor and notch corner | 0 | 0 (0 in the whole design), 0 detailed-routing violations | `runs/global_route_mouths.rst`, `runs/final_route.rst` |
+| slew, capacitance, fanout | Liberty and SDC limits | 76 pins over slew and 63 over capacitance at the slow corner | `runs/signoff_first.rst` |
+| static IR drop | under 3% per rail | 4.08% VSS, 4.03% VDD | `runs/signoff_first.rst` |
 | scan | eight chains, flushed | 8 chains of 660 or 661 flops, one lockup latch, flush passes | `runs/scan_flush.rst` |
-| static IR drop | under 3% per rail | not measured | |
-| hold at the fast corner | met | -0.191 ns placed, not repaired yet | `runs/global_route_mouths.rst` |
-| full sign-off run | SIGNOFF PASS | not run | |
+| DRC and LVS | clean, no waiver | LVS and DRC pass (SRAM insides as black boxes, density not checked) | `runs/signoff_first.rst` |
+| full sign-off run | SIGNOFF PASS | not signed off: slack, electrical, clocks, ir and rtl fail and stand in `signoff/pending` | `runs/signoff_first.rst` |
 
 ## Status
 
-Closed: the specification with its bit-exact model, the RTL of every unit at full size, the
-testbench (nine runs against the model, all passing, with mutants and coverage at 98.3% of lines
-and 97.6% of branches), constraints for `func` and `shift`, and the flow through placement and
-global route on the designed L floorplan. `signoff run --early` passes on the placed database.
+Closed: the specification with its bit-exact model, the RTL of every unit at full size (frozen),
+the testbench (nine runs against the model, all passing, also on the synthesized and final netlists,
+with mutants and coverage at 98.3% of lines and 97.6% of branches), constraints for `func` and
+`shift`, and the flow to GDS on the designed L floorplan. The first whole sign-off run passes
+lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement,
+macros, grid, routing, antenna, power, LVS and the constraint checks.
 
 The RTL is frozen at commit 188ddf3 (run record `runs/rtl_freeze.rst`). At 52% starting
 utilization its synthesis gives a 1,815.84 x 1,648.08 um bounding box (2,992,650 um²) with a
 726.24 x 657.72 um notch. Every later RTL change names its reason.
 
-Open: the clock tree, hold repair, detailed routing, the GDS and the whole sign-off run. The cell
-count is 57% over the plan's 32,000 (area only 3% over), within the specification's limit.
-`LANES` stays at 8 although 4 lanes give the count nearer 32,000 (43,634 cells), because four
-lanes need 1,014 issue cycles a block and cannot meet the 600-cycle block period.
+Open, each in `signoff/pending` with its figure: setup and hold after routing, slew and
+capacitance, port-register skew and clock-pin slew, the IR drop at the west edge, and the rtl
+proof of the AHB slave's core-side registers. The next work is a scripted ECO stage on the routed
+database and a tighter grid at the west edge. The cell count is 57% over the plan's 32,000 (area
+only 3% over), within the specification's limit. `LANES` stays at 8 although 4 lanes give the
+count nearer 32,000 (43,634 cells), because four lanes need 1,014 issue cycles a block and cannot
+meet the 600-cycle block period.
 
 ## Tools
 
@@ -69,6 +76,9 @@ from committed files.
 | `make place` | floorplan, power grid, scan, placement (`build/flow/place/zabrze_scd.odb`) |
 | `make global_route` | global route of the placed design |
 | `make profile-alone` | the profile unit synthesized and placed alone |
+| `make final` | clock tree, route, fill and GDS (`build/flow/final/`) |
+| `make views` | hand-off views from the final database (`build/views/`) |
+| `make own-checks` | scan flush, four-state reset run and profile-loop timing on a database (`DB=`) |
 | `make signoff` | every stage to GDS, the whole `signoff` run, and the project's own checks |
 
 Open items stand in `signoff/pending` and `tb/pending`.
