@@ -17,8 +17,9 @@ and the hand-off notes [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The design is **not signed off**. Figures below name the run record in `runs/` that gave them; the
-records name their commit.
+The design is **not signed off**. Figures below name the run record in `runs/` that gave them. The
+sign-off figures come from the final database built at commit 6c1346c from the RTL frozen at 188ddf3,
+and the run itself is recorded at commit feee2c1.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -42,7 +43,7 @@ the testbench (nine runs against the model, all passing, also on the synthesized
 with mutants and coverage at 98.3% of lines and 97.6% of branches), constraints for `func` and
 `shift`, and the flow to GDS on the designed L floorplan. The first whole sign-off run passes
 lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement,
-macros, grid, routing, antenna, power, LVS and the constraint checks.
+macros, grid, routing, antenna, power, DRC, LVS and the constraint checks.
 
 The RTL is frozen at commit 188ddf3 (run record `runs/rtl_freeze.rst`). At 52% starting
 utilization its synthesis gives a 1,815.84 x 1,648.08 um bounding box (2,992,650 um²) with a
