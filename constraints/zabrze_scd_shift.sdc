@@ -24,10 +24,13 @@ set_load 0.010 [get_ports {s_axis_tready scan_out[*]}]
 set_load 0.020 [get_ports {hreadyout hresp hrdata[*] irq}]
 
 # Drivers
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk hclk rst_n hresetn}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {hsel hwrite hready haddr[*] htrans[*] hsize[*] hwdata[*]}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {scan_en test_mode scan_in[*]}]
+# Leave the drivers out of a timing model, because the model writer counts a driving cell into every arc.
+if {![info exists ::block_model] || !$::block_model} {
+    set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk hclk rst_n hresetn}]
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {hsel hwrite hready haddr[*] htrans[*] hsize[*] hwdata[*]}]
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {scan_en test_mode scan_in[*]}]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -16,7 +16,7 @@ export FLOW_HOME PDK_ROOT
 VIEWS_GDS_SOURCE := $(dir $(DB))zabrze_scd.gds
 VIEWS_CORNERS := slow fast
 VIEWS_MODES := func shift
-VIEW_FILES := $(addprefix $(VIEWS_BUILD)/zabrze_scd,.gds .lef .v \
+VIEW_FILES := $(addprefix $(VIEWS_BUILD)/zabrze_scd,.gds .lef .v _pg.v \
 	$(foreach corner,$(VIEWS_CORNERS),_$(corner).spef _$(corner).lib) \
 	$(foreach mode,$(VIEWS_MODES),_$(mode).sdc))
 VIEWS_ENV = VIEWS_DB=$(DB) VIEWS_DIR=$(VIEWS_BUILD) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_THREADS=$(VIEWS_THREADS)
@@ -53,21 +53,15 @@ $(VIEWS_BUILD)/zabrze_scd.gds: $(VIEWS_GDS_SOURCE)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Abstract and netlist
-$(VIEWS_BUILD)/zabrze_scd.lef $(VIEWS_BUILD)/zabrze_scd.v &: $(DB) flow/views.tcl
+# Abstract and netlists
+$(VIEWS_BUILD)/zabrze_scd.lef $(VIEWS_BUILD)/zabrze_scd.v $(VIEWS_BUILD)/zabrze_scd_pg.v &: $(DB) flow/views.tcl
 	$(call views_session,,flow/views.tcl,$(VIEWS_BUILD)/abstract.log, \
-		$(VIEWS_BUILD)/zabrze_scd.lef $(VIEWS_BUILD)/zabrze_scd.v)
-
-# Constraints for the timing models
-# The driving cells are filtered out, because the model would count the clock driver into every arc.
-$(VIEWS_BUILD)/model_func.sdc: constraints/zabrze_scd_func.sdc
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-	@if grep -q set_driving_cell $@; then echo "views: FAIL $@ still sets a driving cell"; rm $@; exit 1; fi
+		$(VIEWS_BUILD)/zabrze_scd.lef $(VIEWS_BUILD)/zabrze_scd.v $(VIEWS_BUILD)/zabrze_scd_pg.v)
 
 # Parasitics and timing model, one corner a session
-$(VIEWS_BUILD)/zabrze_scd_%.spef $(VIEWS_BUILD)/zabrze_scd_%.lib: $(DB) $(VIEWS_BUILD)/model_func.sdc flow/views_corner.tcl
-	$(call views_session,VIEWS_CORNER=$* VIEWS_MODEL_SDC=$(VIEWS_BUILD)/model_func.sdc,flow/views_corner.tcl, \
+# The session sets block_model, so the functional constraints leave out their driving cells.
+$(VIEWS_BUILD)/zabrze_scd_%.spef $(VIEWS_BUILD)/zabrze_scd_%.lib: $(DB) constraints/zabrze_scd_func.sdc flow/views_corner.tcl
+	$(call views_session,VIEWS_CORNER=$* VIEWS_SOURCE_SDC=constraints/zabrze_scd_func.sdc,flow/views_corner.tcl, \
 		$(VIEWS_BUILD)/corner_$*.log,$(VIEWS_BUILD)/zabrze_scd_$*.spef $(VIEWS_BUILD)/zabrze_scd_$*.lib)
 
 # Mode constraints on the built tree

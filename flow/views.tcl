@@ -266,6 +266,10 @@ set physical_only [lsort -unique $physical_only]
 write_verilog -remove_cells $physical_only $views_dir/$design.v
 puts "views: wrote $views_dir/$design.v, [expr {[llength $physical_only] ? "without [join $physical_only {, }]" : "no fill cells to leave out"}]"
 
+# Write the netlist with supply connections
+write_verilog -include_pwr_gnd -remove_cells $physical_only $views_dir/${design}_pg.v
+puts "views: wrote $views_dir/${design}_pg.v with supply connections"
+
 # Read the abstract back
 read_lef $lef
 set master ""
@@ -277,9 +281,14 @@ foreach library [[ord::get_db] getLibs] {
 if {$master eq "" || $master eq "NULL"} {
     views_fail "$lef holds no macro $design"
 }
+if {[$master getType] ne "BLOCK"} {
+    views_fail "the abstract is of class [$master getType], not BLOCK"
+}
 if {[$master getWidth] != $die_x1 - $die_x0 || [$master getHeight] != $die_y1 - $die_y0} {
     views_fail "the abstract size differs from the die"
 }
+puts [format "views: abstract of class BLOCK, size %.2f x %.2f um" \
+    [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 
 # Check the pins against the ports and edges
 set port_names [lsort [lmap bterm [$block getBTerms] {$bterm getName}]]
@@ -289,7 +298,8 @@ if {$port_names ne $pin_names} {
 }
 set west 0
 set south 0
-set supply 0
+set edge_layers [dict create]
+set supplies {}
 foreach mterm [$master getMTerms] {
     set name [$mterm getName]
     set boxes {}
@@ -315,7 +325,7 @@ foreach mterm [$master getMTerms] {
                 views_fail "supply pin $name has a shape on [lindex $shape 0]"
             }
         }
-        incr supply
+        lappend supplies $name
         continue
     }
     set edge [expr {[string match s_axis_* $name] ? "west" : "south"}]
@@ -326,6 +336,12 @@ foreach mterm [$master getMTerms] {
         }
     }
     incr $edge
+    foreach shape $boxes {
+        dict set edge_layers $edge [lindex $shape 0] 1
+    }
+}
+if {[lsort $supplies] ne {VDD VSS}} {
+    views_fail "the abstract has the supply pins [join [lsort $supplies] {, }], not VDD and VSS"
 }
 set modelled 0
 foreach mterm [$master getMTerms] {
@@ -334,7 +350,9 @@ foreach mterm [$master getMTerms] {
 if {$modelled != $gate_pins} {
     views_fail "$modelled pins read back with a gate area, $gate_pins were written"
 }
-puts "views: abstract pins: $west on the west edge, $south on the south edge, $supply supplies on TopMetal1, none on the notch edges"
+puts "views: abstract pins: $west on the west edge ([join [dict keys [dict get $edge_layers west]] {, }]),\
+ $south on the south edge ([join [dict keys [dict get $edge_layers south]] {, }]),\
+ supplies [join [lsort $supplies] { and }] on TopMetal1, none on the notch edges"
 
 # Check that the obstructions cover the L and nothing else
 set outline_area [rect_area $outline]

@@ -4,7 +4,7 @@ set design zabrze_scd
 set corner $::env(VIEWS_CORNER)
 set database $::env(VIEWS_DB)
 set views_dir $::env(VIEWS_DIR)
-set model_sdc $::env(VIEWS_MODEL_SDC)
+set source_sdc $::env(VIEWS_SOURCE_SDC)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set_thread_count $::env(VIEWS_THREADS)
@@ -32,7 +32,7 @@ switch $corner {
         views_fail "unknown corner $corner"
     }
 }
-foreach input [list $database $model_sdc] {
+foreach input [list $database $source_sdc] {
     if {![file exists $input]} {
         views_fail "$input does not exist"
     }
@@ -48,6 +48,15 @@ puts "views: $corner corner, reading $database"
 read_db $database
 set block [ord::get_db_block]
 
+# Restore the cut resistances
+# The flow's RC settings leave the vias at a tenth of the technology LEF's resistance in the database,
+# and OpenRCX takes via resistance from the layers. The LEF's values are set again, as the sign-off
+# extraction does.
+set tech [ord::get_db_tech]
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [$tech findLayer $layer] setResistance $ohms
+}
+
 # Extract and scale the parasitics
 set spef $views_dir/${design}_$corner.spef
 define_process_corner -ext_model_index 0 nominal
@@ -59,6 +68,17 @@ if {![file exists $spef] || [catch {exec grep -q -m1 {^\*D_NET} $spef}]} {
 }
 puts "views: wrote $spef, capacitance scaled by $capacitance_scale"
 
+# Read the constraints without drivers, ahead of the parasitics
+# A driving cell on the clock ports would be counted into every arc of the model. Port loads set
+# after read_spef are added again to every load index of the model's output tables, so the SPEF
+# is read last.
+set ::clock_tree_built 1
+set ::block_model 1
+tee -variable sdc_log [list read_sdc $source_sdc]
+if {[regexp {WARNING|ERROR} $sdc_log]} {
+    views_fail "$source_sdc did not read cleanly"
+}
+
 # Annotate every net with a load
 # The database reader takes the slash inside flat instance names as a divider, so it reads a copy
 # that declares another one. The SPEF itself keeps the slash, which a reader of the netlist needs.
@@ -69,7 +89,9 @@ sta::set_path_divider |
 read_spef $spef.bar
 sta::set_path_divider /
 file delete $spef.bar
-tee -variable annotation {report_parasitic_annotation -report_unannotated}
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
 set unannotated 0
 foreach line [split $annotation "\n"] {
     set name [string trim $line]
@@ -89,15 +111,8 @@ foreach line [split $annotation "\n"] {
 if {$unannotated > 0 || ![regexp {Found 0 partially unannotated} $annotation]} {
     views_fail "the SPEF leaves $unannotated loaded nets unannotated"
 }
-puts "views: every loaded net annotated"
-
-# Read the constraints without drivers
-# A driving cell on the clock ports would be counted into every arc of the model.
-set ::clock_tree_built 1
-tee -variable sdc_log [list read_sdc $model_sdc]
-if {[regexp {WARNING|ERROR} $sdc_log]} {
-    views_fail "$model_sdc did not read cleanly"
-}
+regexp {Found (\d+) unannotated} $annotation -> idle
+puts "views: every loaded net annotated, $idle drivers without a load left out"
 
 # Write the model
 set liberty $views_dir/${design}_$corner.lib

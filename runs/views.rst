@@ -1,162 +1,200 @@
 Hand-off views
 ==============
 
-``make views`` writes the GDS, LEF, netlist, SPEF, Liberty and SDC views of the block into
-``build/views/`` from the final database (``flow/views.mk``). Until a final database existed, the
-scripts were developed on the clock tree database ``build/flow/cts/zabrze_scd.odb`` of the run in
-the record "Clock tree", with ``DB=`` and parasitics estimated from the placement, because that
-database has no wires to extract. The figures below come from that database unless a section says
-otherwise.
+``make views`` writes the GDS, LEF, netlists, SPEF, Liberty and SDC views of the block from the
+routed database that ``DB=`` names, into ``VIEWS_BUILD=`` (``build/views/`` by default). The
+figures below come from the final database of the frozen-RTL chain, commit 6c1346c, with the views
+written into a folder of their own::
 
-Timing models and the clock driver
+    make views DB=build/flow/final/zabrze_scd.odb VIEWS_BUILD=<folder>
+    make -k views-check DB=build/flow/final/zabrze_scd.odb VIEWS_BUILD=<folder>
+
+On three threads ``make views`` took 4 min 13 s from an empty folder: 7 s for the abstract and both
+netlists, 42 s and 44 s for the slow and fast corners, 52 s for the two mode constraints and about
+1 min 50 s for the checks. ``make views-check`` then took under a second.
+
+Parasitics
+----------
+
+Each corner session extracts the routed database with OpenRCX and the platform's rules, once at
+nominal, and scales every capacitance by 1.12 (slow) or 0.88 (fast). Resistance is not scaled. The
+database carries 2.0 ohm for Via1 to Via4, 0.4 for TopVia1 and 0.22 for TopVia2, a tenth of the
+technology LEF's values, left there by the flow's RC settings. OpenRCX takes via resistance from the
+layers, so the session sets them back to 22 (Cont), 20 (Via1 to Via4), 4.0 (TopVia1) and 2.2 ohm
+(TopVia2) before it extracts, as the sign-off extraction does. Both SPEF files annotate every net
+with a load. The 589 drivers without parasitics drive no load (dummy clock loads, unused SRAM
+outputs and ``htrans[0]``).
+
+The mode constraints were read back in OpenSTA on the netlist with each SPEF, and the worst slack
+equals that of the first whole sign-off run on the same database::
+
+    mode, corner    check   views      sign-off
+    func slow       setup   -1.2649    -1.264935
+    func slow       hold     0.0156     0.015594
+    func fast       setup    2.8528     2.853118
+    func fast       hold    -0.0672    -0.06715
+    shift slow      setup    2.3771     2.377142
+    shift slow      hold    -0.9665    -0.966505
+    shift fast      setup    6.5111     6.511123
+    shift fast      hold    -0.5025    -0.502461
+
+Driving cells in the timing models
 ----------------------------------
 
-``write_timing_model`` counts the driving cell of the clock ports into every arc of the model. The
-functional constraints set ``sg13g2_buf_8`` on ``clk`` and ``hclk``, so the views flow derives
-``build/views/model_func.sdc`` from ``constraints/zabrze_scd_func.sdc`` by dropping every
-``set_driving_cell`` line, and stops if one is left. A guard variable in the committed constraints
-has been asked for, and the filter goes once it exists. Each corner is written in a session of its
-own with only that corner's libraries loaded.
+Both constraint files now set their driving cells only while the Tcl variable ``block_model`` is
+unset or 0, and each corner session sets it to 1 before it reads ``constraints/zabrze_scd_func.sdc``.
+The filtered copy ``model_func.sdc`` and its rule are gone. With the variable unset the files behave
+as before. ``signoff run --only sdc,constrained,exceptions`` passed all 43 items in 5 min 8 s, and the
+constraints as read (``effective.sdc``) were byte-identical to those of the whole sign-off run in
+both modes at all three corners::
 
-A slow model written from the unfiltered constraints on the clock tree database showed the effect.
-Against the filtered one, the ``hrdata[0]`` clock-to-output arc at 1 fF rose from 1.083 to
-1.153 ns, the ``s_axis_tdata[0]`` hold check from 1.074 to 1.153 ns, and the minimum clock tree path
-of ``clk`` from 1.358 to 1.459 ns. The chip drives the clock pins through its own tree, so these
-70 to 100 ps would be counted twice.
+    PASS  exceptions   3 of 3 items passed, 306 s
+    PASS  constrained  19 of 19 items passed, 306 s
+    PASS  sdc          21 of 21 items passed, 307 s
+    figures: timed_endpoints=28480 exceptions=11 excepted_endpoints=1248 max_delays_ns=8.695
 
-A first comparison of the slow model with the full design, both under the same port constraints
-and with every budget counted from the clock port, differed by 0.22 ns at ``s_axis_tready`` and
-0.14 ns at ``s_axis_tdata[0]``. Timing the design again with and without the 5% derate and the
-clock uncertainty showed that the model carries neither. With the derate taken out of the design
-side and the uncertainty applied on both, the input checks agreed to the picosecond. The trial's
-own lines, setup slack in ns::
+A slow model written with the variable unset was optimistic at 107 port checks, by up to 125 ps at
+the stream inputs (``s_axis_tdata[1]`` setup) and 84 ps at the AHB outputs (``hrdata[24]`` hold).
 
-    FROM tdata0 max 5.301     design, derate and uncertainty
-    FROM tdata0 max 5.442     design, uncertainty
-    FROM tdata0 max 5.442     model, uncertainty
+Port loads in the timing models
+-------------------------------
 
-The check in ``flow/views_check.tcl`` therefore times both without derate and with the
-constraints' uncertainty, and the integration notes tell the chip to apply its own derate to the
-model.
+The first slow model from the routed database was optimistic at 36 port checks, by up to 84 ps at
+the hold checks of the AHB outputs, and pessimistic by up to 91 ps at their setup checks. Its
+``hrdata[31]`` clock-to-output table gave 1.149 ns at 1 fF, where the netlist with its SPEF
+gave 1.058 ns. The offset is the delay of the 20 fF port load from the constraints. The session
+read the constraints after the SPEF, and ``write_timing_model`` counts a port load that was set
+after ``read_spef`` into every load index of the output tables. A later ``set_load 0`` did not
+remove it. With the constraints read first, the
+same table starts at 1.056 ns, and the model equals one written from constraints without any
+``set_load``. The corner session therefore reads the constraints ahead of the SPEF, and the
+netlist side of the comparison constrains its ports ahead of ``read_spef`` as well.
 
-The writer also gives the cell area (1,427,723 um2, the cells and macros) without the semicolon that
-ends the statement, and it turns ``VDD`` and ``VSS`` into signal inputs. The views flow writes the
-area of the L (2,514,987 um2) and turns both supplies into ``pg_pin`` groups with a voltage map.
+Timing models against the netlist
+---------------------------------
 
-Port timing of the model against the netlist, slack in ns, clock tree database::
-
-    ports, check           port             netlist      model difference
-    stream input setup     s_axis_tdata[7]      9.435      9.435     +0.000
-    stream input hold      s_axis_tdata[12]    -1.225     -1.225     +0.000
-    stream output setup    s_axis_tready       3.158      3.158     +0.000
-    stream output hold     s_axis_tready       3.630      4.844     +1.214
-    AHB input setup        hwdata[0]          16.949     16.949     +0.000
-    AHB input hold         haddr[8]            0.137      0.137     +0.000
-    AHB output setup       hrdata[18]         18.334     18.334     +0.000
-    AHB output hold        hrdata[10]          1.024      1.024     +0.000
-
-The port named in each row is the one with the largest difference. A positive difference is
-slack that the model promises and the netlist does not have. At the fast corner only
-``s_axis_tready`` hold differs, by 0.440 ns. The writer keeps one clock-to-output table for each
-output, taken from the longest path, and ``s_axis_tready`` has a long path through the sequencer
-and a short one. The writer has no option for separate minimum tables, so ``make views-check``
-fails on that port. The integration notes give the figure and ask the chip to time that port from
-the netlist when its hold margin there is smaller.
-
-Outline in the abstract
------------------------
-
-``write_abstract_lef -bloat_occupied_layers`` covered the whole bounding box on every layer from
-Metal1 to TopMetal2, so the chip could neither use the notch nor cross the block on TopMetal2. The
-plain abstract instead drew the notch as an obstruction on every layer, TopMetal2 included::
-
-    LAYER TopMetal2 ;
-     RECT  1089.6 990.36 1815.84 1648.08 ;
-
-``flow/views.tcl`` replaces the writer's obstructions. It finds the notch from the die polygon,
-states the L as two rectangles on the ``OVERLAP`` layer, and covers the L on Metal1 to TopMetal1
-less each layer's own pin shapes. The notch stays free on every layer, and TopMetal2 stays free
-over the whole block. It then adds the antenna gate and diffusion area that each signal pin reaches
-inside the block, summed from the kit LEFs, since the writer gives none. The metal area inside the
-block is not counted.
-
-The abstract is read back in the same session and checked::
-
-    views: die 1815.84 x 1648.08 um, notch 726.24 x 657.72 um at the north-east corner
-    views: abstract pins: 19 on the west edge, 110 on the south edge, 2 supplies on TopMetal1, none on the notch edges
-    views: abstract covers the L of 2514987 um2 on OVERLAP and Metal1 to TopMetal1, with the notch and TopMetal2 free
-    views: PASS abstract
-
-A copy of the database with ``irq`` moved onto the notch's west edge failed as it should::
-
-    views: FAIL pin irq touches the notch, the north edge or the east edge
-
-Constraints and parasitics
---------------------------
-
-The committed constraints call a procedure of the sign-off tool that places each port delay at the
-mean clock arrival. The views flow reads them on the built tree with both corners and their SPEF
-views loaded, and writes them with ``write_sdc``, so that each delay names its reference register
-pin. Each file was read back in OpenSTA on the netlist view with one corner's SPEF. It read
-without a warning, ``check_setup`` was clean, and the worst slack matched the flow session::
-
-    views: func slow max slack 0.2916 on the netlist, 0.2916 in the flow
-    views: func fast min slack 0.05 on the netlist, 0.05 in the flow
-    views: shift slow min slack -1.1026 on the netlist, -1.1026 in the flow
-
-The SPEF names flat instances whose names hold a slash (``u_ahb/hrdata[31]$_DFFE_PN0P_``). On the
-flow's small example design, routed flat in the views build folder, OpenSTA read the extracted SPEF
-on the written netlist with every loaded net annotated when the file declared ``/`` as its divider.
-When it declared ``|``, 67 nets were left partly and 373 entirely without parasitics. OpenROAD,
-reading the same SPEF against the database, showed the reverse. The views keep ``/``, which suits
-the netlist, and the views flow's own database sessions read a copy that declares ``|``.
-
-The platform ships nominal OpenRCX rules only. The slow SPEF has every capacitance scaled by 1.12
-and the fast SPEF by 0.88 (``adjust_rc``), the factors that sign-off timing applies to the same
-rules. On that design the scaled net capacitance was exactly 1.12 times the nominal one.
-Resistance is not scaled.
-
-Results
--------
-
-No database with detailed routing existed while this work ran. The route stage was started three
-times and stopped each time before it wrote its database, so no view has been written from a
-routed or final database of the block. On the clock tree database the extraction stopped as it
-should::
-
-    [WARNING RCX-0107] Nothing is extracted out of 61945 nets!
-    views: FAIL extraction found no routed net in build/flow/cts/zabrze_scd.odb
-
-The Liberty, SDC and netlist checks therefore ran on SPEF files estimated from the placement
-(``estimate_parasitics -placement -spef_file``), written by hand into a development folder.
+``make views-check`` times the netlist with the SPEF of one corner and the model of the same corner
+under the same port constraints, without derate and with the clock uncertainty, and compares every
+stream and AHB port. Each row gives the port with the largest difference, in ns. A positive
+difference is slack that the model promises and the netlist does not have.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - clock tree database, estimated parasitics
-     - final database
-   * - GDS
-     - none at that stage, stopped as a missing input
-     - not built
-   * - LEF
-     - written, all checks passed
-     - not built
-   * - netlist
-     - written, plain, no fill cells at that stage, read with each SPEF
-     - not built
-   * - SPEF
-     - estimated by hand, every loaded net annotated
-     - not built
-   * - Liberty
-     - written, structure passed, port timing within 1 ps of the netlist except ``s_axis_tready``
-       hold (1.214 ns slow, 0.440 ns fast, optimistic)
-     - not built
-   * - SDC
-     - written, read back on the netlist with equal worst slack in both modes at both corners
-     - not built
+   * - ports, check
+     - slow: port
+     - netlist
+     - model
+     - fast: port
+     - netlist
+     - model
+   * - stream input setup
+     - ``s_axis_tvalid``
+     - 7.271
+     - 7.271
+     - ``s_axis_tdata[13]``
+     - 8.776
+     - 8.776
+   * - stream input hold
+     - ``s_axis_tdata[9]``
+     - -0.828
+     - -0.828
+     - ``s_axis_tdata[8]``
+     - -0.522
+     - -0.522
+   * - stream output setup
+     - ``s_axis_tready``
+     - 3.688
+     - 3.688
+     - ``s_axis_tready``
+     - 6.538
+     - 6.538
+   * - stream output hold
+     - ``s_axis_tready``
+     - 3.068
+     - 4.155
+     - ``s_axis_tready``
+     - 1.259
+     - 1.656
+   * - AHB input setup
+     - ``hwdata[30]``
+     - 16.987
+     - 16.987
+     - ``hwdata[17]``
+     - 18.512
+     - 18.512
+   * - AHB input hold
+     - ``hsize[2]``
+     - 0.551
+     - 0.551
+     - ``hsize[0]``
+     - 0.155
+     - 0.155
+   * - AHB output setup
+     - ``hrdata[2]``
+     - 18.400
+     - 18.401
+     - ``hrdata[4]``
+     - 18.980
+     - 18.980
+   * - AHB output hold
+     - ``hrdata[24]``
+     - 0.914
+     - 0.914
+     - ``hreadyout``
+     - 0.404
+     - 0.404
 
-Not checked: every view of a routed database, and with it the extraction, the scaled SPEF files and
-the model comparison on extracted parasitics. The GDS view is a copy of the flow's GDS and is not
-read again. The abstract carries no antenna metal area from inside the block. ``make views-check``
-fails on ``s_axis_tready`` hold, as described above.
+Every port agrees within 1 ps except ``s_axis_tready`` hold, where the model is optimistic by
+1.087 ns at the slow corner and 0.397 ns at the fast corner (1.214 and 0.440 ns on the clock tree
+database). The writer keeps one clock-to-output table for each output, from its longest path, and
+``s_axis_tready`` also has a short one. This stays a listed miss, and ``make views-check`` fails on
+it at both corners::
+
+    views: slow model is optimistic at 1 port checks, worst first:
+      s_axis_tready      min 1.087 ns
+    views: FAIL slow model timing differs from the netlist
+
+The comparison was run once on a model of the wrong corner, with the fast model put in place of the
+slow one against the slow netlist and SPEF. It failed at 110 port checks::
+
+    views: slow model is optimistic at 110 port checks, worst first:
+      haddr[0]           max 2.958 ns
+      haddr[1]           max 2.907 ns
+      s_axis_tready      max 2.851 ns
+    views: FAIL slow model timing differs from the netlist
+
+Both models state the area of the L (2,514,987 um2), ``VDD`` and ``VSS`` as ``pg_pin`` groups, and a
+voltage map at 1.08 V or 1.32 V.
+
+Abstract and netlists
+---------------------
+
+The abstract is read back in the session that writes it::
+
+    views: abstract of class BLOCK, size 1815.84 x 1648.08 um
+    views: abstract pins: 19 on the west edge (Metal3), 110 on the south edge (Metal2), supplies VDD and VSS on TopMetal1, none on the notch edges
+    views: abstract covers the L of 2514987 um2 on OVERLAP and Metal1 to TopMetal1, with the notch and TopMetal2 free
+    views: PASS abstract
+
+The LEF states the L as two rectangles on ``OVERLAP``, and the TopMetal1 straps as 25 rectangles
+each of ``VDD`` and ``VSS``. It has no shape on TopMetal2. The antenna gate and diffusion areas
+behind 128 signal pins are added from the kit LEFs.
+
+The netlist is written twice without fill cells, once plain and once with supply connections
+(``zabrze_scd_pg.v``, written with ``-include_pwr_gnd``). Both hold 62,611 instances and link in
+OpenSTA, and the SRAMs connect ``VDD!`` and ``VDDARRAY!`` to ``VDD`` and ``VSS!`` to ``VSS``.
+
+Not checked
+-----------
+
+- ``make views-check`` fails on ``s_axis_tready`` hold at both corners, as above.
+- The GDS view is a copy of the flow's GDS and is not read again. Sign-off runs DRC and LVS on that
+  file.
+- The Liberty pins are no longer matched against the ports here, because the chip's sign-off
+  compares the LEF, Liberty and model pins of each macro. No chip-level run has used these views.
+- The netlist with supply connections was only linked. It has not been simulated or compared with
+  the layout.
+- No typical-corner SPEF or model is written.
+- The views carry the misses of the database itself (setup, hold, slew and capacitance listed as
+  pending). The closing run will rebuild the database, and the views must then be built again.

@@ -67,3 +67,8 @@ driver = "sg13g2_buf_8"
 [[goal]]
 figure = "bench_block_cycles"
 max = 600
+
+# Outline frozen with the RTL: bounding box of the L at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2992650
