@@ -35,5 +35,8 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 export SYNTH_HIERARCHICAL ?= 1
 
+# State machines keep their declared encoding
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_keep_states.tcl
+
 # Reports, and the database without ABC buffers
 export POST_SYNTH_TCL = $(PROJECT_DIR)/flow/synth_report.tcl

@@ -3,14 +3,15 @@
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 SYNTH_THREADS ?= 4
-SYNTH_INPUTS := $(wildcard rtl/*.sv) constraints/zabrze_scd_func.sdc flow/config.mk flow/synth_report.tcl
+SYNTH_INPUTS := $(wildcard rtl/*.sv) constraints/zabrze_scd_func.sdc flow/config.mk flow/synth_report.tcl \
+	flow/synth_keep_states.tcl
 SYNTH_NETLIST := $(BUILD)/flow/synth/zabrze_scd.v
 SYNTH_ODB := $(BUILD)/flow/synth/zabrze_scd.odb
 SYNTH_LANES4_NETLIST := $(BUILD)/flow/synth_lanes4/zabrze_scd.v
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
-	WORK_HOME=$(CURDIR)/$(BUILD)/flow/orfs NUM_CORES=$(SYNTH_THREADS) TMPDIR=/tmp
+	WORK_HOME=$(abspath $(BUILD))/flow/orfs NUM_CORES=$(SYNTH_THREADS) TMPDIR=/tmp
 
 # Copy one variant's netlist, database and reports out of the ORFS tree
 define collect_synth
@@ -66,7 +67,7 @@ $(PROFILE_DIR)/scd_profile_slack.txt: $(SYNTH_INPUTS) flow/profile/scd_profile.s
 	mkdir -p $(PROFILE_DIR)
 	cp $(BUILD)/flow/orfs/reports/ihp-sg13g2/scd_profile/alone/synth_cells.txt $(PROFILE_DIR)/scd_profile_cells.txt
 	@echo "profile-alone: placing scd_profile with scan flops"
-	$(PROFILE_ORFS) PROFILE_DIR=$(CURDIR)/$(PROFILE_DIR) PROFILE_ODB=$(CURDIR)/$(PROFILE_ODB) \
+	$(PROFILE_ORFS) PROFILE_DIR=$(abspath $(PROFILE_DIR)) PROFILE_ODB=$(abspath $(PROFILE_ODB)) \
 		PROFILE_SDC=$(CURDIR)/flow/profile/scd_profile.sdc PROFILE_REPORT=$(CURDIR)/flow/profile/report.tcl \
 		RUN_SCRIPT=$(CURDIR)/flow/profile/place.tcl RUN_LOG_NAME_STEM=profile_place run
 	cp $(BUILD)/flow/orfs/logs/ihp-sg13g2/scd_profile/alone/profile_place.log $(PROFILE_DIR)/
