@@ -69,7 +69,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=both_resets",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=pending_start"
     ]
   },
   "spec": "doc/specification.rst",

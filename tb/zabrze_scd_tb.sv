@@ -429,6 +429,7 @@ module zabrze_scd_tb;
   task automatic check_results(int length, string tag);
     logic [31:0] data;
     int mismatches;
+    logic [7:0] largest_exponent;
     run_model(length);
     $display("[%0d ns] %s: reading plane and profile", $time, tag);
     expect_read(BLOCKS, length, 32'hFFFFFFFF, {tag, " BLOCKS"});
@@ -448,6 +449,7 @@ module zabrze_scd_tb;
           fail($sformatf("%s: PLANE1 word %0d reads 0x%08h, model 0x%08h", tag, address, data, model.plane1[address]));
       end
     end
+    largest_exponent = 0;
     for (int word = 0; word < PROFILE_WORDS; word++) begin
       ahb_read(PROFILE + 13'(4 * word), data);
       if (data !== model.profile_word(word)) begin
@@ -455,11 +457,20 @@ module zabrze_scd_tb;
         if (mismatches <= 5)
           fail($sformatf("%s: PROFILE word %0d reads 0x%08h, model 0x%08h", tag, word, data, model.profile_word(word)));
       end
+
+      // Hold every sum to the exponents that the profile adder is built for. A nonzero sum lies
+      // between 1 and 2^53, so E is 127 to 179 and no gap between a stored sum and an addend
+      // reaches 64. Sums only grow, so the final word bounds every start value before it.
+      if (data[23:16] != 8'd0 && (data[23:16] < 8'd127 || data[23:16] > 8'd179))
+        fail($sformatf("%s: PROFILE word %0d has exponent %0d, outside 127 to 179", tag, word, data[23:16]));
+      if (data[23:16] > largest_exponent)
+        largest_exponent = data[23:16];
     end
     if (mismatches > 0)
       fail($sformatf("%s: %0d of 1118 words differ from the model", tag, mismatches));
     else
-      $display("[%0d ns] %s: 1118 words match the model (%0d blocks, %0d dropped)", $time, tag, length, model.dropped);
+      $display("[%0d ns] %s: 1118 words match the model (%0d blocks, %0d dropped, largest profile exponent %0d)",
+               $time, tag, length, model.dropped, largest_exponent);
   endtask
 
   task automatic integrate(int length, string tag, int settle_cycles = 64);
@@ -1213,6 +1224,68 @@ module zabrze_scd_tb;
     check_results(1, "START and STOP together");
   endtask
 
+  // Frame boundary at the drain of a pending START.
+  // Ingest waits at frame 3 of block 3 until block 1 frees its slot, which s_axis_tready shows.
+  // With no ingest writes, block 2 then issues its 507 pairs back to back from the next cycle. Its
+  // block_written follows its last pair by 14 cycles, the in-flight count clears on the next edge
+  // and the START takes effect on the edge after that. Every step is a fixed latency, so a stage
+  // that runs one cycle early or late moves the frame that begins the new integration.
+  task automatic test_pending_start();
+    longint released;
+    longint take_effect;
+    longint done_cycle;
+    int waited;
+    source_pattern = PAT_RANDOM;
+    source_gap_percent = 0;
+    for (int late = 0; late < 2; late++) begin
+      source_seed = 71 + late;
+      pause_stream();
+      source_frame = 0;
+      start_integration(3);
+
+      // Hold frame 19 back and find the edge on which slot 0 is released
+      while (source_frame < 18)
+        next_clk();
+      source_pause = 1'b1;
+      waited = 0;
+      while (s_axis_tready !== 1'b0 && waited < 2000) begin
+        next_clk();
+        waited++;
+      end
+      if (s_axis_tready !== 1'b0)
+        fail("pending_start: ingest never waits for a slot at frame 3 of block 3");
+      while (s_axis_tready !== 1'b1 && waited < 4000) begin
+        next_clk();
+        waited++;
+      end
+      if (s_axis_tready !== 1'b1)
+        fail("pending_start: block 1 never releases its slot");
+      released = core_cycle;
+      take_effect = released + PAIRS + 14 + 2;
+      note($sformatf("slot released on edge %0d, START expected to take effect on edge %0d", released, take_effect));
+
+      // Replace the integration while block 2 runs
+      ahb_write(LENGTH, 1);
+      ahb_write(CTRL, START);
+      if (core_cycle + 2 >= take_effect + late)
+        fail("pending_start: START written too late to meet block 2");
+
+      // Offer frame 19 so that its first beat is accepted on the take-effect edge, or one edge later.
+      // A beat accepted on that edge is still discarded, so block 1 then begins with frame 20.
+      while (core_cycle + 2 < take_effect + late)
+        @(negedge clk);
+      beat_log.delete();
+      log_enable = 1'b1;
+      source_pause = 1'b0;
+      note($sformatf("frame 19 offered for edge %0d, expected to be %0s", take_effect + late,
+                     late ? "the first frame of block 1" : "discarded"));
+      wait_done(1200 + 4000, done_cycle);
+      if (!late)
+        repeat (32) void'(beat_log.pop_front());
+      check_results(1, late ? "frame 19 after the take-effect edge" : "frame 19 on the take-effect edge");
+    end
+  endtask
+
   // Main sequence
 
   initial begin
@@ -1230,6 +1303,7 @@ module zabrze_scd_tb;
       "fabric_reset": test_fabric_reset();
       "both_resets": test_both_resets();
       "ahb": test_ahb();
+      "pending_start": test_pending_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (errors == 0) begin
