@@ -673,21 +673,13 @@ starting target is 52%, so::
 
     A_L = (A_cells + A_macros) / 0.52
 
-The floorplan stage measures ``A_cells`` on the netlist after the ABC
-buffers are removed and scan flops are swapped in, and ``A_macros`` is
-553,746 um² for the seven macros. The bounding box keeps the proportions of
-the first working outline (1,740 x 1,580 um), and the die is snapped to whole
-sites and rows. Two minimums override the formula:
-
-* The width is at least 1,541 um, so that the north-west arm (60% of the
-  width) holds a block buffer macro, its 5 um halo and 125 um east of it.
-* The height is at least 1,219 um, so that the north-west arm (40% of the
-  height) holds the block buffer stack with its two 100 um channels.
-
-A minimum leaves utilization below target, which only a netlist far smaller
-than planned can cause. The outline below is fixed by the synthesis of the
-frozen RTL (run record "RTL freeze"), sized from 738,370 um² of cells with
-scan flops:
+``A_cells`` is measured on the netlist after the ABC buffers are removed and
+scan flops are swapped in, and ``A_macros`` is 553,746 um² for the seven
+macros. The bounding box keeps the proportions of the first working outline
+(1,740 x 1,580 um), and the die is snapped to whole sites and rows. The
+outline was sized this way once, from the synthesis of the frozen RTL (run
+record "RTL freeze"), with 738,370 um² of cells with scan flops, and is fixed
+from then on:
 
 ===========================  ============================
 Item                         Value
@@ -700,9 +692,10 @@ Core area of the L           2,485,510 um²
 Utilization at floorplan     52.0%
 ===========================  ============================
 
-That netlist predates the Booth lane multipliers, which make the design
-smaller. The outline will shrink when the floorplan is rerun on a new
-synthesis, so treat every coordinate below as following from this outline.
+The floorplan stage takes these figures as given and reads the macro sizes
+from their LEF masters. It reports the utilization that a new netlist gives
+and stops when it is over 56%, because the clock tree and timing repair add
+about six points and the frozen netlist routed clean at 58%.
 
 Regions
 -------
@@ -736,18 +729,18 @@ the outline above.
 Instance       Orientation  Lower left (um)         Position
 =============  ===========  ======================  =================================================
 ``u_bb_e0``    R0           4.80, 1,579.94          Flush with the north and west core edges
-``u_bb_e1``    MX           4.80, 1,415.58          Across the 100 um even channel from ``u_bb_e0``
-``u_bb_o0``    R0           4.80, 1,341.22          Back to back with ``u_bb_e1``, 10 um apart
-``u_bb_o1``    MX           4.80, 1,176.86          Across the 100 um odd channel from ``u_bb_o0``
-``u_plane0``   R0           1,123.63, 766.81        Flush with the east edge, top on the notch line
-``u_plane1``   MX           1,123.63, 467.04        Across the 80 um plane channel from ``u_plane0``
-``u_prof``     MX           1,024.64, 342.68        Flush with the east edge, 60 um below ``u_plane1``
+``u_bb_e1``    MX           4.80, 1,395.58          Across the 120 um even channel from ``u_bb_e0``
+``u_bb_o0``    R0           4.80, 1,321.22          Back to back with ``u_bb_e1``, 10 um apart
+``u_bb_o1``    MX           4.80, 1,136.86          Across the 120 um odd channel from ``u_bb_o0``
+``u_plane0``   R0           1,125.55, 766.81        Flush with the east edge, top on the notch line
+``u_plane1``   MX           1,125.55, 427.04        Across the 120 um plane channel from ``u_plane0``
+``u_prof``     R0           1,026.56, 352.68        Flush with the east edge, 10 um below ``u_plane1``
 =============  ===========  ======================  =================================================
 
 The even and odd channels hold the capture registers and write multiplexers
 of one parity each and open east toward the corridor. The plane channel holds
-the read-modify-write registers and adders, and the profile channel the
-profile adders. The profile macro is wider than the notch, so it sits below
+the read-modify-write registers and adders. The profile macro faces its pins
+south, toward open rows that hold the profile adders. The profile macro is wider than the notch, so it sits below
 the plane pair rather than beside it under the notch. Every channel is wider
 than the 40 um minimum.
 
@@ -762,7 +755,7 @@ Corridor and steering strip
 The corridor is a hard placement blockage 135 um wide (134.88 um after
 snapping to sites), from the notch's west core edge westward and from the
 notch line to the top core edge. With the outline above it spans
-x = 948.48 to 1,083.36 um and y = 986.58 to 1,644.30 um. The notch carries a
+x = 949.92 to 1,084.80 um and y = 986.58 to 1,644.30 um. The notch carries a
 hard blockage of its own, because the global placer spreads cells over the
 bounding box.
 
@@ -807,10 +800,6 @@ the detailed router can't use.
 +===========+============+===============================+==========================================+
 | Metal1    | horizontal | 0.44 um, every row            | Followpins                               |
 +-----------+------------+-------------------------------+------------------------------------------+
-| Metal5    | horizontal | 1.8 um, 75.6 um               | Straps over the cell area, each centred  |
-|           |            |                               | on a rail of its own net and tied to it  |
-|           |            |                               | by a short via stack                     |
-+-----------+------------+-------------------------------+------------------------------------------+
 | Metal5    | horizontal | 1.8 um, pairs every 15 um     | Straps over every macro, reaching its    |
 |           |            |                               | Metal4 ``VDD!``, ``VDDARRAY!`` and       |
 |           |            |                               | ``VSS!`` pins                            |
@@ -819,12 +808,12 @@ the detailed router can't use.
 |           |            | alternate every 37.8 um)      | for the chip grid                        |
 +-----------+------------+-------------------------------+------------------------------------------+
 
-``VDD!`` and ``VDDARRAY!`` both connect to ``VDD``. A Metal5 strap lies
-exactly on a rail of its own net, because a strap over a rail of the other
-net would block that rail's via stacks. Each strap is tied to its rail by one
-short stack only, because a full-length stack would wall off Metal2 and
-Metal4. The pdn and placement stages stop if ``check_power_grid`` finds an
-unconnected shape or instance on either net.
+``VDD!`` and ``VDDARRAY!`` both connect to ``VDD``. Every Metal1 rail is tied
+to each TopMetal1 strap of its net by a via stack. The cell area has no Metal5
+straps, because a strap lying over a rail blocks that rail's stacks. In the
+first sign-off run the rails under the old Metal5 straps, each fed from one
+stack, dropped 4% at their far ends. The pdn and placement stages stop if
+``check_power_grid`` finds an unconnected shape or instance on either net.
 
 IR drop
 -------

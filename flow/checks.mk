@@ -8,8 +8,8 @@ CHECKS_BUILD ?= $(BUILD)/checks
 CHECK_THREADS ?= 3
 DB ?= $(BUILD)/flow/final/zabrze_scd.odb
 
-# The final stage writes its SPEF beside the database, and earlier stages have none
-SPEF ?= $(patsubst %.odb,%.spef,$(filter %/final/zabrze_scd.odb,$(DB)))
+# The final database takes the parasitics extracted after the ECO, and earlier stages have none
+SPEF_DIR ?= $(if $(filter %/final/zabrze_scd.odb,$(DB)),$(patsubst %/final/zabrze_scd.odb,%/eco,$(DB)))
 RTL ?= rtl
 
 export FLOW_HOME PDK_ROOT CHECK_THREADS
@@ -29,7 +29,9 @@ four-state:
 profile-loop:
 	rm -rf $(CHECKS_BUILD)/profile_loop
 	mkdir -p $(CHECKS_BUILD)/profile_loop
-	@set -o pipefail; PROFILE_LOOP_DB=$(DB) PROFILE_LOOP_SPEF=$(SPEF) PROFILE_LOOP_DIR=$(CHECKS_BUILD)/profile_loop \
+	@set -o pipefail; PROFILE_LOOP_DB=$(DB) PROFILE_LOOP_DIR=$(CHECKS_BUILD)/profile_loop \
+		PROFILE_LOOP_SPEF_SLOW=$(if $(SPEF_DIR),$(SPEF_DIR)/zabrze_scd_slow.spef) \
+		PROFILE_LOOP_SPEF_FAST=$(if $(SPEF_DIR),$(SPEF_DIR)/zabrze_scd_fast.spef) \
 		openroad -no_init -exit -threads $(CHECK_THREADS) scripts/profile_loop.tcl 2>&1 \
 		| tee $(CHECKS_BUILD)/profile_loop/profile_loop.log; \
 	status=$$?; \

@@ -8,6 +8,12 @@ set flow_build $::env(PNR_BUILD)
 set flow_dir [file dirname [file normalize [info script]]]
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Capacitance scale of each corner
+# Sign-off extracts once with the kit's rules and scales capacitance by 1.12 at the slow corner and by
+# 0.88 at the fast one. Extraction and wire estimates in the flow are scaled the same way, so the
+# flow's slack is the one that sign-off will see.
+set corner_cap_scale {slow 1.12 fast 0.88}
+
 set_thread_count $::env(PNR_THREADS)
 
 # Report a failed check and stop
@@ -44,7 +50,31 @@ proc read_constraints {} {
     if {[regexp {WARNING|ERROR} $sdc_log]} {
         stage_fail "the SDC did not read cleanly"
     }
-    source $platform_dir/setRC.tcl
+    set_estimate_rc
+}
+
+# Wire estimates at each corner
+# The kit's estimates stand for the nominal extraction, so their capacitance is scaled as sign-off
+# scales the extracted files.
+proc set_estimate_rc {} {
+    global platform_dir corner_cap_scale
+    set rc [open $platform_dir/setRC.tcl r]
+    set lines [split [read $rc] "\n"]
+    close $rc
+    dict for {corner scale} $corner_cap_scale {
+        foreach line $lines {
+            if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} {
+                continue
+            }
+            set command [lindex $line 0]
+            set args [lrange $line 1 end]
+            set index [lsearch -exact $args -capacitance]
+            if {$index >= 0} {
+                lset args [expr {$index + 1}] [expr {[lindex $args [expr {$index + 1}]] * $scale}]
+            }
+            $command {*}$args -corner $corner
+        }
+    }
 }
 
 proc load_stage {stage} {
@@ -79,7 +109,7 @@ proc set_routing_capacity {} {
     set_routing_layers -signal Metal1-TopMetal1 -clock Metal3-TopMetal1
     set_global_routing_layer_adjustment Metal1 0.8
     set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal3 0.4
     set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
     set_macro_extension 2
 
@@ -213,7 +243,7 @@ proc corner_slack {corner delay {endpoints {}}} {
     return [list $worst $total]
 }
 
-# Setup at slow, hold at fast, and the profile loop at both
+# Setup at slow, hold at both corners, and the profile loop at both
 proc report_stage_timing {stage {step ""}} {
     global flow_build
     set label [string trim "$stage $step"]
@@ -222,6 +252,7 @@ proc report_stage_timing {stage {step ""}} {
     file mkdir $stage_dir
     lassign [corner_slack slow max] setup_wns setup_tns
     lassign [corner_slack fast min] hold_wns hold_tns
+    lassign [corner_slack slow min] hold_slow_wns hold_slow_tns
     set loop [get_pins -hierarchical -quiet {*u_profile*sum_*_q*/D}]
     if {[llength $loop] == 0} {
         stage_fail "no running-sum registers found in u_profile"
@@ -233,6 +264,8 @@ proc report_stage_timing {stage {step ""}} {
         [format "setup_tns_slow_ns %.3f" $setup_tns] \
         [format "hold_wns_fast_ns %.3f" $hold_wns] \
         [format "hold_tns_fast_ns %.3f" $hold_tns] \
+        [format "hold_wns_slow_ns %.3f" $hold_slow_wns] \
+        [format "hold_tns_slow_ns %.3f" $hold_slow_tns] \
         [format "profile_loop_slow_ns %.3f" $loop_slow] \
         [format "profile_loop_fast_ns %.3f" $loop_fast] \
         [format "profile_loop_endpoints %d" [llength $loop]]]
@@ -266,4 +299,215 @@ proc draw_picture {stage {overlay ""}} {
         stage_fail "klayout could not draw the picture: $output"
     }
     puts "$stage: wrote $flow_build/$stage/$design.png"
+}
+
+# Loads of a clock net, without the dummy loads that balance the tree
+proc clock_net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc is_clock_buffer {inst} {
+    return [expr {[string match clkbuf_* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+
+proc iterm_distance {a b} {
+    lassign [$a getAvgXY] found ax ay
+    lassign [$b getAvgXY] found bx by
+    return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# The clock gate or port at the head of the buffered stretch that feeds a net
+proc clock_source {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc is_register {inst} {
+    return [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
+}
+
+# Move registers that the tree builder left on a branch net to the nearest leaf net
+# A register on a branch net sits at the end of a wire up to several hundred um long, where its clock
+# slew reached 400 ps.
+proc attach_stray_sinks {} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_leaf_* [$inst getName]]} {
+            lappend leaves $inst
+        }
+    }
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [string match clknet_leaf_* [$net getName]]} {
+            continue
+        }
+        set branch 0
+        set sinks {}
+        foreach iterm [clock_net_loads $net] {
+            if {[is_clock_buffer [$iterm getInst]]} {
+                incr branch
+            } elseif {[is_register [$iterm getInst]]} {
+                lappend sinks $iterm
+            }
+        }
+        if {$branch == 0} {
+            continue
+        }
+        set source [clock_source $net]
+        foreach sink $sinks {
+            set best ""
+            set best_distance ""
+            foreach leaf $leaves {
+                set output [[$leaf findITerm X] getNet]
+                if {[llength [clock_net_loads $output]] >= 8 || [clock_source $output] ne $source} {
+                    continue
+                }
+                set distance [iterm_distance [$leaf findITerm X] $sink]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $output
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                stage_fail "no leaf net with room for [[$sink getInst] getName]"
+            }
+            $sink disconnect
+            $sink connect $best
+            incr moved
+            puts [format "clock: %s moved from %s to %s, %.0f um away" [[$sink getInst] getName] [$net getName] \
+                [$best getName] $best_distance]
+        }
+    }
+    puts "clock: $moved registers moved off branch nets"
+}
+
+# Clock arrival at the slow corner of every register of one clock
+proc register_arrivals {clock} {
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            continue
+        }
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival ne "INF"} {
+            dict set arrivals [get_full_name $pin] $arrival
+        }
+    }
+    return $arrivals
+}
+
+# Feed late leaf buffers from an earlier net of the tree
+# The tree builder balances its own wire estimate. The leaves strung along the block buffer channels
+# come out up to 0.8 ns after the mean once routed, which breaks the port-register skew limit. Each
+# leaf whose registers arrive more than the threshold after the mean is moved to the nearby net of a
+# higher tree level that takes it closest to the mean.
+proc trim_late_leaves {threshold reach} {
+    set block [ord::get_db_block]
+    set arrivals [register_arrivals clk]
+    set sum 0.0
+    dict for {name arrival} $arrivals {
+        set sum [expr {$sum + $arrival}]
+    }
+    set mean [expr {$sum / [dict size $arrivals]}]
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[is_clock_buffer $inst]} {
+            set net [[$inst findITerm X] getNet]
+            if {$net ne "NULL"} {
+                lappend nets [list $net [get_property [get_pins [$inst getName]/X] arrival_max_rise]]
+            }
+        }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]} {
+            continue
+        }
+        set latest ""
+        foreach iterm [clock_net_loads [[$inst findITerm X] getNet]] {
+            set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[dict exists $arrivals $name]} {
+                set arrival [dict get $arrivals $name]
+                if {$latest eq "" || $arrival > $latest} {
+                    set latest $arrival
+                }
+            }
+        }
+        if {$latest eq "" || $latest - $mean <= $threshold} {
+            continue
+        }
+        set input [$inst findITerm A]
+        set source [clock_source [$input getNet]]
+        if {![regexp {^clknet_(\d+)_} [[$input getNet] getName] -> level]} {
+            continue
+        }
+        set input_arrival [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+        set best ""
+        set best_error [expr {$latest - $mean}]
+        foreach entry $nets {
+            lassign $entry net arrival
+            if {![regexp {^clknet_(\d+)_} [$net getName] -> net_level] || $net_level >= $level
+                || [llength [clock_net_loads $net]] >= 8 || [clock_source $net] ne $source} {
+                continue
+            }
+            set distance ""
+            foreach iterm [$net getITerms] {
+                set d [iterm_distance $iterm $input]
+                if {$distance eq "" || $d < $distance} {
+                    set distance $d
+                }
+            }
+            if {$distance > $reach} {
+                continue
+            }
+            set error [expr {abs($latest - ($input_arrival - $arrival) - $mean)}]
+            if {$error < $best_error} {
+                set best $net
+                set best_error $error
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+        set from [[$input getNet] getName]
+        $input disconnect
+        $input connect $best
+        incr moved
+        puts [format "clock: %s moved from %s to %s, registers %.3f ns after the mean" [$inst getName] $from \
+            [$best getName] [expr {$latest - $mean}]]
+    }
+    puts [format "clock: %d late leaves moved, mean register arrival %.3f ns" $moved $mean]
+    return $moved
+}
+
+# Per-corner parasitics of a routed stage
+proc read_corner_parasitics {stage} {
+    global flow_build design corner_cap_scale
+    dict for {corner scale} $corner_cap_scale {
+        set spef $flow_build/$stage/${design}_$corner.spef
+        if {![file exists $spef]} {
+            stage_fail "$spef is missing, extract the $stage stage first"
+        }
+        read_spef -corner $corner $spef
+    }
 }

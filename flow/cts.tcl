@@ -40,8 +40,15 @@ clock_tree_synthesis \
     -distance_between_buffers 100 \
     -balance_levels \
     -repair_clock_nets \
-    -apply_ndr none
+    -apply_ndr none \
+    -obstruction_aware
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Even out the tree
+attach_stray_sinks
+estimate_parasitics -placement
+trim_late_leaves 0.25 100.0
 estimate_parasitics -placement
 
 # Find the register arrival at the slow corner

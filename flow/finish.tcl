@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_physical_libraries
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 set block [ord::get_db_block]
 set stage_dir $flow_build/final
 file mkdir $stage_dir
@@ -37,13 +37,8 @@ if {$misplaced > 0} {
 }
 puts "final: no signal wire on TopMetal2"
 
-# Time on extracted parasitics
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/$design.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $stage_dir/$design.spef
-}
+# Time on the parasitics extracted after the ECO
+read_corner_parasitics eco
 report_stage_timing final
 report_utilization final
 report_clock_skew -scenes slow -digits 3 > $stage_dir/skew_slow.rpt

@@ -35,55 +35,29 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the L for 52% utilization
-# The bounding box keeps the proportions of the 1,740 x 1,580 um working outline, and the width
-# grows if the corridor would fall under its minimum.
-set utilization 0.52
-set notch_share 0.4
+# Take the frozen outline
+# The L was sized once, at 52% utilization, from the synthesis of the frozen RTL. Every run keeps it, so a
+# netlist that no longer fits stops here instead of growing the block.
+set die_width 1815.84
+set die_height 1648.08
+set notch_width 726.24
+set notch_height 657.72
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {10 * $site_width}]
 set margin_y $row_height
-set bb_width 784.48
-set bb_height 64.36
+set notch_x [expr {$die_width - $notch_width}]
+set notch_y [expr {$die_height - $notch_height}]
+
+# Query the macro sizes
+set tech_db [ord::get_db]
+set bb_master [$tech_db findMaster RM_IHPSG13_1P_64x64_c2_bm_bist]
+set plane_master [$tech_db findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
+set bb_width [expr {double([$bb_master getWidth]) / $dbu}]
+set bb_height [expr {double([$bb_master getHeight]) / $dbu}]
+set plane_width [expr {double([$plane_master getWidth]) / $dbu}]
+set plane_height [expr {double([$plane_master getHeight]) / $dbu}]
 set halo 5.0
-set corridor_min 125.0
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
-set aspect [expr {1580.0 / 1740.0}]
-set die_width 1000.0
-for {set i 0} {$i < 50} {incr i} {
-    set die_height [expr {$aspect * $die_width}]
-    set core_box [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y)}]
-    set notch_area [expr {$notch_share * $notch_share * $die_width * $die_height}]
-    set die_width [expr {$die_width * sqrt($l_area / ($core_box - $notch_area))}]
-}
-set width_min [expr {($margin_x + $bb_width + $halo + $corridor_min + $site_width + $margin_x) / (1.0 - $notch_share)}]
-if {$die_width < $width_min} {
-    set die_width $width_min
-    set die_height [expr {($l_area + 2 * $margin_y * ($die_width - 2 * $margin_x)) \
-        / ($die_width - 2 * $margin_x - $notch_share * $notch_share * $die_width)}]
-}
-
-# Keep room for both macro stacks
-# The utilization then falls below target, which only a netlist far smaller than planned can cause.
-set bb_channel 120.0
-set plane_channel 120.0
-set plane_height 219.77
-set south_min [expr {2 * $plane_height + $plane_channel + 2 * $halo + $bb_height + 40.0 + 2 * $margin_y}]
-set north_min [expr {4 * $bb_height + 2 * $bb_channel + 2 * $halo + 20.0}]
-set height_min [expr {max($south_min / (1.0 - $notch_share), $north_min / $notch_share)}]
-if {$die_height < $height_min} {
-    puts [format "floorplan: height raised from %.0f to %.0f um to fit the macro stacks" $die_height $height_min]
-    set die_height $height_min
-}
-
-# Snap the outline to sites and rows
-set die_width [expr {ceil($die_width / $site_width) * $site_width}]
-set core_rows [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
-set die_height [expr {$core_rows * $row_height + 2 * $margin_y}]
-set notch_x [expr {round((1.0 - $notch_share) * $die_width / $site_width) * $site_width}]
-set notch_rows [expr {round(((1.0 - $notch_share) * $die_height - 2 * $margin_y) / $row_height)}]
-set notch_y [expr {$notch_rows * $row_height + 2 * $margin_y}]
 
 set core_x0 $margin_x
 set core_y0 $margin_y
@@ -97,9 +71,17 @@ set core_points [list $core_x0 $core_y0 $core_x1 $core_y0 $core_x1 $core_notch_y
     $core_notch_x $core_y1 $core_x0 $core_y1]
 initialize_floorplan -die_area $die_points -core_area $core_points -site CoreSite
 set core_l_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - ($core_x1 - $core_notch_x) * ($core_y1 - $core_notch_y)}]
+set utilization [expr {($cell_area + $macro_area) / $core_l_area}]
 puts [format "floorplan: die %.2f x %.2f um, notch %.2f x %.2f um, core L %.0f um2, utilization %.1f%%" \
-    $die_width $die_height [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}] \
-    $core_l_area [expr {100.0 * ($cell_area + $macro_area) / $core_l_area}]]
+    $die_width $die_height $notch_width $notch_height $core_l_area [expr {100.0 * $utilization}]]
+
+# Stop when the cells no longer fit
+# The clock tree and timing repair add about six points, and the frozen netlist routed clean at 58% final.
+set utilization_max 0.56
+if {$utilization > $utilization_max} {
+    stage_fail [format "utilization %.1f%% is over %.0f%% in the frozen outline" [expr {100.0 * $utilization}] \
+        [expr {100.0 * $utilization_max}]]
+}
 
 # Put tracks on the cell grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -115,6 +97,7 @@ set_routing_layers -signal Metal1-TopMetal1 -clock Metal3-TopMetal1
 # Both macro types have every signal pin on their bottom edge. R0 faces the pins south and MX faces
 # them north, so each pair faces a shared channel that opens east into the corridor.
 set macro_gap [expr {2 * $halo}]
+set bb_channel 120.0
 set y [expr {$core_y1 - $bb_height}]
 place_macro -macro_name [[find_macro *u_bb_e0*] getName] -location [list $core_x0 $y] -orientation R0 -exact
 set y [expr {$y - $bb_channel - $bb_height}]
@@ -129,7 +112,7 @@ set bb_bottom $y
 # The profile macro sits right under u_plane1 with its pins south, toward open rows. A channel
 # between the two would be a pocket on the pinless side of u_plane1, where plane logic spills and
 # then reaches its pins only around the macro's west end.
-set plane_width 685.49
+set plane_channel 120.0
 set x [expr {$core_x1 - $plane_width}]
 set y [expr {$core_notch_y - $plane_height}]
 place_macro -macro_name [[find_macro *u_plane0*] getName] -location [list $x $y] -orientation R0 -exact

@@ -7,6 +7,11 @@ load_stage pdn
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
+# Place with the nominal wire estimates
+# With the slow corner's capacitance the timing-driven placer pulled the block buffer registers
+# toward the channel mouths, 40% more cells landed there, and global routing overflowed at the mouths.
+source $platform_dir/setRC.tcl
+
 # Find the strip between the block buffer and the corridor
 set corridor_x0 ""
 foreach blockage [$block getBlockages] {

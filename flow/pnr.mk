@@ -19,7 +19,13 @@ PDN_ODB := $(PNR_BUILD)/pdn/zabrze_scd.odb
 PLACED_ODB := $(PNR_BUILD)/place/zabrze_scd.odb
 GLOBAL_ROUTE_ODB := $(PNR_BUILD)/global_route/zabrze_scd.odb
 CTS_ODB := $(PNR_BUILD)/cts/zabrze_scd.odb
+HOLD_SHIFT_ODB := $(PNR_BUILD)/hold_shift/zabrze_scd.odb
 ROUTED_ODB := $(PNR_BUILD)/route/zabrze_scd.odb
+ROUTED_SPEF := $(PNR_BUILD)/route/zabrze_scd_slow.spef
+ECO_ODB := $(PNR_BUILD)/eco/zabrze_scd.odb
+ECO_SPEF := $(PNR_BUILD)/eco/zabrze_scd_slow.spef
+ECO_SHIFT_TIMING := $(PNR_BUILD)/eco/shift_timing.txt
+SHIFT_SDC := constraints/zabrze_scd_shift.sdc
 FINAL_ODB := $(PNR_BUILD)/final/zabrze_scd.odb
 FINAL_GDS := $(PNR_BUILD)/final/zabrze_scd.gds
 PLACED_CHECK_ARGS := $(PLACED_ODB)
@@ -39,7 +45,8 @@ export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corn
 define run_stage
 	mkdir -p $(PNR_BUILD)/$(1)
 	@echo "pnr: $(1)"
-	set -o pipefail; $(OPENROAD) -no_init -exit -threads $(PNR_THREADS) flow/$(2).tcl 2>&1 | tee $(PNR_BUILD)/$(1)/$(1).log
+	set -o pipefail; $(3) $(OPENROAD) -no_init -exit -threads $(PNR_THREADS) flow/$(2).tcl 2>&1 \
+		| tee $(PNR_BUILD)/$(1)/$(if $(4),$(4),$(1)).log
 endef
 
 # Checksum the inputs of a stage
@@ -51,7 +58,7 @@ define stamp_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "pnr: inputs of $(notdir $(@D)) changed"; fi
 endef
 
-.PHONY: floorplan pdn place global_route cts route final FORCE
+.PHONY: floorplan pdn place global_route cts hold_shift route eco final FORCE
 
 floorplan: $(FLOORPLAN_ODB)
 
@@ -63,7 +70,11 @@ global_route: $(GLOBAL_ROUTE_ODB)
 
 cts: $(CTS_ODB)
 
-route: $(ROUTED_ODB)
+hold_shift: $(HOLD_SHIFT_ODB)
+
+route: $(ROUTED_ODB) $(ROUTED_SPEF)
+
+eco: $(ECO_ODB) $(ECO_SPEF) $(ECO_SHIFT_TIMING)
 
 final: $(FINAL_ODB) $(FINAL_GDS)
 
@@ -104,16 +115,47 @@ $(PNR_BUILD)/cts/inputs.sha256: $(PLACED_ODB) flow/cts.tcl $(PNR_COMMON) FORCE
 $(CTS_ODB): $(PNR_BUILD)/cts/inputs.sha256
 	$(call run_stage,cts,cts)
 
+# Hold in shift mode
+$(PNR_BUILD)/hold_shift/inputs.sha256: $(CTS_ODB) flow/hold_shift.tcl flow/common.tcl $(SHIFT_SDC) FORCE
+	$(stamp_inputs)
+
+$(HOLD_SHIFT_ODB): $(PNR_BUILD)/hold_shift/inputs.sha256
+	$(call run_stage,hold_shift,hold_shift,PNR_SDC=$(SHIFT_SDC))
+
 # Global and detailed routing
-$(PNR_BUILD)/route/inputs.sha256: $(CTS_ODB) flow/route.tcl $(PNR_COMMON) FORCE
+$(PNR_BUILD)/route/inputs.sha256: $(HOLD_SHIFT_ODB) flow/route.tcl $(PNR_COMMON) FORCE
 	$(stamp_inputs)
 
 $(ROUTED_ODB): $(PNR_BUILD)/route/inputs.sha256
 	$(call run_stage,route,route)
 
+# Extraction of the routed design at both corners
+$(PNR_BUILD)/route/extract.sha256: $(ROUTED_ODB) flow/extract.tcl $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+
+$(ROUTED_SPEF): $(PNR_BUILD)/route/extract.sha256
+	$(call run_stage,route,extract,EXTRACT_STAGE=route,extract)
+
+# ECO on the extracted routed design
+$(PNR_BUILD)/eco/inputs.sha256: $(ROUTED_ODB) $(ROUTED_SPEF) flow/eco.tcl $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+
+$(ECO_ODB): $(PNR_BUILD)/eco/inputs.sha256
+	$(call run_stage,eco,eco)
+
+$(PNR_BUILD)/eco/extract.sha256: $(ECO_ODB) flow/extract.tcl $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+
+$(ECO_SPEF): $(PNR_BUILD)/eco/extract.sha256
+	$(call run_stage,eco,extract,EXTRACT_STAGE=eco,extract)
+
+# Shift-mode timing after the ECO
+$(ECO_SHIFT_TIMING): $(ECO_SPEF) flow/mode_timing.tcl $(SHIFT_SDC)
+	$(call run_stage,eco,mode_timing,PNR_SDC=$(SHIFT_SDC) REPORT_STAGE=eco REPORT_MODE=shift,shift_timing)
+
 # Final database, netlist, DEF and GDS
 # The technology file names its LEFs relative to the DEF, so it is written beside the DEF.
-$(PNR_BUILD)/final/inputs.sha256: $(ROUTED_ODB) flow/finish.tcl $(PNR_COMMON) $(GDS_CELLS) FORCE
+$(PNR_BUILD)/final/inputs.sha256: $(ECO_ODB) $(ECO_SPEF) $(ECO_SHIFT_TIMING) flow/finish.tcl $(PNR_COMMON) $(GDS_CELLS) FORCE
 	$(stamp_inputs)
 
 $(FINAL_ODB): $(PNR_BUILD)/final/inputs.sha256

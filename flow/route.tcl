@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_physical_libraries
 set ::clock_tree_built 1
-load_stage cts
+load_stage hold_shift
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set stage_dir $flow_build/route
@@ -33,11 +33,15 @@ if {$overflow > 0} {
     stage_fail "global routing overflows by $overflow, detailed routing not started"
 }
 
+# Even out the tree on the routed estimate
+estimate_parasitics -global_routing
+report_stage_timing route global
+trim_late_leaves 0.3 150.0
+
 # Repair timing on the routed estimate
 # Extraction after detailed routing read up to 0.67 ns worse than this estimate on long nets with
 # weak drivers, so setup is repaired to a 0.4 ns margin here.
 estimate_parasitics -global_routing
-report_stage_timing route global
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.4
 repair_timing -hold -hold_margin 0.05

@@ -7,7 +7,8 @@ proc loop_fail {message} {
 }
 
 set database $::env(PROFILE_LOOP_DB)
-set spef [expr {[info exists ::env(PROFILE_LOOP_SPEF)] ? $::env(PROFILE_LOOP_SPEF) : ""}]
+set spef_slow [expr {[info exists ::env(PROFILE_LOOP_SPEF_SLOW)] ? $::env(PROFILE_LOOP_SPEF_SLOW) : ""}]
+set spef_fast [expr {[info exists ::env(PROFILE_LOOP_SPEF_FAST)] ? $::env(PROFILE_LOOP_SPEF_FAST) : ""}]
 set out_dir $::env(PROFILE_LOOP_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -15,8 +16,13 @@ set sdc [file join [file dirname [file dirname [file normalize [info script]]]] 
 if {![file exists $database]} {
     loop_fail "database $database does not exist"
 }
-if {$spef ne "" && ![file exists $spef]} {
-    loop_fail "SPEF $spef does not exist"
+if {($spef_slow eq "") != ($spef_fast eq "")} {
+    loop_fail "give the SPEF of both corners or of neither"
+}
+foreach spef [list $spef_slow $spef_fast] {
+    if {$spef ne "" && ![file exists $spef]} {
+        loop_fail "SPEF $spef does not exist"
+    }
 }
 
 # Read both corners with the SRAM views
@@ -43,10 +49,10 @@ read_sdc $sdc
 source $platform_dir/setRC.tcl
 
 # Take the extracted parasitics when given, else estimate them from the placement
-if {$spef ne ""} {
-    puts "profile_loop: parasitics from $spef at both corners"
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
+if {$spef_slow ne ""} {
+    puts "profile_loop: parasitics from $spef_slow and $spef_fast"
+    read_spef -corner slow $spef_slow
+    read_spef -corner fast $spef_fast
 } else {
     puts "profile_loop: parasitics estimated from the placement"
     estimate_parasitics -placement

@@ -1,0 +1,137 @@
+# Timing and electrical ECO on the routed database
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_physical_libraries
+set ::clock_tree_built 1
+load_stage route
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set stage_dir $flow_build/eco
+file mkdir $stage_dir
+
+# Time on the extracted parasitics of the routed design
+read_corner_parasitics route
+report_stage_timing eco before
+
+# Record each instance's master, place and nets
+proc instance_state {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend nets [$net getName]
+            }
+        }
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+    }
+    return $state
+}
+
+# Repair in place
+# Unchanged cells are locked, so that only new and resized cells move in legalization. Clock leaves
+# that routing made late are moved first, on the extracted arrivals: tree nets that reach into the
+# block buffer channels from both sides of a macro pair are routed around the macros' east ends.
+remove_fillers
+set before [instance_state]
+set_routing_capacity
+global_route -start_incremental
+trim_late_leaves 0.35 200.0
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+set after [instance_state]
+set locked {}
+dict for {name entry} $after {
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 0] eq [lrange $entry 0 0]} {
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
+detailed_placement -max_displacement {200 100}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+tee -variable placement_log {check_placement -verbose}
+if {[regexp {ERROR|violation} $placement_log]} {
+    stage_fail "detailed placement left illegal cells"
+}
+
+# Take the wires off every net whose pins changed
+set after [instance_state]
+set touched {}
+dict for {name entry} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $entry} {
+        foreach net [lindex $entry 2] {
+            dict set touched $net 1
+        }
+        if {[dict exists $before $name]} {
+            foreach net [lindex [dict get $before $name] 2] {
+                dict set touched $net 1
+            }
+        }
+    }
+}
+dict for {name entry} $before {
+    if {![dict exists $after $name]} {
+        foreach net [lindex $entry 2] {
+            dict set touched $net 1
+        }
+    }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts [format "eco: %d instances changed or added, %d nets to reroute" \
+    [expr {[dict size $after] - [llength $locked]}] $rerouted]
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_incremental.rpt
+
+# Fill and route the changed nets
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_supplies
+set detail_args [list -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log -drc_report_iter_step 1 \
+    -droute_end_iter 64 -verbose 1]
+detailed_route {*}$detail_args
+
+# Repair the antennas that rerouting left
+set antenna_rounds 0
+while {[check_antennas -report_file $stage_dir/antenna.rpt] > 0 && $antenna_rounds < 3} {
+    incr antenna_rounds
+    puts "eco: antenna round $antenna_rounds"
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route {*}$detail_args
+}
+
+# Count what is left
+set violations 0
+if {[file exists $stage_dir/drc.rpt]} {
+    set drc [open $stage_dir/drc.rpt r]
+    while {[gets $drc line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr violations
+        }
+    }
+    close $drc
+}
+set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+puts "eco: $violations detailed routing violations, $antennas nets with antenna violations"
+report_utilization eco
+
+write_stage eco
+if {$violations > 0 || $antennas > 0} {
+    stage_fail "the ECO left $violations routing violations and $antennas antenna nets"
+}
