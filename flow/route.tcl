@@ -34,9 +34,12 @@ if {$overflow > 0} {
 }
 
 # Even out the tree on the routed estimate
+# The moved leaves are routed again before the estimate is refreshed.
 estimate_parasitics -global_routing
 report_stage_timing route global
+global_route -start_incremental
 trim_late_leaves 0.3 150.0
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_clock.rpt
 
 # Repair timing on the routed estimate
 # Extraction after detailed routing read up to 0.67 ns worse than this estimate on long nets with
