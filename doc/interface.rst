@@ -40,8 +40,8 @@ Port               Dir   Width  Clock                           Edge    Function
 ``scan_out``       out   8      ``clk`` or ``hclk`` (shift)     south   Scan chain outputs, 0 in the RTL
 =================  ====  =====  ==============================  ======  ==========================================
 
-The parameter ``LANES`` (8 by default, 4 allowed) changes no port. There is
-no ``hburst`` or ``hprot``, because every AHB-Lite beat carries its own
+The parameter ``LANES`` changes no port. There is no ``hburst`` or
+``hprot``, because every AHB-Lite beat carries its own
 address and the slave treats all transfers alike.
 
 Bin stream
@@ -69,8 +69,9 @@ Framing
 
 Blocks are consecutive groups of eight good frames. The first block of an
 integration begins with the next frame whose first beat is accepted after
-the start takes effect in the core. A frame begins after a TLAST, and after
-a core reset the first accepted beat begins a frame.
+the start takes effect in the core, and the specification gives that edge in
+the section Pipeline. A frame begins after a TLAST, and after a core reset
+the first accepted beat begins a frame.
 
 ==========================================  ===================================================
 Frame                                       Outcome
@@ -86,10 +87,9 @@ Rest of a frame cut by a core reset         Early, and the first block is droppe
                                             takes effect before its first beat is accepted
 ==========================================  ===================================================
 
-Every dropped block increments DROPPED. The counter has 16 bits, wraps, and
-is cleared when a start takes effect in the core. A block that ingest is
-still assembling when STOP, a pending START or a fabric reset arrives is
-abandoned without being counted.
+Every dropped block increments DROPPED, which has 16 bits and wraps. A
+block that ingest is still assembling when STOP, a pending START or a fabric
+reset arrives is abandoned without being counted.
 
 AHB-Lite slave
 ==============
@@ -119,14 +119,11 @@ IDLE or BUSY transfer                               none, OKAY
 Commands and core reads share one four-phase request and acknowledge into
 the core domain, so they reach the core in the order you issue them. A CTRL
 write with START or STOP set completes once its command is posted, and the
-command then crosses to the core in the background. A later command or core
-read waits with ``hreadyout`` low until that handshake has completed.
+command then crosses to the core in the background.
 
 The number of wait states of a core read depends on the phase of the two
-clocks, so a testbench must not expect a fixed count. The first plane read
-after a core reset took 8 in the ``core_reset`` run of the testbench.
-``hrdata`` is defined only in the last cycle of an OKAY read, and unused bits
-read as zero.
+clocks, so a testbench must not expect a fixed count. ``hrdata`` is defined
+only in the last cycle of an OKAY read, and unused bits read as zero.
 
 While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` is low.
 
@@ -198,12 +195,8 @@ Bit    Name        Access  Reset  Meaning
 =====  ==========  ======  =====  ============================================================
 
 Writing 1 to DONE or ABORTED clears it, and writes to BUSY and CORE_RESET are
-ignored. If the fabric sets a bit in the same cycle as a write clears it, the
-bit stays set. START leaves DONE and ABORTED as they are, so you clear them
+ignored. START leaves DONE and ABORTED as they are, so you clear them
 yourself.
-
-The core takes LENGTH together with the START, so a LENGTH write during an
-integration affects only the next one.
 
 A STATUS read returns the value that the register takes at the end of its
 address phase. A read whose address phase follows a W1C write therefore
@@ -261,10 +254,8 @@ it.
      - Any core read in flight when the core enters reset.
      - several
 
-A CTRL write with START or STOP set while the core is in reset ends with
-ERROR and does nothing, because no port accepts a command while the logic
-behind it is in reset. A CTRL write with neither bit set is answered OKAY
-after one wait state and does nothing.
+A CTRL write with neither START nor STOP set is answered OKAY after one
+wait state and does nothing.
 
 Readout
 =======
@@ -272,15 +263,15 @@ Readout
 Plane
 -----
 
-Pair (k, d) with offset d = 0 to 25 and k = 0 to 31 - d has plane word
-``a = 32d - d(d - 1)/2 + k``. Each word holds two P16 values.
+Pair (k, d) has the plane word a that the specification gives as A in the
+section Pair schedule and bank access. Each word holds two P16 values.
 
-==========  ==============  ==============  ==================
-Register    Bits 31:16      Bits 15:0       Address of word a
-==========  ==============  ==============  ==================
-PLANE0      q = -1          q = -2          0x1000 + 4a
-PLANE1      q = +1          q = 0           0x1800 + 4a
-==========  ==============  ==============  ==================
+==========  ==============  ==============
+Register    Bits 31:16      Bits 15:0
+==========  ==============  ==============
+PLANE0      q = -1          q = -2
+PLANE1      q = +1          q = 0
+==========  ==============  ==============
 
 Profile
 -------
@@ -292,16 +283,17 @@ offset and every block of the integration.
 The P16 and P24 formats, the rounding and the order of summation are given
 in the sections Arithmetic and Pair schedule and bank access of the
 Zabrze-SCD specification. Plane and profile hold valid results only after an
-integration has ended with DONE. Before the first integration and after an
-abort their contents are undefined.
+integration has ended with DONE and BLOCKS reads at least 1. Before the
+first integration and after an abort their contents are undefined. An
+integration stopped before its first block started leaves the previous
+contents in place.
 
 Interrupt
 =========
 
 ``irq`` is DONE or ABORTED, as a level on ``hclk``. It is a register that
 changes on the same ``hclk`` edge as those two bits, so it falls when you
-clear both. It is low while ``hresetn`` is asserted, and a core reset with no
-integration running leaves it unchanged.
+clear both. It is low while ``hresetn`` is asserted.
 
 Requests that meet
 ==================
@@ -320,9 +312,11 @@ Engine and readout
    * - Case
      - Outcome
    * - PLANE0, PLANE1 or PROFILE read while the engine is busy
-     - ERROR. This includes a read issued right after the START is accepted.
+     - ERROR, as listed under ERROR responses. A read issued right after an
+       accepted START already meets a busy engine, because both reach the
+       core in the order you issue them.
    * - CTRL, LENGTH or STATUS access while the engine is busy
-     - Normal response, with the wait states of the table above.
+     - Normal response, with the wait states of the section AHB-Lite slave.
    * - BLOCKS or DROPPED read while the engine is busy
      - OKAY with the count at the moment the core answers.
    * - BLOCKS or DROPPED read while a start is pending
@@ -330,10 +324,13 @@ Engine and readout
    * - Read of plane or profile in the first cycle after DONE is set
      - OKAY with the final values, including plane word 506 and profile words
        100 to 103.
-   * - DONE set by the core and cleared by a W1C in the same cycle
-     - DONE stays set.
-   * - Core read or command while an earlier command is still crossing
-     - Waits with ``hreadyout`` low, then answers normally.
+   * - DONE or ABORTED set by the fabric and cleared by a W1C in the same
+       cycle
+     - The bit stays set.
+   * - Command or core read while an earlier command or core read still holds
+       the handshake
+     - Waits with ``hreadyout`` low until that handshake has completed, then
+       answers normally.
 
 Start and stop
 --------------
@@ -345,45 +342,36 @@ Start and stop
    * - Case
      - Outcome
    * - START during an integration
-     - Pending in the core until the current block and its write-backs have
-       drained. The old integration ends without DONE, the new one runs
-       intact and sets its own DONE. BUSY stays set throughout.
-   * - START while CORE_RESET reads 1
-     - ERROR, nothing changes.
+     - BUSY stays set. The old integration ends without DONE, and the new one
+       runs intact and sets its own DONE. The specification gives the drain
+       in the section Stop and restart and the edge on which the start takes
+       effect in the section Pipeline.
+   * - START or STOP while CORE_RESET reads 1
+     - ERROR, as listed under ERROR responses. Nothing changes.
    * - STOP during an integration
-     - The engine finishes the block in flight and stops. DONE is set and
-       BLOCKS holds the blocks completed.
+     - DONE is set once the block in flight has been written back, and BLOCKS
+       holds the blocks completed.
    * - STOP with no integration running
      - Ignored, OKAY.
-   * - STOP while CORE_RESET reads 1
-     - ERROR, nothing changes.
    * - STOP while a start is pending
      - Ignored, because the pending start already ends the old integration.
        A STOP that arrives after the new integration has begun stops the new
        one. Which of the two happens depends on the clock phases.
    * - START and STOP in one write
      - Acts as START alone.
-   * - Second START or STOP right after the first
-     - The second write waits until the first command's handshake has
-       completed, then answers OKAY. If the core enters reset while a START
-       waits, that START ends with ERROR.
-   * - LENGTH write of 0 or above 1,024
-     - ERROR, LENGTH unchanged.
    * - LENGTH write during an integration
-     - OKAY. The running integration keeps its length.
+     - OKAY. The core takes LENGTH with each START, so the running integration
+       keeps its length.
    * - START while a malformed frame is on the stream
      - The frame in progress is discarded. The first block begins with the
-       frame after its TLAST, and DROPPED starts from zero. A malformed frame
-       after the start drops its block and increments DROPPED.
+       frame after its TLAST, and DROPPED starts from zero.
 
 Resets
 ------
 
 After a core reset, the first access that reaches the core is the first one
-whose address phase comes after STATUS.CORE_RESET reads 0. A START or core
-access before then, including one in the first ``hclk`` cycle after
-``rst_n`` rises, ends with ERROR. After a fabric reset the fabric registers
-answer from the first address phase after ``hresetn`` rises.
+whose address phase comes after STATUS.CORE_RESET reads 0. The ERROR
+responses that a reset causes are listed under ERROR responses.
 
 .. list-table::
    :header-rows: 1
@@ -392,40 +380,37 @@ answer from the first address phase after ``hresetn`` rises.
    * - Case
      - Outcome
    * - ``rst_n`` alone during an integration
-     - Engine and ingest stop and ``s_axis_tready`` is low. A pending or
-       accepted start is lost. The fabric sets ABORTED, clears BUSY and
-       raises ``irq``. CORE_RESET reads 1 until the core is out of reset.
+     - The fabric sets ABORTED, clears BUSY and raises ``irq``. The
+       integration and any pending or accepted start are lost, as the
+       specification gives in the section Core reset alone.
    * - ``rst_n`` alone with no integration running
-     - As above, but ABORTED is not set and ``irq`` does not change.
+     - ABORTED is not set and ``irq`` does not change.
    * - ``rst_n`` pulse shorter than an ``hclk`` period
      - Same as a long one. The sticky flag is never missed.
-   * - Core access in flight when ``rst_n`` falls
-     - ERROR.
-   * - START or core access after ``rst_n`` rises, while CORE_RESET still
-       reads 1
-     - ERROR.
+   * - Access in the first ``hclk`` cycle after ``rst_n`` rises
+     - CORE_RESET still reads 1. A START, a STOP or a core access ends with
+       ERROR, and LENGTH and STATUS answer normally.
    * - First access after CORE_RESET reads 0
      - A START is accepted. A first core read waits with ``hreadyout`` low
        until the handshake is realigned, then answers normally.
    * - ``hresetn`` alone during an integration
-     - Fabric registers and ``irq`` are cleared. The engine finishes the block
-       in flight and stops without DONE, and a start pending in the core is
-       cancelled. Plane and profile reads give ERROR until that drain is
-       over.
+     - Fabric registers and ``irq`` are cleared. The core ends the
+       integration without DONE and cancels a start pending there, as the
+       specification gives in the section Stop and restart.
    * - Core access in flight when ``hresetn`` falls
      - Abandoned. Its acknowledge never completes a later read.
-   * - First access after ``hresetn`` is released
-     - Fabric registers answer at once, so a LENGTH write in the first address
-       phase takes effect and reads back. A START in the first cycle is
-       accepted and stays pending until the old block has drained. A first
-       core read waits with ``hreadyout`` low until the handshake is
+   * - Access in the first ``hclk`` cycle after ``hresetn`` rises
+     - Fabric registers answer at once, so a LENGTH write takes effect and
+       reads back. A START is accepted, and if the core is still draining
+       the old integration, it stays pending there until the drain is over.
+       A first core read waits with ``hreadyout`` low until the handshake is
        realigned.
    * - ``rst_n`` and ``hresetn`` together
      - Both domains reset. ABORTED is not set, because ``hresetn`` clears
        BUSY. The two releases may come in either order.
    * - ``hresetn`` released while ``rst_n`` is still low
      - CORE_RESET reads 1 from the first cycle after the release, and every
-       other STATUS bit reads 0. A START there ends with ERROR.
+       other STATUS bit reads 0.
    * - ``rst_n`` released before ``hresetn``
      - CORE_RESET is valid from the first cycle after the ``hresetn``
        release. Once it reads 0, a START in the first address phase is

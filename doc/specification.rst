@@ -9,11 +9,10 @@ Zabrze-SCD estimates the spectral correlation density of one channelizer
 sub-band by the FFT accumulation method. The channelizer delivers 32-bin
 frames, already windowed and down-converted, and eight frames at a hop of
 eight samples make one 64-sample block. For every block the engine forms the
-conjugate products of 507 bin pairs across the eight frames, transforms each
+conjugate products of its bin pairs across the eight frames, transforms each
 product sequence over the frames, keeps the four centre outputs and adds
 their power into a correlation plane and a cycle-frequency profile. Ground
-software reads both over AHB-Lite when an integration of 1 to 1,024 blocks
-has finished.
+software reads both over AHB-Lite when an integration has finished.
 
 The method follows "AMD Versal Implementations of FAM and SSCA Estimators"
 (sections Background, FAM Technique and FAM Implementation) for the framing,
@@ -160,14 +159,46 @@ Profile running sum updated                                      11
 
 ``block_written`` comes from ``scd_profile`` alone. The plane write of the
 block's last pair lands four cycles earlier, so the pulse means that both
-the last plane write and the offset-25 write-back are done. The sequencer
-raises done from it. The readout ports return data three cycles after
-``rd_en`` and are used only while no pair is in flight.
+the last plane write and the offset-25 write-back are done. The readout
+ports return data three cycles after ``rd_en`` and are used only while no
+pair is in flight.
 
 The profile reads the next offset's two ``u_prof`` entries two and three
 cycles after an offset's first pair reaches its loop. Each offset therefore
 must span at least six cycles, and the schedule gives it at least seven
 pairs.
+
+Block boundary and start
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the rules below, cycle 0 is the issue cycle of a block's last pair and
+edge n is the ``clk`` edge that begins cycle n.
+
+The sequencer releases the block's slot in cycle 0 (``release_slot``), and
+the slot flag falls on edge 1. If the other slot is full, the next block
+starts in cycle 1, in which no pair issues, and issues its first pair in
+cycle 2.
+
+The sequencer counts the blocks in flight, and the count drops on the edge
+after each ``block_written``. Once it has stopped issuing, the sequencer
+acts in the first cycle with no block in flight, which after the last block
+is cycle 15:
+
+- At the end of an integration, or after STOP, it raises ``done`` in cycle
+  16.
+- A START that arrived while the engine was busy, and is therefore pending,
+  takes effect on edge 16. The sequencer asserts ``clear`` in cycle 15, and
+  edge 16 starts the new integration as the section Integration and framing
+  describes. A beat accepted on edge 16 is still discarded, so the first
+  block of the new integration begins with a frame whose first beat is
+  accepted on a later edge.
+
+A START that reaches an idle sequencer takes effect on the edge that ends
+the cycle in which ``engine_start`` is high. When the block in flight
+started in the cycle after the previous block's release and issues its 507
+pairs without a stall, a pending START therefore takes effect
+507 + 14 + 2 = 523 edges after the edge on which that release freed the
+slot.
 
 Number of lanes
 ---------------
@@ -175,8 +206,8 @@ Number of lanes
 With ``LANES = 8`` the engine takes one pair per cycle. With ``LANES = 4`` a
 pair is presented in two beats (frames 0 to 3, then 4 to 7), the sequencer
 issues a pair at most every second cycle, and pair issue alone takes 1,014
-cycles per block. That cannot hold a block every 600 cycles, which the
-specification's block rate requires, so ``LANES = 8`` is kept.
+cycles per block. That cannot meet the block period of the section Block
+rate, so ``LANES = 8`` is kept.
 
 Four lanes also save little. In the run record "First synthesis" the two
 settings give:
@@ -192,9 +223,10 @@ Four lanes save 6,691 cells (13%) and 67,108 um² (10%) of standard-cell
 area, or about 5% of cells and macros together. Both counts leave out the
 ABC buffers and the macros. The eight-lane count is 57% above the 32,000
 cells first estimated for the block and inside the specification's limit of
-64,000.
-The lanes have since been rebuilt with radix-4 Booth multipliers. No run
-record yet gives the synthesis count after that change.
+64,000. The lanes have since been rebuilt with radix-4 Booth multipliers.
+The frozen RTL, with those lanes, synthesizes to 50,279 cells on the same
+count (run record "RTL freeze"). No four-lane count was made after that
+change.
 
 Pair schedule and bank access
 =============================
@@ -265,10 +297,10 @@ profile word with the model.
 Input and half-columns
 ----------------------
 
-Beat b (0 to 31) of a frame carries bin k = b, with I in
-``s_axis_tdata[7:0]`` and Q in ``s_axis_tdata[15:8]``, both two's
-complement. X(k, r) is bin k of frame r of the block (r = 0 to 7, frame 0
-oldest).
+X(k, r) is bin k of frame r of the block (r = 0 to 7, frame 0 oldest), and
+bin k is beat k of its frame. Its I and Q bytes are two's complement
+integers, packed on the stream as the interface document gives in the
+section Bin stream.
 
 A half-column word has 64 bits. Half h = 0 holds frames 0 to 3, half h = 1
 frames 4 to 7, and frame 4h + i sits in bits ``16i+15:16i`` with I in the low
@@ -323,7 +355,9 @@ rounds to nearest with ties away from zero. With ``t = v * C``::
     R(v) =  ((t + 2^14) >> 15)        if t >= 0
     R(v) = -(((-t) + 2^14) >> 15)     if t < 0
 
-The components of Y(q) are integers within the 21-bit signed range.
+The components of Y(q) are integers within the 20-bit signed range. Every
+``|P_r|`` is at most 2^15, so the exact transform stays within 2^18 in
+magnitude, and the twiddle rounding moves a component by less than 4.
 
 Block-float rounding and power
 ------------------------------
@@ -332,11 +366,12 @@ Each kept output (yi, yq) shares one exponent e, the smallest e >= 0 for
 which both ``-2^(11+e) <= yi < 2^(11+e)`` and the same for yq hold. Then
 ``ri = RNE(yi / 2^e)`` and ``rq = RNE(yq / 2^e)``, rounded to nearest with
 ties to even. A result of +2048 is clamped to 2047. That is the only case in
-which the rounding leaves the 12-bit range.
+which the rounding leaves the 12-bit range. With the range of Y(q) above,
+e is at most 8.
 
 The power is ``V = (ri^2 + rq^2) * 4^e``, an exact non-negative integer with
-``ri^2 + rq^2 <= 2^23``. A full-scale tone in one bin gives a power of about
-2^36 per block.
+``ri^2 + rq^2 < 2^23`` and ``V < 2^37``. A full-scale tone in one bin gives
+a power of about 2^36 per block.
 
 Plane format P16
 ----------------
@@ -354,12 +389,12 @@ the largest value is 0xFFFF, ``(2 - 2^-10) * 2^43``.
 
 ``cvt16(x)`` rounds an exact non-negative value x to nearest even on this
 grid. A rounded result of 2^44 or more returns 0xFFFF, so the format
-saturates. ``add16(a, b) = cvt16(value(a) + value(b))`` forms the exact sum
-and rounds once. Powers are integers, so a single power never lands in the
-subnormal range. With e <= 9 a power is at most 2^41, so no single power
-saturates. The bias of 20 places saturation at 2^44 on purpose. A full-scale
-tone saturates its cell after about 256 blocks, and the saturation test
-relies on that.
+saturates. ``value16(a)`` is the exact value of word a, and
+``add16(a, b) = cvt16(value16(a) + value16(b))`` forms the exact sum and
+rounds once. Powers are integers, so a single power never lands in the
+subnormal range, and no single power saturates. The bias of 20 places
+saturation at 2^44 on purpose. A full-scale tone saturates its cell after
+about 256 blocks, and the saturation test relies on that.
 
 Profile format P24
 ------------------
@@ -372,22 +407,19 @@ F         15:0    fraction
 ========  ======  =====================================================
 
 For E >= 1 the value is ``(1 + F/65536) * 2^(E - 127)``. For E = 0 it is
-``F * 2^-142``. ``cvt24`` rounds to nearest even on this grid and
-``add24(a, b) = cvt24(value(a) + value(b))``. P24 has no saturation because
-every reachable sum stays below 2^53 (E <= 179).
+``F * 2^-142``. ``cvt24`` rounds to nearest even on this grid, ``value24``
+gives the exact value of a word and
+``add24(a, b) = cvt24(value24(a) + value24(b))``. P24 has no saturation. A
+profile sum adds at most 32 powers per block over at most 1,024 blocks, so
+it stays below 2^53, rounding included, and E never exceeds 179.
 
 Plane accumulation
 ------------------
 
-Each pair (k, d) and output q give ``p16 = cvt16(V(k, d, q))``. The plane
-word A of the pair is split over the two banks:
-
-===========  ==================  ==================
-Bank         Bits 31:16          Bits 15:0
-===========  ==================  ==================
-u_plane0     P16 for q = -1      P16 for q = -2
-u_plane1     P16 for q = +1      P16 for q = 0
-===========  ==================  ==================
+Each pair (k, d) and output q give ``p16 = cvt16(V(k, d, q))``. The four
+values of a pair share plane word A of ``u_plane0`` and ``u_plane1``, with
+the bit layout that the interface document gives for PLANE0 and PLANE1 in
+the section Readout.
 
 The first block of an integration writes ``p16`` without reading the macro,
 which clears the plane. Every later block writes ``add16(old, p16)``.
@@ -433,67 +465,80 @@ a unit in the last place of the sum. For equal addends that happens when the
 sum reaches about 2,048 times the addend, which is why the integration length
 ends at 1,024 blocks.
 
+Reference model
+---------------
+
+The reference model is the package ``scd_model_pkg``
+(``model/scd_model_pkg.sv``). It holds plane values as integers in units of
+2^-29 and profile values in units of 2^-142, so every value of either format
+is exact. Its functions carry the rules of this section and of the section
+Pair schedule and bank access under these names:
+
+===========================================  ==================================================
+Rule                                         Model
+===========================================  ==================================================
+Twiddle product R(v)                         ``twiddle_round``
+RNE(y / 2^e)                                 ``shift_round_even``
+Range test of the shared exponent            ``fits_12``
+Exponent, rounding, clamp and power V        ``output_power``
+cvt16, value16, add16                        ``cvt16``, ``value16``, ``add16``, rounding in
+                                             ``cvt16_scaled``
+cvt24, value24, add24                        ``cvt24``, ``value24``, ``add24``, rounding in
+                                             ``cvt24_scaled``
+Plane word A of pair (k, d)                  ``plane_address``
+Pair order                                   ``order_bin`` and ``order_offset``, filled by
+                                             ``scd_model::new``
+Lane product P_r                             ``scd_model::lane_product``
+Y(q) and the four powers of a pair           ``scd_model::pair_powers``
+Plane and profile accumulation               ``scd_model::accumulate_block``
+Start of an integration                      ``scd_model::start``
+Framing and dropped blocks                   ``scd_model::push_beat``
+Profile word w as read over AHB-Lite         ``scd_model::profile_word``
+===========================================  ==================================================
+
+``push_beat`` drops the same blocks as ingest. It drops a long frame at its
+TLAST, while ingest drops it at its beat 31, so the counts agree once the
+frame has ended.
+
 Integration and framing
 =======================
 
-You write LENGTH (1 to 1,024 blocks) and then START. The core takes the
-length together with the start, so a later LENGTH write changes only the next
-integration. A start that takes effect in the core clears both slot flags,
-the block assembly in ingest, BLOCKS and DROPPED. The first block begins with
-the next frame whose first beat is accepted after that point. The staging
+You write LENGTH and then START, as the interface document gives in the
+section Register map. The start takes effect in the core on the edge given
+in the section Pipeline. That edge clears both slot flags, the block that
+ingest is assembling and the block and dropped-block counters. The staging
 register itself has no reset and is not cleared, but ingest refills all 96
 words before its first write, so no old word is ever used.
 
-Blocks are consecutive groups of eight good frames and the engine processes
-them in order. Ingest stops capturing once LENGTH good blocks are in the
-slots. After LENGTH blocks the engine stops, and done is raised only after
-the last block's last plane write and its offset-25 profile write-back. A
-read in the first cycle after DONE therefore sees the final values. Frames
-still in flight when the integration ends are discarded and ingest returns
-to idle.
+The engine processes the blocks in the order in which ingest completes
+them. Ingest writes a slot only while the slot's flag shows it free, and the
+sequencer frees the slot when it issues the block's last pair. Ingest stops
+capturing once LENGTH good blocks are in the slots. After LENGTH blocks the
+engine stops and raises done once the last block has been written back.
 
-While no integration runs, ingest holds ``s_axis_tready`` high and discards
-every beat, so the channelizer is never stalled by an idle block. Ingest
-still follows TLAST while idle, so that it knows where the next frame starts.
-After a core reset it takes the first accepted beat as beat 0 of a frame.
-
-Ingest writes a slot only while the slot's flag shows it free, and the
-engine clears the flag after the block's last read of it. While both slots
-are full, ingest holds ``s_axis_tready`` low at the first beat of frame 3 of
-the next block.
-
-Malformed frames
-----------------
-
-A frame is good when it has exactly 32 beats with TLAST on beat 31. A frame
-whose TLAST comes early, or that has no TLAST on beat 31, drops the whole
-block in progress. A long frame runs on until its TLAST. The next block
-starts with the frame after the TLAST that ended the bad frame, and DROPPED
-increments. DROPPED has 16 bits, wraps, and counts only while ingest is
-capturing, so framing errors while idle or after the last block are not
-counted. The reference model drops the same blocks.
-
-If a core reset ends in the middle of a frame and a start takes effect before
-any beat of the rest of that frame is accepted, ingest takes the rest for a
-short frame. The first block is dropped, and DROPPED reads 1.
+Ingest follows the frame boundaries also while no integration runs, so that
+it knows where the next frame starts. What ingest accepts, drops and counts,
+and when it holds ``s_axis_tready`` low, is given at the port in the
+interface document, sections Bin stream and Framing.
 
 Stop and restart
 ----------------
 
-STOP lets the engine finish the block in flight, if there is one, and then
-stop. Blocks already waiting in a slot are not processed. DONE is set as for
-a normal end, and the blocks completed so far stay in plane and profile.
-STOP with no integration running is ignored.
+STOP, a START against a running integration and a fabric reset end the
+integration in the same way. The sequencer starts no further block and
+ingest stops capturing, so blocks already waiting in a slot are not
+processed. The block in flight, if there is one, runs to its write-back.
+Then:
 
-A START while the engine is busy stays pending in the core until the current
-block and its write-backs have drained. The old integration then ends without
-DONE and the new one runs intact with a DONE of its own. The same holds for a
-START in the first cycle after a fabric reset, while the engine is still
-finishing its block. A STOP that reaches the core while a start is pending is
-ignored, because the pending start already ends the old integration. A write
-with both START and STOP set acts as START alone. A block that ingest is still
-assembling when STOP, a pending START or a fabric reset arrives is abandoned
-and is not counted in DROPPED.
+- After STOP the sequencer raises done as at a normal end, and the blocks
+  completed so far stay in plane and profile.
+- After a START the old integration ends without done, and the pending
+  start takes effect as the section Pipeline gives.
+- After a fabric reset the integration ends without done, and a start
+  pending in the core is cancelled.
+
+What these requests show at the registers, and the outcome when two of them
+meet, are given in the interface document, section Requests that meet.
 
 Resets
 ======
@@ -509,10 +554,11 @@ answered OKAY.
 Core reset alone
 ----------------
 
-``rst_n`` stops the engine and ingest, holds ``s_axis_tready`` low and aborts
-an integration, including a pending or accepted start. ``s_axis_tready``
-rises on the third ``clk`` edge after ``rst_n`` rises, one cycle after the
-synchronizer has released the core.
+``rst_n`` resets the control registers of every core unit. The engine and
+ingest stop, and an integration is lost together with a pending or accepted
+start. The staging register, the datapath registers and the macros keep
+their contents. The interface document gives, in the section Bin stream,
+when ``s_axis_tready`` rises again.
 
 The fabric learns of the reset through a sticky flag (``core_reset_flag``).
 ``rst_n`` sets it asynchronously, and it passes through ``u_sync_core_reset``
@@ -525,25 +571,19 @@ while the synchronized flag is set or the synchronized ready level is low,
 and shows that state as STATUS.CORE_RESET. Neither synchronizer is reset by
 either reset, so the view stays true through a fabric reset.
 
-When the fabric sees the core in reset it clears BUSY, drops any request it
-holds, and sets ABORTED if BUSY was set, which raises ``irq``. During that
-time a START, and every access to BLOCKS, DROPPED, PLANE0, PLANE1 and
-PROFILE, ends with an ERROR response, and a core access in flight ends with
-ERROR as well. CORE_RESET falls about three to five ``hclk`` cycles after
-``rst_n`` rises. After an abort, plane and profile hold no valid result until
-the next integration completes.
+While the fabric sees the core in reset it drops any request it holds and
+lets no command or core access through. What that shows at the registers,
+including the timing of CORE_RESET, is given in the interface document,
+sections Register map, ERROR responses and Requests that meet.
 
 Fabric reset alone
 ------------------
 
 ``hresetn`` clears the fabric registers, the request line and ``irq``. The
 fabric-alive level (``fabric_alive``) falls with it and reaches the core
-through ``u_sync_fabric_alive``. The engine then finishes the block in flight
-and stops without reporting done, and a start pending in the core is
-cancelled. Plane and profile accesses during that drain end with ERROR,
-because the core decides busy for them. The fabric registers answer from the
-first address phase after release, so a START there is accepted and stays
-pending in the core until the drain is over.
+through ``u_sync_fabric_alive``, and the core then ends a running
+integration as the section Stop and restart describes. The outcomes at the
+registers are given in the interface document, section Requests that meet.
 
 Handshake
 ---------
@@ -629,8 +669,10 @@ At the slow corner the 512x32 macro gives read data 6.62 ns after its clock
 and the 64x64 macro 5.22 ns, and the data inputs need up to 1.05 ns of hold.
 These figures come from the kit's SRAM Liberty views and are estimates.
 
-Every macro output goes straight into a register. ``B_DIN`` of both plane
-macros is driven straight by the P16 adders, with no register in front,
+The outputs of the plane and block buffer macros go straight into
+registers. Those of ``u_prof`` pass a two-way select (readout) or a zero test
+of the exponent (start value) first. ``B_DIN`` of both plane macros is driven
+by the P16 adders through the first-block select, with no register in front,
 because its setup time is negative. Hold repair will therefore add delay on
 those 64 nets.
 
@@ -906,13 +948,13 @@ whose tie in the RTL the stitching removes. No chain ends on the first stage
 of a synchronizer, because that flop can go metastable at capture and would
 drive ``scan_out`` directly.
 
-On the database of the run record "Timing-driven placement" the chains hold
-650 or 651 flops, 5,206 in all, with one lockup latch. The run record "Scan
-shift simulation of the placed design" traced every chain and shifted a
-pattern of 2,017 bits through each without error. That simulation has no
-delays, so shift timing is left to the shift mode of sign-off, which has not
-run on a routed design. The SRAM BIST ports are tied to functional mode, so
-the macros have no test access of their own.
+On the placed database of the run record "Scan shift simulation of the
+placed design" the chains hold 660 or 661 flops, 5,284 in all, with one
+lockup latch. That run traced every chain and shifted a pattern of 2,047
+bits through each without error. The simulation has no delays, so shift
+timing is left to the shift mode of sign-off, whose first result is in the
+run record "First whole sign-off run". The SRAM BIST ports are tied to
+functional mode, so the macros have no test access of their own.
 
 Timing budgets
 ==============
@@ -950,35 +992,37 @@ The select and distance registers of each sum are kept in three copies
 ``distance_*_q`` registers), so that no copy drives more than nine gates.
 They sit in blocks with a keep attribute, because synthesis would otherwise
 merge them. Without the copies the fanout limit turned those nets into
-buffer trees that cost about 1.2 ns of the loop. The slack recorded so far
-predates the copies:
+buffer trees that cost about 1.2 ns of the loop. The run records give the
+loop this setup slack:
 
-==================================  ========================  =============  =============
-Run record                          Step                      Slow (ns)      Fast (ns)
-==================================  ========================  =============  =============
-Profile unit placed alone           Placement, after repair   +0.694         5.227
-Timing-driven placement             Placement                 +0.757         5.277
-Timing-driven placement             Global route              -0.191         4.890
-==================================  ========================  =============  =============
+==================================  ==============================  ===========  ===========
+Run record                          Step                            Slow (ns)    Fast (ns)
+==================================  ==============================  ===========  ===========
+Profile unit placed alone           Placement, before the copies    +0.694       +5.227
+Routed database of the frozen RTL   Placement                       +0.658       +5.214
+Routed database of the frozen RTL   Final, own extraction           +1.031       +5.360
+==================================  ==============================  ===========  ===========
 
-The loop meets its 0.6 ns placement target in both placed runs and then
-misses by 0.191 ns on the global route estimate. That miss is open.
+The frozen RTL keeps the 0.6 ns placement target. With the sign-off
+parasitics the loop keeps +0.810 ns of setup at the slow corner and
++0.342 ns of hold at the fast corner (run record "First whole sign-off
+run").
 
 Plane read-modify-write
 -----------------------
 
 A plane word is read, added and written back within four cycles: address to
 the macro, read, add16, write through port B. The pipeline uses three of
-them (cycles 8 to 10 of the pipeline table). The read data arrives 6.62 ns
-after the clock (estimate), so it goes straight into registers placed at the
-macro pins. That leaves 8.695 - 0.26 - 0.38 - 6.62 x 1.05 = 1.10 ns for the
-wire to those registers. The run record "First synthesis" shows +1.346 ns at
-those registers with ideal clocks and no wires. Every plane word is touched
-once per block and a block spans more than 500 cycles, so no read can meet a
-pending write to the same word and the loop needs no bypass.
+them (cycles 8 to 10 of the pipeline table). The read data arrives late in
+the cycle (section Memories), so it goes straight into registers placed at
+the macro pins. That leaves 8.695 - 0.26 - 0.38 - 6.62 x 1.05 = 1.10 ns for
+the wire to those registers. The run record "First synthesis" shows
++1.346 ns at those registers with ideal clocks and no wires. Every plane
+word is touched once per block and a block spans more than 500 cycles, so no
+read can meet a pending write to the same word and the loop needs no bypass.
 
-The 64x64 macros give data after 5.22 ns (estimate) and are treated the same
-way, with 2.57 ns left.
+The 64x64 macros are treated the same way and leave
+8.695 - 0.26 - 0.38 - 5.22 x 1.05 = 2.57 ns.
 
 Block rate
 ----------
@@ -988,7 +1032,8 @@ Item                                        Core cycles
 ==========================================  ============
 Pair issue                                  507
 Stalls from ingest writes, at most          64
-Refill at the block boundary, at most       29
+Block start between two blocks              1
+Total, at most                              572
 Budget per block                            600
 Stream at 12 Msps (64 samples per block)    613
 ==========================================  ============
@@ -999,13 +1044,12 @@ mean number of core cycles between block completions after the first two
 blocks (``FIGURE block_cycles``), which must be 600 or less. The
 ``workload`` run of the testbench measures 532.2 cycles on the current RTL.
 
-Results so far
---------------
+Placement before the steering strip
+------------------------------------
 
-The full design has been placed and globally routed. No run record yet
-covers a clock tree, a detailed route or sign-off timing. These figures are
-from the run record "Timing-driven placement", at the slow corner for setup
-and the fast corner for hold, with ideal clocks.
+These figures are from the run record "Timing-driven placement", the last
+full placement before the steering strip, at the slow corner for setup and
+the fast corner for hold, with ideal clocks.
 
 =======================  ==================  ==================
 Figure                   Placement           Global route
@@ -1028,5 +1072,6 @@ RTL freeze
 
 The RTL is frozen at commit 188ddf3, with ``LANES`` = 8, a coverage of
 98.3% of lines and 97.6% of branches over the nine bench runs, and the
-outline above. Every later change to ``rtl/`` names its reason in its commit
-message: a report, a finding of the review table or a failing test.
+outline of the section Floorplan. Every later change to ``rtl/`` names its
+reason in its commit message: a report, a finding of the review table or a
+failing test.
