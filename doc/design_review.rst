@@ -21,7 +21,9 @@ still open, the row says so.
 Several later changes of the implementation have not had this review: the
 lanes moved inside ``scd_frame_dft``, the Booth lane multipliers, the copied
 select and distance registers of the profile loop, and the steering strip
-with the 135 um corridor. They must get it before the RTL is frozen.
+with the 135 um corridor. The RTL was frozen without that review, so these
+changes rest on the bench, the equivalence and rtl proofs and the sign-off
+runs alone.
 
 .. list-table::
    :header-rows: 1

@@ -864,7 +864,7 @@ Static IR drop must stay under 3% of the supply on each rail. The drop of the
 chip grid down to the block's TopMetal1 pins adds to the block's own drop,
 and the Zabrze-SCD integration notes, section Power, share the limit between
 the two. The figures below are a hand estimate at the typical corner
-(1.2 V). The sign-off IR check has not run yet.
+(1.2 V). The sign-off figures are in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -902,17 +902,25 @@ Clock structure
 ===============
 
 ``clk`` enters on the south edge and feeds the core registers, the two clock
-gates and the seven macros. ``hclk`` has a small tree at the AHB slave. Of
-the 5,206 scan flops in the run record "Timing-driven placement", all but the
-AHB slave's fabric side are on ``clk``. The fanout limit of 8 in the IHP
-Liberty binds the trees too, so the ``clk`` tree needs five levels and about
-750 buffers. No run record covers a clock tree yet.
+gates and the seven macros. ``hclk`` has a small tree at the AHB slave. All
+scan flops but the AHB slave's fabric side are on ``clk``. The fanout limit
+of 8 in the IHP Liberty binds the trees too, so leaf clusters hold 8 sinks at
+most (run record "Clock tree").
 
-The macro data inputs need up to 1.05 ns of hold at the slow corner
-(estimate). With 50 ps of hold uncertainty and a clock to Q of 0.40 ns,
-0.70 ns remain, so the tree reaches the macro clock pins about 0.7 ns before
-their launch and capture registers. The same skew gives the macro read paths
-extra time. Hold repair covers whatever the skew does not.
+The macros are taken off the tree while it is built and hung on it
+afterwards about 0.5 ns before the median register, because their data inputs
+need up to 1.05 ns of hold at the slow corner (section Memories) while their
+read paths have several ns to spare. Hold repair covers whatever the skew
+does not.
+
+Every register counts for the port-register skew limit, because ``scan_en``
+reaches each scan flop in ``func``. Registers that the tree builder leaves on
+a branch net are moved to the nearest leaf net. Leaves whose registers arrive
+late are fed from a higher level of the tree, on the placement estimate after
+the tree is built, on the global-route estimate and on the extracted routed
+design in the ECO stage. The late leaves sit in the block buffer and plane
+channels, which open on one side only, so their clock wires are routed around
+the macro ends.
 
 Two clock gates (``scd_clock_gate`` around ``sg13g2_slgcp_1``) cut the core
 clock. Their test enable ``SCE`` is ``test_mode | scan_en``, so every gated

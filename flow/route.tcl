@@ -33,18 +33,11 @@ if {$overflow > 0} {
     stage_fail "global routing overflows by $overflow, detailed routing not started"
 }
 
-# Even out the tree on the routed estimate
-# The moved leaves are routed again before the estimate is refreshed.
-estimate_parasitics -global_routing
-report_stage_timing route global
-global_route -start_incremental
-trim_late_leaves 0.3 150.0
-global_route -end_incremental -congestion_report_file $stage_dir/congestion_clock.rpt
-
 # Repair timing on the routed estimate
 # Extraction after detailed routing read up to 0.67 ns worse than this estimate on long nets with
 # weak drivers, so setup is repaired to a 0.4 ns margin here.
 estimate_parasitics -global_routing
+report_stage_timing route global
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.4
 repair_timing -hold -hold_margin 0.05
