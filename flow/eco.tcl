@@ -4,15 +4,17 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_physical_libraries
 set ::clock_tree_built 1
-load_stage route
+set input $::env(ECO_INPUT)
+set stage $::env(ECO_STAGE)
+load_stage $input
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
-set stage_dir $flow_build/eco
+set stage_dir $flow_build/$stage
 file mkdir $stage_dir
 
 # Time on the extracted parasitics of the routed design
-read_corner_parasitics route
-report_stage_timing eco before
+read_corner_parasitics $input
+report_stage_timing $stage before
 
 # Record each instance's master, place and nets
 proc instance_state {} {
@@ -39,7 +41,7 @@ set before [instance_state]
 set_routing_capacity
 global_route -start_incremental
 trim_late_leaves 0.35 200.0
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 set after [instance_state]
@@ -92,7 +94,7 @@ foreach name [dict keys $touched] {
         incr rerouted
     }
 }
-puts [format "eco: %d instances changed or added, %d nets to reroute" \
+puts [format "%s: %d instances changed or added, %d nets to reroute" $stage \
     [expr {[dict size $after] - [llength $locked]}] $rerouted]
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_incremental.rpt
 
@@ -108,7 +110,7 @@ detailed_route {*}$detail_args
 set antenna_rounds 0
 while {[check_antennas -report_file $stage_dir/antenna.rpt] > 0 && $antenna_rounds < 3} {
     incr antenna_rounds
-    puts "eco: antenna round $antenna_rounds"
+    puts "$stage: antenna round $antenna_rounds"
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -128,10 +130,10 @@ if {[file exists $stage_dir/drc.rpt]} {
     close $drc
 }
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
-puts "eco: $violations detailed routing violations, $antennas nets with antenna violations"
-report_utilization eco
+puts "$stage: $violations detailed routing violations, $antennas nets with antenna violations"
+report_utilization $stage
 
-write_stage eco
+write_stage $stage
 if {$violations > 0 || $antennas > 0} {
-    stage_fail "the ECO left $violations routing violations and $antennas antenna nets"
+    stage_fail "the $stage pass left $violations routing violations and $antennas antenna nets"
 }

@@ -11,10 +11,11 @@ file mkdir $stage_dir
 
 # Repair hold with both clocks from the tester source
 # The functional constraints cut hold between clk and hclk, but in shift both come from one source and
-# the synchronizer first stages, which are not on a chain, capture across the domains.
+# the synchronizer first stages, which are not on a chain, capture across the domains. The margin covers
+# what routing takes, since the ECO repairs in the functional mode only.
 estimate_parasitics -placement
 report_stage_timing hold_shift before
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.2
 
 # Legalize
 detailed_placement -max_displacement {500 300}

@@ -24,7 +24,9 @@ ROUTED_ODB := $(PNR_BUILD)/route/zabrze_scd.odb
 ROUTED_SPEF := $(PNR_BUILD)/route/zabrze_scd_slow.spef
 ECO_ODB := $(PNR_BUILD)/eco/zabrze_scd.odb
 ECO_SPEF := $(PNR_BUILD)/eco/zabrze_scd_slow.spef
-ECO_SHIFT_TIMING := $(PNR_BUILD)/eco/shift_timing.txt
+ECO2_ODB := $(PNR_BUILD)/eco2/zabrze_scd.odb
+ECO2_SPEF := $(PNR_BUILD)/eco2/zabrze_scd_slow.spef
+ECO2_SHIFT_TIMING := $(PNR_BUILD)/eco2/shift_timing.txt
 SHIFT_SDC := constraints/zabrze_scd_shift.sdc
 FINAL_ODB := $(PNR_BUILD)/final/zabrze_scd.odb
 FINAL_GDS := $(PNR_BUILD)/final/zabrze_scd.gds
@@ -74,7 +76,7 @@ hold_shift: $(HOLD_SHIFT_ODB)
 
 route: $(ROUTED_ODB) $(ROUTED_SPEF)
 
-eco: $(ECO_ODB) $(ECO_SPEF) $(ECO_SHIFT_TIMING)
+eco: $(ECO2_ODB) $(ECO2_SPEF) $(ECO2_SHIFT_TIMING)
 
 final: $(FINAL_ODB) $(FINAL_GDS)
 
@@ -136,12 +138,14 @@ $(PNR_BUILD)/route/extract.sha256: $(ROUTED_ODB) flow/extract.tcl $(PNR_COMMON) 
 $(ROUTED_SPEF): $(PNR_BUILD)/route/extract.sha256
 	$(call run_stage,route,extract,EXTRACT_STAGE=route,extract)
 
-# ECO on the extracted routed design
+# ECO on the extracted routed design, in two passes
+# The first pass repairs on the routed extraction, but the nets that it reroutes have only estimates
+# while it repairs, so a second pass repairs again on the new extraction.
 $(PNR_BUILD)/eco/inputs.sha256: $(ROUTED_ODB) $(ROUTED_SPEF) flow/eco.tcl $(PNR_COMMON) FORCE
 	$(stamp_inputs)
 
 $(ECO_ODB): $(PNR_BUILD)/eco/inputs.sha256
-	$(call run_stage,eco,eco)
+	$(call run_stage,eco,eco,ECO_INPUT=route ECO_STAGE=eco)
 
 $(PNR_BUILD)/eco/extract.sha256: $(ECO_ODB) flow/extract.tcl $(PNR_COMMON) FORCE
 	$(stamp_inputs)
@@ -149,13 +153,25 @@ $(PNR_BUILD)/eco/extract.sha256: $(ECO_ODB) flow/extract.tcl $(PNR_COMMON) FORCE
 $(ECO_SPEF): $(PNR_BUILD)/eco/extract.sha256
 	$(call run_stage,eco,extract,EXTRACT_STAGE=eco,extract)
 
+$(PNR_BUILD)/eco2/inputs.sha256: $(ECO_ODB) $(ECO_SPEF) flow/eco.tcl $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+
+$(ECO2_ODB): $(PNR_BUILD)/eco2/inputs.sha256
+	$(call run_stage,eco2,eco,ECO_INPUT=eco ECO_STAGE=eco2)
+
+$(PNR_BUILD)/eco2/extract.sha256: $(ECO2_ODB) flow/extract.tcl $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+
+$(ECO2_SPEF): $(PNR_BUILD)/eco2/extract.sha256
+	$(call run_stage,eco2,extract,EXTRACT_STAGE=eco2,extract)
+
 # Shift-mode timing after the ECO
-$(ECO_SHIFT_TIMING): $(ECO_SPEF) flow/mode_timing.tcl $(SHIFT_SDC)
-	$(call run_stage,eco,mode_timing,PNR_SDC=$(SHIFT_SDC) REPORT_STAGE=eco REPORT_MODE=shift,shift_timing)
+$(ECO2_SHIFT_TIMING): $(ECO2_SPEF) flow/mode_timing.tcl $(SHIFT_SDC)
+	$(call run_stage,eco2,mode_timing,PNR_SDC=$(SHIFT_SDC) REPORT_STAGE=eco2 REPORT_MODE=shift,shift_timing)
 
 # Final database, netlist, DEF and GDS
 # The technology file names its LEFs relative to the DEF, so it is written beside the DEF.
-$(PNR_BUILD)/final/inputs.sha256: $(ECO_ODB) $(ECO_SPEF) $(ECO_SHIFT_TIMING) flow/finish.tcl $(PNR_COMMON) $(GDS_CELLS) FORCE
+$(PNR_BUILD)/final/inputs.sha256: $(ECO2_ODB) $(ECO2_SPEF) $(ECO2_SHIFT_TIMING) flow/finish.tcl $(PNR_COMMON) $(GDS_CELLS) FORCE
 	$(stamp_inputs)
 
 $(FINAL_ODB): $(PNR_BUILD)/final/inputs.sha256
