@@ -312,6 +312,17 @@ proc clock_net_loads {net} {
     return $loads
 }
 
+# Whether a clock net can take one more load under the fanout limit of 8, dummy loads included
+proc clock_net_has_room {net} {
+    set fanout 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr fanout
+        }
+    }
+    return [expr {$fanout < 8}]
+}
+
 proc is_clock_buffer {inst} {
     return [expr {[string match clkbuf_* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
 }
@@ -375,7 +386,7 @@ proc attach_stray_sinks {} {
             set best_distance ""
             foreach leaf $leaves {
                 set output [[$leaf findITerm X] getNet]
-                if {[llength [clock_net_loads $output]] >= 8 || [clock_source $output] ne $source} {
+                if {![clock_net_has_room $output] || [clock_source $output] ne $source} {
                     continue
                 }
                 set distance [iterm_distance [$leaf findITerm X] $sink]
@@ -467,7 +478,7 @@ proc trim_late_leaves {threshold reach} {
         foreach entry $nets {
             lassign $entry net arrival
             if {![regexp {^clknet_(\d+)_} [$net getName] -> net_level] || $net_level >= $level
-                || [llength [clock_net_loads $net]] >= 8 || [clock_source $net] ne $source} {
+                || ![clock_net_has_room $net] || [clock_source $net] ne $source} {
                 continue
             }
             set distance ""

@@ -40,7 +40,7 @@ remove_fillers
 set before [instance_state]
 set_routing_capacity
 global_route -start_incremental
-trim_late_leaves 0.35 200.0
+trim_late_leaves 0.3 200.0
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
