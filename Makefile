@@ -46,7 +46,7 @@ ci:
 
 # Whole sign-off from a clean checkout
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS); status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -6,276 +6,340 @@ Zabrze-SCD is the cyclostationary carrier classifier of the payload
 processor, built as one hard macro on IHP SG13G2. The chip carries one
 instance. It takes 32-bin frames from the channelizer on ``clk`` at 115 MHz,
 is controlled and read over an AHB-Lite slave on ``hclk`` at 50 MHz, and
-raises one level interrupt. Inside it are seven SRAM macros and, in the run
-record "RTL freeze", 50,279 standard cells (62,604 in the final layout). The outline is an L whose
-notch at the north-east corner is left to the telemetry controller. The block
-is hardened with ``LANES = 8``, and that is the only setting handed over.
+raises one level interrupt. It contains seven SRAM macros and 63,024 placed
+standard cells on an L-shaped outline whose notch at the north-east corner is
+left to the telemetry controller. The block is hardened with ``LANES = 8``,
+and that is the only setting handed over.
 
 The behaviour at the ports and registers is specified in the Zabrze-SCD
 interface document, and the design, floorplan and clocking in the Zabrze-SCD
 specification. The bit-exact reference model is ``model/scd_model_pkg.sv``.
 
-The block is not signed off. The first whole sign-off run (run record
-"First whole sign-off run") passes DRC, LVS, routing, the grid and the
-function checks, and misses setup and hold after routing, slew and
-capacitance limits, port-register skew and the IR drop. Those misses are
-listed in ``signoff/pending``, and the views handed over now carry them.
-
-Hand-off views
-==============
-
-``make views`` writes the views of the block into ``build/views/`` from the
-final database, ``build/flow/final/zabrze_scd.odb``, and builds that database
-first if it is out of date. Each view is rebuilt when its database, script
-or constraints change, and a missing input stops the build. ``build/`` is a
-link to a cache folder outside the checkout, so no view is committed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 26 34 24
-
-   * - View
-     - File in ``build/views/``
-     - Contents
-     - Checked by ``make views``
-   * - Layout
-     - ``zabrze_scd.gds``
-     - Copy of the flow's GDS, merged with the cell and SRAM layouts of the
-       PDK.
-     - Not checked again. Sign-off runs DRC and LVS on the flow's GDS.
-   * - Abstract
-     - ``zabrze_scd.lef``
-     - Pins, the L outline and obstructions (see Outline and pins), and the
-       antenna gate and diffusion area behind each signal pin.
-     - Read back in OpenROAD: size, pins against the ports, pin edges,
-       obstruction cover.
-   * - Netlist
-     - ``zabrze_scd.v``
-     - Plain Verilog without supply connections. Fill cells are left out,
-       and antenna diodes stay.
-     - Read in OpenSTA with each SPEF.
-   * - Parasitics
-     - ``zabrze_scd_slow.spef``, ``zabrze_scd_fast.spef``
-     - Extracted with the platform's OpenRCX rules, capacitance scaled by
-       1.12 for the slow corner and 0.88 for the fast corner.
-     - Every net with a load is annotated, in OpenROAD on the database and
-       in OpenSTA on the netlist.
-   * - Timing models
-     - ``zabrze_scd_slow.lib``, ``zabrze_scd_fast.lib``
-     - Functional mode, one corner each.
-     - Read in OpenSTA: every port, ``clk`` and ``hclk`` as clocks, setup
-       and hold arcs on the stream and AHB inputs, clock-to-output arcs on
-       their outputs.
-   * - Constraints
-     - ``zabrze_scd_func.sdc``, ``zabrze_scd_shift.sdc``
-     - The committed mode constraints as read on the built clock tree.
-     - Read in OpenSTA on the netlist with each SPEF. The worst setup and
-       hold slack equal the flow's.
-
-``make views-check`` also times the netlist with its SPEF and the model of the
-same corner under the same port constraints, and compares the slack port by
-port. It fails when the model promises more than 10 ps of slack that the
-netlist does not have. The logs and tables are in ``build/views/check/``.
-
-The other targets are ``synth``, ``synth-lanes4`` (size reference),
-``early-synth``, ``profile-alone``, ``floorplan``, ``pdn``, ``place``,
-``global_route``, ``cts``, ``route``, ``final``, ``bench``, ``mutants``,
-``coverage``, ``early``, ``check-floorplan``, ``ci``, ``signoff`` and
-``clean``. Each physical stage writes ``build/flow/<stage>/zabrze_scd.odb``
-with its log beside it.
-
-Timing models
--------------
-
-Each model was written from the functional constraints with the clock tree
-propagated, at one corner. The constraints were read without their driving
-cells, because the model would otherwise count the clock driver into every
-arc. Use the slow model for setup and the fast model for hold.
-
-The arcs count from the clock pins of the block, so they contain the clock
-insertion delay, which the model also states as its minimum and maximum
-clock tree path. They contain no clock uncertainty and no on-chip variation,
-so you must apply both at the chip as you do for your own registers. The
-port budgets in the section Port budgets count from the mean clock arrival
-inside the block instead, and the written constraints show that reference
-register for each port.
-
-The clock-to-output arc of ``s_axis_tready`` carries its longest path only,
-so its hold time at the chip is too optimistic. On the clock tree database,
-with parasitics estimated from the placement, the error was 1.21 ns at the
-slow corner and 0.44 ns at the fast corner. Time that port from the netlist
-and SPEF if your hold margin there is smaller. Every other port of those
-models agreed with the netlist within 1 ps. The comparison has not yet run
-on a routed database.
-
-Constraints and parasitics
---------------------------
-
-Each SPEF declares ``/`` as its divider, although the flat instance names
-hold a slash. That suits a reader that takes the names from the netlist view,
-such as OpenSTA. A tool that reads the SPEF against a flat database instead
-must read a copy that declares another divider (``|``).
-
-The committed constraints place the port delays at the mean clock arrival
-through a procedure of the sign-off tool. The written files resolve that
-procedure on the built tree, so each delay names its reference register pin
-and the files need nothing beyond the netlist. Write them again whenever the
-block is placed or its tree is built again.
+The figures in these notes come from one ``make signoff`` on a clean checkout
+of commit 9e9cbad, run record "Second whole sign-off run", and from the views
+that ``make views`` wrote from its final database, unless another source is
+named. The block is not signed off. That run passed 25 checks, including
+DRC, LVS, routing, antennas, the power grid and the IR drop, and failed
+slack, electrical, clocks and record. The open misses are listed in the
+section Open misses, and the views handed over carry them.
 
 Outline and pins
 ================
 
-The outline is an L, drawn as a rectilinear die. The notch takes 40% of the
-width and 40% of the height at the north-east corner, and the block draws
-nothing there. The figures and their derivation are in the specification,
-section Floorplan, and the LEF is the reference.
+The outline is an L, drawn as a rectilinear die. The figures below are those
+of the specification, section Floorplan, and the abstract written in the
+second whole sign-off run reads back the same size and area.
 
-LEF has no polygon outline, so the abstract's ``SIZE`` is the bounding box.
-The L is stated on the ``OVERLAP`` layer as two rectangles, which is how LEF
-describes a rectilinear block to a placer that reads it. Metal1 to TopMetal1
-are obstructed over the L, except for the pin shapes. The notch carries no
-obstruction on any layer, and TopMetal2 is free over the whole block. A
-placer that ignores ``OVERLAP`` treats the whole bounding box as taken, so
-you must then place the telemetry controller in the notch by hand.
+===========================  ===========================================
+Item                         Value
+===========================  ===========================================
+Bounding box                 1,815.84 x 1,648.08 um
+Notch                        726.24 x 657.72 um at the north-east corner
+Inner corner of the notch    x = 1,089.60 um, y = 990.36 um
+Area of the L                2,514,987 um²
+===========================  ===========================================
 
-==========================  ======================================  ==========  ==========================================
-Edge                        Pins                                    Layer       Span, with the latest outline
-==========================  ======================================  ==========  ==========================================
-West                        ``s_axis_tdata``, ``s_axis_tvalid``,    Metal3      y = 976.86 to 1,156.86 um, below the
-                            ``s_axis_tlast``, ``s_axis_tready``                 block buffer stack
-                            (19 pins)
-South                       AHB-Lite, ``irq``, ``clk``, ``hclk``,   Metal2      x = 44.80 to 984.64 um, west of the
-                            ``rst_n``, ``hresetn``, ``scan_en``,                profile macro
-                            ``test_mode``, ``scan_in``,
-                            ``scan_out`` (110 pins)
-North, east, notch edges    none
-Top                         ``VDD``, ``VSS``                        TopMetal1   Vertical straps, see the section Power
-==========================  ======================================  ==========  ==========================================
+The views are drawn in R0 with the origin at the lower-left corner of the
+bounding box. Place the block in R0, so that the notch lies at the north-east
+corner, the stream pins face the channelizer on the west and the AHB-Lite
+pins face the fabric on the south. The block draws nothing in the notch on
+any layer.
 
-Place the channelizer west of the block and the AHB fabric south of it. The
-block routes its own signals on Metal1 to TopMetal1 and leaves TopMetal2
-free, so chip signals may cross it only on TopMetal2.
+Every signal pin is a 0.2 um wide, 1.0 um deep shape on the die edge. The
+positions below are pin centres in the abstract written in the second whole
+sign-off run (``build/views/zabrze_scd.lef``). Buses
+run in ascending bit order at the edge's pitch, from west to east on the
+south edge and from south to north on the west edge.
+
+======================  ======  =========  ===================================
+Pins                    Edge    Layer      Centre (um)
+======================  ======  =========  ===================================
+``scan_in[0:7]``        South   Metal2     x = 48.96 to 106.08
+``scan_en``             South   Metal2     x = 114.24
+``test_mode``           South   Metal2     x = 122.40
+``hclk``                South   Metal2     x = 130.56
+``hresetn``             South   Metal2     x = 138.72
+``hsel``                South   Metal2     x = 146.88
+``hwrite``              South   Metal2     x = 155.04
+``hready``              South   Metal2     x = 163.20
+``htrans[0:1]``         South   Metal2     x = 171.36 to 179.52
+``hsize[0:2]``          South   Metal2     x = 187.68 to 204.00
+``haddr[0:12]``         South   Metal2     x = 212.16 to 310.08
+``hwdata[0:31]``        South   Metal2     x = 318.24 to 571.20
+``hreadyout``           South   Metal2     x = 579.36
+``hresp``               South   Metal2     x = 587.52
+``hrdata[0:31]``        South   Metal2     x = 595.68 to 848.64
+``irq``                 South   Metal2     x = 856.80
+``rst_n``               South   Metal2     x = 864.96
+``clk``                 South   Metal2     x = 873.12
+``scan_out[0:7]``       South   Metal2     x = 881.28 to 938.40
+``s_axis_tdata[0:15]``  West    Metal3     y = 941.64 to 1,080.24
+``s_axis_tvalid``       West    Metal3     y = 1,089.48
+``s_axis_tlast``        West    Metal3     y = 1,098.72
+``s_axis_tready``       West    Metal3     y = 1,107.96
+``VDD``, ``VSS``        Top     TopMetal1  Vertical straps, section Power
+======================  ======  =========  ===================================
+
+The south pins have a pitch of 8.16 um and the west pins 9.24 um. The north
+edge, the east edge and both notch edges carry no pin.
+
+The block routes its own signals on Metal1 to TopMetal1, and the abstract
+obstructs those layers over the whole L except for the pin shapes. TopMetal2
+is free over the whole block, so chip signals and the chip grid may cross the
+block on TopMetal2 only. The second whole sign-off run found no wire of the
+block on TopMetal2.
 
 Power
 =====
 
 The block has one voltage domain with the nets ``VDD`` and ``VSS``. The SRAM
 supplies (``VDD!``, ``VDDARRAY!``, ``VSS!``) are tied to them inside. The
-supply pins are the block's TopMetal1 straps.
+supply pins are the block's TopMetal1 straps, 24 of each net, as the
+abstract of the second whole sign-off run gives them.
 
-================  ==========================================================
-Item              Value
-================  ==========================================================
-Direction         vertical
-Width             2.2 um
-Pitch             75.6 um per net, ``VDD`` and ``VSS`` alternating every
-                  37.8 um
-Extent            from the south core edge to the north core edge, or to the
-                  notch line under the notch
-First strap       13.6 um from the west core edge
-================  ==========================================================
+====================  ========================================================
+Item                  Value
+====================  ========================================================
+Direction, width      Vertical, 2.2 um
+Pitch                 75.6 um per net, ``VSS`` and ``VDD`` alternating every
+                      37.8 um
+``VSS`` centres       x = 18.4 + 75.6 k um (k = 0 to 23), the first strap
+                      13.6 um from the west core edge
+``VDD`` centres       x = 56.2 + 75.6 k um (k = 0 to 23)
+Extent                From y = 3.15 um (``VSS``) or 3.56 um (``VDD``) to the
+                      north core edge near y = 1,644.5 um, and to
+                      y = 988.72 um for the straps under the notch (x above
+                      1,089.6 um)
+====================  ========================================================
 
-The chip grid on TopMetal2 must cross the block with straps of each net at
-200 um or closer, with vias to every TopMetal1 strap of the same net that it
-crosses. A strap fed only at its two ends would use more than the whole
-limit below by itself.
+Inside the block, every Metal1 rail has a via stack to each TopMetal1 strap
+of its net, and no Metal5 strap lies over the standard cells. Metal5 straps
+(1.8 um, in pairs every 15 um) run only over the seven SRAMs, where they
+reach the macros' Metal4 supply pins. The grid is described in the
+specification, section Layers and power grid.
+
+IR drop
+-------
 
 Static IR drop must stay under 3% of the supply on each rail, counted from
-the chip's supply to the cells of the block. The two drops add, so the
-budget is split:
+the chip's supply to the cells of the block. The drop of the chip grid down
+to the block's TopMetal1 pins adds to the block's own drop, so the limit is
+split as follows (percentages of 1.2 V):
 
-=====================================================  =====  =============================
-Share                                                  Limit  Estimate
-=====================================================  =====  =============================
-Block, from its TopMetal1 pins to its cells            1%     about 0.1% (1 mV at 1.2 V)
-Chip, from its supply to the block's TopMetal1 pins    2%     your own figure
-=====================================================  =====  =============================
+=============================================  ==============  ============================
+Part                                           Share           Figure
+=============================================  ==============  ============================
+Block, from its TopMetal1 pins to its cells    0.2% (2.4 mV)   0.16% (1.89 mV) on ``VDD``,
+                                                               0.13% (1.58 mV) on ``VSS``
+Chip, from its supply to the block's pins      2.8% (33.6 mV)  your own figure
+=============================================  ==============  ============================
 
-The block's estimate is a hand calculation, derived in the specification,
-section IR drop. The sign-off IR check has not run yet.
+The block's figures come from the sign-off IR check of the second whole
+sign-off run. It drew the 112.3 mW of the sustained workload at 1.2 V and
+held every TopMetal1 pin shape at the ideal supply over its whole length. The
+block's share adds to that figure the drop along a TopMetal1 strap between
+two chip vias, under 0.5 mV when the strap is fed every 200 um (hand
+estimate in the specification, section IR drop).
+
+The chip grid on TopMetal2 must therefore cross the block with straps of each
+net at 200 um or closer, with vias to every TopMetal1 strap of the same net
+that it crosses. A strap fed only at its two ends would drop 2.6% by itself
+in the same hand estimate.
+
+Power consumption
+-----------------
+
+The power of the sustained workload was computed at the typical corner
+(1.20 V, 25 C) in functional mode, with the activity of the testbench's
+``workload`` run from 13,095 ns to 59,375 ns (second whole sign-off run). The
+activity comes from a simulation without cell delays, so glitch power is left
+out. The macro power rests on the kit's SRAM Liberty views and is an
+estimate.
+
+=====================  ========
+Group                  mW
+=====================  ========
+Clock network          26.9
+Registers              33.2
+Combinational logic    22.8
+SRAM macros            29.4
+Total                  112.3
+=====================  ========
+
+By kind, the total is 83.3 mW internal, 29.0 mW switching and 0.013 mW
+leakage power. At 1.2 V it draws about 94 mA from each rail.
 
 Clocks and resets
 =================
 
-=============  ===========================================================================
+=============  =============================================================================
 Port           What the chip must deliver
-=============  ===========================================================================
-``clk``        115 MHz (8.695 ns) in functional operation. It feeds the core registers,
-               two clock gates and the seven macros through a tree inside the block.
-``hclk``       50 MHz (20 ns), asynchronous to ``clk``, from the AHB fabric.
+=============  =============================================================================
+``clk``        115 MHz (8.695 ns) in functional operation. It feeds the core registers, two
+               clock gates and the seven macros through a tree inside the block.
+``hclk``       50 MHz (20 ns) from the AHB fabric, asynchronous to ``clk``.
 ``rst_n``      Core reset, active low. You may assert and release it at any time, because
-               the block releases it through its own two-flop synchronizer. The path from
-               the port is bounded to 8.695 ns.
+               the block releases it through its own two-flop synchronizer
+               (``u_reset_sync``). The path from the port is bounded to 8.695 ns.
 ``hresetn``    Fabric reset, active low, asserted at any time and released on an ``hclk``
-               edge as AMBA delivers it. It has the budget of an AHB input, so that
-               recovery and removal are timed.
-=============  ===========================================================================
+               edge as AMBA delivers it. It has the budget of an AHB input, so recovery and
+               removal are timed.
+=============  =============================================================================
 
-In scan shift both clock ports must come from one 25 MHz source, in phase.
-Each reset can act alone. What a reset of one domain does to the other, and
-when the first access after it succeeds, is given in the interface document,
-section Resets.
+In scan shift both clock ports must come from one 25 MHz source, in phase
+(section Scan and test mode).
+
+The port budgets count from the mean clock arrival at the block's registers,
+so your clock tree must see the block's insertion delay. The mean arrivals
+below were measured in the second whole sign-off run, and the pin
+capacitances are those of its timing models.
+
+=========  ===================  ===================  ====================
+Clock      Mean arrival, slow   Mean arrival, fast   Pin capacitance
+=========  ===================  ===================  ====================
+``clk``    1.991 ns             0.898 ns             242 fF slow, 202 fF fast
+``hclk``   0.493 ns             0.217 ns             88 fF slow, 75 fF fast
+=========  ===================  ===================  ====================
+
+Clock crossing
+--------------
+
+In functional operation ``clk`` and ``hclk`` have no phase or frequency
+relation, and the chip needs none. Every path between them ends in the first
+stage of a synchronizer (``scd_sync``) or in a register whose data is held
+until a synchronized request or acknowledge selects it. The constraints bound
+each direction to 8.695 ns without clock latency and do not check hold. The
+crossings are listed in the specification, section Crossings. The sign-off
+crossing check found 61 crossing paths and passed.
+
+Reset of one domain
+-------------------
+
+Each reset can act alone. Neither clears the registers of the other domain,
+but each ends a running integration.
+
+``rst_n`` alone resets the control registers of every core unit. The engine
+and ingest stop, and a running integration is lost together with a pending or
+accepted start. The plane and profile macros keep their contents.
+``s_axis_tready`` stays low until the third ``clk`` edge after ``rst_n``
+rises. The fabric sees the reset through a sticky flag and shows it as
+STATUS.CORE_RESET. If an integration was running, the fabric sets ABORTED and
+raises ``irq``. While CORE_RESET reads 1, a START, a STOP or any core register access
+ends with ERROR, and LENGTH and STATUS answer normally.
+
+``hresetn`` alone clears the fabric registers, the handshake request and
+``irq``. The core ends a running integration without DONE, as after STOP, and
+cancels a start pending there. The first access after the release is answered
+at once for the fabric registers. A first core read waits with ``hreadyout``
+low until the handshake is realigned.
+
+Every case, including both resets together and either release order, is
+given in the interface document, section Resets.
 
 Port budgets
 ============
 
-Every delay counts from the mean clock arrival at the block's registers, so
-the chip must see the block's clock insertion delay, which the timing models
-give as their clock tree path. An input delay is the time that the chip may use outside the
-block, from its launching clock edge to the pin. An output delay is the time
-that the chip needs outside the block, from the pin to its capturing register.
+An input delay is the time that the chip may use outside the block, from its
+launching clock edge to the pin. An output delay is the time that the chip
+needs outside the block, from the pin to its capturing register. Both count
+from the mean clock arrival of the port's clock at the block's registers
+(section Clocks and resets). The table lists the committed constraints,
+``constraints/zabrze_scd_func.sdc`` and ``constraints/zabrze_scd_shift.sdc``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 10 16 28
+   :widths: 34 12 10 20 24
 
    * - Ports
      - Mode
      - Clock
      - Delay, max and min
-     - Driver, load
-   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
-       ``s_axis_tready``
+     - Driver or load
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``
      - func, shift
      - ``clk``
-     - 3.9 ns, 0 ns
-     - sg13g2_buf_4, 10 fF
+     - input 3.9 ns, 0 ns
+     - sg13g2_buf_4
+   * - ``s_axis_tready``
+     - func, shift
+     - ``clk``
+     - output 3.9 ns, 0 ns
+     - 10 fF
    * - ``hsel``, ``hwrite``, ``hready``, ``haddr``, ``htrans``, ``hsize``,
-       ``hwdata``, ``hreadyout``, ``hresp``, ``hrdata``, ``irq``
+       ``hwdata``
      - func, shift
      - ``hclk``
-     - 10 ns, 0 ns
-     - sg13g2_buf_4, 20 fF
+     - input 10 ns, 0 ns
+     - sg13g2_buf_4
+   * - ``hreadyout``, ``hresp``, ``hrdata``, ``irq``
+     - func, shift
+     - ``hclk``
+     - output 10 ns, 0 ns
+     - 20 fF
    * - ``hresetn``
      - func, shift
      - ``hclk``
-     - 10 ns, 0 ns
+     - input 10 ns, 0 ns
      - sg13g2_buf_8
    * - ``rst_n``
      - func, shift
      - none
      - 8.695 ns to the registers, no hold check
      - sg13g2_buf_8
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_en``, ``scan_in``
      - func
      - ``clk``
-     - 3.9 ns, 0 ns
-     - sg13g2_buf_4, 10 fF
-   * - ``scan_in``, ``scan_out``
+     - input 3.9 ns, 0 ns
+     - sg13g2_buf_4
+   * - ``scan_out``
+     - func
+     - ``clk``
+     - output 3.9 ns, 0 ns
+     - 10 fF
+   * - ``scan_in``
      - shift
      - ``clk``
-     - 10 ns, 0 ns
-     - sg13g2_buf_4, 10 fF
+     - input 10 ns, 0 ns
+     - sg13g2_buf_4
+   * - ``scan_out``
+     - shift
+     - ``clk``
+     - output 10 ns, 0 ns
+     - 10 fF
+   * - ``test_mode``
+     - func, shift
+     - none
+     - held at 0 (func) or 1 (shift)
+     - sg13g2_buf_4
+   * - ``scan_en``
+     - shift
+     - none
+     - held at 1
+     - sg13g2_buf_4
    * - ``clk``, ``hclk``
      - func, shift
      -
      -
      - sg13g2_buf_8
 
-The budgets of the stream and the AHB-Lite ports bind in functional
+Both modes apply a clock uncertainty of 260 ps (setup) and 50 ps (hold) on
+``clk``, 600 ps and 50 ps on ``hclk``, and 5% derate early and late on cells
+and nets. The budgets of the stream and the AHB-Lite ports bind in functional
 operation. In shift the tester holds those ports, and the same numbers are
-applied. ``test_mode`` is held at 0 in functional timing and at 1 in shift,
-and ``scan_en`` is held at 1 in shift.
+applied.
+
+In the second whole sign-off run the only timing misses were two hold
+endpoints inside the block (section Open misses), so every port budget above
+was met in both modes at the slow, typical and fast corners. The tightest
+port results were:
+
+================================  =========================  ===========
+Check                             Port, corner               Slack
+================================  =========================  ===========
+Output setup                      ``s_axis_tready``, slow    +1.573 ns
+Output hold                       ``hrdata[13]``, fast       +0.152 ns
+Removal of ``hresetn``            fast                       +0.137 ns
+================================  =========================  ===========
 
 Interrupt
 =========
@@ -290,27 +354,222 @@ Scan and test mode
 
 ``test_mode`` must be tied or driven to 0 in functional use, and ``scan_en``
 held at 0. In shift you drive both to 1. ``test_mode`` then opens both clock
-gates and passes ``rst_n`` straight to every core register, so hold
-``rst_n`` and ``hresetn`` high while you shift and change them only with the
-clocks stopped.
+gates and passes ``rst_n`` straight to every core register, bypassing
+``u_reset_sync``, so hold ``rst_n`` and ``hresetn`` high while you shift and
+change them only with the clocks stopped.
 
-The block has eight chains, from ``scan_in[i]`` to ``scan_out[i]``, that
-differ in length by at most one flop. Their lengths are given in the
-specification, section Test, and will change when the design is placed
-again. Chain 0 starts on ``hclk`` flops and passes to ``clk`` behind one
-lockup latch, which is why both clocks must come from the same source while
-shifting.
+Every flop is a scan flop. The block has eight chains, from ``scan_in[i]`` to
+``scan_out[i]``, which differ in length by at most one flop. Chain 0 starts
+on the ``hclk`` flops of the AHB slave and passes to ``clk`` behind one
+lockup latch (``scan_lockup_0``, ``sg13g2_dllrq_1``), which is transparent
+while ``hclk`` is low. This is why both clocks must come from the same source
+while shifting. In the second whole sign-off run the scan flush on the final
+database traced every chain and shifted 2,044 bits through each without
+error:
 
-No capture mode is constrained, and the flush simulation has no delays, so
-shift timing rests on the shift mode of sign-off, which has not run yet on a
-routed design.
+=======  ==========  ===============
+Chain    Flops       Lockup latches
+=======  ==========  ===============
+0        659         1
+1 to 7   660 each    0
+Total    5,279       1
+=======  ==========  ===============
+
+The flush simulation has no delays, so shift timing rests on the shift mode
+of sign-off. In the second whole sign-off run that mode showed +1.923 ns of
+setup at the slow corner and -0.014 ns of hold at the fast corner, on the
+same two plane endpoints as in functional mode. No capture mode is
+constrained, and no test patterns have been generated.
 
 SRAM BIST
 =========
 
 The SRAM wrappers tie every BIST input of the seven macros to functional
-mode (``A_BIST_EN`` and ``B_BIST_EN`` at 0, the other BIST inputs at 0) and
-the bit masks to all ones. No BIST port reaches the block boundary, so the
-chip cannot run a memory BIST on these macros, and the scan chains do not
+operation (``A_BIST_EN`` and ``B_BIST_EN`` at 0, the other BIST inputs at 0)
+and the bit masks to all ones. No BIST port reaches the block boundary, so
+the chip cannot run a memory BIST on these macros, and the scan chains do not
 test the arrays. A chip that needs memory test must ask for a change of the
 block.
+
+Hand-off views
+==============
+
+``make views`` writes the views of the block into ``build/views/`` from the
+final database, ``build/flow/final/zabrze_scd.odb``, and builds that database
+first if it is out of date. You can name another database with ``DB=`` and
+another folder with ``VIEWS_BUILD=``. Each view is rebuilt when its database,
+script or constraints change, and a missing input stops the build. No view is
+committed. Whenever the database is built again, the views must be built
+again from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 14 46
+
+   * - View
+     - File in ``build/views/``
+     - Corner
+     - Contents and what it leaves out
+   * - Layout
+     - ``zabrze_scd.gds``
+     - none
+     - Copy of the flow's GDS with the cell and SRAM layouts of the PDK.
+       Sign-off DRC and LVS ran on the flow's GDS, with the SRAM insides as
+       black boxes and without density rules.
+   * - Abstract
+     - ``zabrze_scd.lef``
+     - none
+     - ``CLASS BLOCK``, ``SIZE`` of the bounding box, the L as two
+       rectangles on ``OVERLAP``, obstructions on Metal1 to TopMetal1 over
+       the L less the pin shapes, nothing on TopMetal2 or in the notch.
+       ``VDD`` and ``VSS`` as their 24 TopMetal1 straps each. The antenna
+       gate and diffusion areas behind 128 signal pins are summed from the
+       kit LEFs. Metal inside the block is not counted for antennas.
+   * - Netlist
+     - ``zabrze_scd.v``
+     - none
+     - Verilog without supply connections, 63,031 instances (the cells and
+       the seven SRAMs). Fill and tap cells are left out, and antenna diodes
+       stay.
+   * - Netlist with supplies
+     - ``zabrze_scd_pg.v``
+     - none
+     - The same netlist with ``VDD`` and ``VSS`` connections. The SRAMs
+       connect ``VDD!`` and ``VDDARRAY!`` to ``VDD`` and ``VSS!`` to
+       ``VSS``. It was linked but has not been simulated or compared with the
+       layout.
+   * - Parasitics
+     - ``zabrze_scd_slow.spef``, ``zabrze_scd_fast.spef``
+     - slow, fast
+     - Extracted once with the platform's OpenRCX rules and the via
+       resistances of the technology LEF, capacitance scaled by 1.12 (slow)
+       or 0.88 (fast), resistance unscaled. Every net with a load is
+       annotated. The 584 drivers without a load (dummy clock loads,
+       unused SRAM outputs, ``htrans[0]``) are left out.
+   * - Timing models
+     - ``zabrze_scd_slow.lib``, ``zabrze_scd_fast.lib``
+     - slow, fast
+     - Functional mode only, one corner each (section Timing models).
+   * - Constraints
+     - ``zabrze_scd_func.sdc``, ``zabrze_scd_shift.sdc``
+     - both
+     - The committed mode constraints as read on the built clock tree, with
+       drivers and loads (section Constraints and parasitics).
+
+The slow views use the cell library at 1.08 V and 125 C and the fast views
+the one at 1.32 V and -40 C. The kit's SRAM views have no -40 C corner, so
+the fast views use its SRAM corner at 1.32 V and -55 C. No typical-corner
+SPEF or timing model is written.
+
+``make views`` checks each view as it writes it. The abstract is read back
+for its size, pins, pin edges and obstruction cover. The models are read for
+their clocks and arcs. Each mode's constraints are read on the netlist with
+each SPEF, and their worst slack must equal that of the flow session. In the
+second whole sign-off run all of these checks passed.
+
+Timing models
+-------------
+
+Each model was written from the routed database with its extracted
+parasitics, under the functional constraints with the clock tree propagated,
+at one corner per session. Two corners in one session would give both models
+the slow clock-to-output times. Use the slow model for setup and the fast
+model for hold.
+
+The arcs count from the clock pins of the block, so they contain the clock
+insertion delay. Each model also states its minimum and maximum clock tree
+path (``clk`` 1.301 to 2.420 ns slow, 0.608 to 1.230 ns fast). The models
+carry no clock uncertainty and no derate, so you must apply your own at the
+chip as you do for your own registers. They hold no power data and no shift
+mode, so time shift from the netlist with the shift constraints. The
+internal paths of the block, which sign-off checked, rest on the kit's SRAM
+Liberty views, and their SRAM figures are estimates.
+
+``make views-check`` times the netlist with its SPEF and the model of the same
+corner under the same port constraints, counted from the clock pins, without
+derate and with the clock uncertainty. It compares the slack port by port and
+fails when the model promises more than 10 ps that the netlist does not have.
+Each row below gives the port with the largest difference in the second
+whole sign-off run, in ns.
+
+===================  ===================  =======  ======  ====================  =======  ======
+Ports, check         Slow: port           Netlist  Model   Fast: port            Netlist  Model
+===================  ===================  =======  ======  ====================  =======  ======
+Stream input setup   ``s_axis_tdata[5]``  8.810    8.810   ``s_axis_tdata[10]``  8.850    8.850
+Stream input hold    ``s_axis_tdata[9]``  -1.071   -1.071  ``s_axis_tvalid``     -0.407   -0.407
+Stream output setup  ``s_axis_tready``    3.788    3.788   ``s_axis_tready``     6.563    6.563
+Stream output hold   ``s_axis_tready``    3.119    4.221   ``s_axis_tready``     1.299    1.686
+AHB input setup      ``hresetn``          17.414   17.414  ``hwdata[3]``         18.452   18.452
+AHB input hold       ``hwdata[3]``        0.421    0.421   ``hwdata[20]``        0.171    0.171
+AHB output setup     ``hrdata[1]``        18.407   18.408  ``hrdata[1]``         18.967   18.967
+AHB output hold      ``hrdata[21]``       0.936    0.936   ``hresp``             0.377    0.377
+===================  ===================  =======  ======  ====================  =======  ======
+
+The negative hold slack of the stream inputs is the clock insertion delay,
+because this check counts from the clock pin. Every port agrees within 1 ps
+except the hold of ``s_axis_tready``, where the model is optimistic by
+1.102 ns at the slow corner and 0.387 ns at the fast corner. The model
+writer keeps one clock-to-output table for each output, from its longest
+path, and ``s_axis_tready`` also has a short one. Time the hold of that port
+from the netlist with its SPEF. ``make views-check`` fails on it at both
+corners.
+
+Constraints and parasitics
+--------------------------
+
+The committed constraints place the port delays at the mean clock arrival
+through a procedure of the sign-off tool. The written files resolve that
+procedure on the built tree, so each delay names its reference register pin
+(``-reference_pin``) and the files need nothing beyond the netlist. Use the
+written files at the chip.
+
+The committed files also read two Tcl variables. Clocks are propagated only
+when ``::clock_tree_built`` is 1. The driving cells are set only while
+``::block_model`` is unset or 0, and the corner sessions set it to 1 before
+they read the functional constraints, because the model writer would count a
+driving cell into every arc. The written mode constraints are read with the
+variable unset, so they keep their driving cells.
+
+Each SPEF declares ``/`` as its divider, although the flat instance names
+hold a slash. That suits a reader that takes the names from the netlist view,
+such as OpenSTA. A tool that reads the SPEF against a flat database instead
+must read a copy that declares another divider (``|``).
+
+Open misses
+===========
+
+These checks failed in the second whole sign-off run. They stay in every view
+written from its database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Figure
+     - Where
+   * - Hold, fast corner, func and shift
+     - -0.014 ns, 2 of 16,185 endpoints
+     - ``u_power/p16[24]`` to ``u_plane0`` ``B_DIN[24]``
+   * - Slew
+     - 20 pins over at the slow corner, worst 2.717 ns (limit 2.507 ns),
+       and 7 at the typical and fast corners
+     - ``u_ahb/_1151_/B``
+   * - Capacitance
+     - 16 pins over at the slow corner, worst 343.9 fF (limit 300 fF), 2 at
+       the typical and 1 at the fast corner
+     - ``u_block_buffer/odd_column[98]``
+   * - Fanout
+     - 5 clock leaf buffers at 9 (limit 8)
+     - ``clkbuf_leaf_104_engine_clk``
+   * - Port-register skew, slow corner
+     - 0.530 ns (limit 0.5 ns), 22 of 5,180 registers
+     - Block buffer, odd channel
+   * - Timing model against the netlist
+     - ``s_axis_tready`` hold, 1.102 ns slow, 0.387 ns fast
+     - Section Timing models
+
+The skew limit counts every scan flop as a port register in functional mode,
+because ``scan_en`` reaches each of them. In shift mode, where ``scan_en`` is
+held, the 94 port registers on ``clk`` lie within 0.360 ns of the mean
+arrival at the slow corner.

@@ -26,3 +26,6 @@ frozen_cts,2026-12-21,e05d704,cts,0.248,0.000,0.049,n/a,n/a,874374,61818,"macros
 frozen_route,2026-12-21,c0aabd7,route,-0.208,-0.409,0.006,0,0,n/a,62604,"global-route estimate after repair to a 0.4 ns margin; detailed route 0 violations in 7 iterations; one antenna round, 33 diodes, 0 antenna nets"
 frozen_final,2026-12-21,c0aabd7,final,-0.648,-1.907,-0.074,0,0,883593,62604,"own extraction, one nominal SPEF for both corners; profile loop 1.031 slow, 5.360 fast; not sign-off timing"
 signoff_first,2026-12-21,6c1346c,signoff,-1.265,-14.09,-0.967,0,0,883593,62604,"whole sign-off run on the frozen RTL's final database: 24 checks pass, slack, electrical, clocks, ir and rtl fail; DRC and LVS pass"
+closing1_route,2026-12-21,9e9cbad,route,-0.557,-4.002,-0.037,0,0,n/a,n/a,"clean make signoff; routed design extracted at both corners with sign-off's capacitance scale; 0 router violations, one antenna round"
+closing1_eco,2026-12-21,9e9cbad,eco,0.016,0.000,-0.014,0,0,890586,63024,"one ECO pass: 88 cells changed or added, 1898 nets rerouted, two antenna rounds; shift hold -0.014 fast, +0.132 slow"
+signoff_second,2026-12-21,9e9cbad,signoff,0.016,0.000,-0.014,0,0,890586,63024,"whole clean make signoff: 25 checks pass; slack (hold 2 endpoints), electrical, clocks (port skew 0.530) and record fail; IR 0.16%; rtl, DRC and LVS pass"

@@ -17,45 +17,43 @@ and the hand-off notes [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The design is **not signed off**. Figures below name the run record in `runs/` that gave them. The
-sign-off figures come from the final database built at commit 6c1346c from the RTL frozen at 188ddf3,
-and the run itself is recorded at commit feee2c1.
+The design is **not signed off**. The figures come from one `make signoff` on a clean checkout of
+commit 9e9cbad (run record `runs/signoff_second.rst`) unless a row names another record.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock `clk`, setup at the slow corner | 115 MHz (8.695 ns), 1.08 V, 125 C, 5% OCV, 260 ps | -1.265 ns WNS, 57 endpoints (sign-off); placed -0.019 ns | `runs/signoff_first.rst`, `runs/global_route_mouths.rst` |
-| hold | met at every corner and mode | -0.067 ns at the fast corner in `func`, -0.967 ns in `shift` | `runs/signoff_first.rst` |
-| profile sum loop, one cycle, no exception | at least 0.6 ns placed alone; slack at both corners | alone +0.694 ns; final +0.810 ns setup slow, +0.342 ns hold fast (sign-off parasitics) | `runs/profile_alone.rst`, `runs/signoff_first.rst` |
-| sustained block period | 600 cycles or less | 532.2 cycles (`FIGURE block_cycles`) | bench `test=workload`, `runs/signoff_first.rst` |
-| cells | about 32,000 planned, 64,000 limit | 50,279 synthesized without ABC buffers, 62,604 in the final layout | `runs/rtl_freeze.rst`, `runs/final_route.rst` |
-| utilization over the L | 52% at the start | 52.0% at the floorplan, 57.8% final | `runs/rtl_freeze.rst`, `runs/final_route.rst` |
-| global-route overflow, corridor and notch corner | 0 | 0 (0 in the whole design), 0 detailed-routing violations | `runs/global_route_mouths.rst`, `runs/final_route.rst` |
-| slew, capacitance, fanout | Liberty and SDC limits | 76 pins over slew and 63 over capacitance at the slow corner | `runs/signoff_first.rst` |
-| static IR drop | under 3% per rail | 4.08% VSS, 4.03% VDD | `runs/signoff_first.rst` |
-| scan | eight chains, flushed | 8 chains of 660 or 661 flops, one lockup latch, flush passes | `runs/scan_flush.rst` |
-| DRC and LVS | clean, no waiver | LVS and DRC pass (SRAM insides as black boxes, density not checked) | `runs/signoff_first.rst` |
-| full sign-off run | SIGNOFF PASS | not signed off: slack, electrical, clocks, ir and rtl fail and stand in `signoff/pending` | `runs/signoff_first.rst` |
+| core clock `clk`, setup at the slow corner | 115 MHz (8.695 ns), 1.08 V, 125 C, 5% OCV, 260 ps | +0.016 ns WNS, met at every corner and in both modes | `runs/signoff_second.rst` |
+| hold | met at every corner and mode | -0.014 ns at the fast corner, 2 endpoints (`p16` into `u_plane0` `B_DIN`), func and shift | `runs/signoff_second.rst` |
+| profile sum loop, one cycle, no exception | at least 0.6 ns placed alone; slack at both corners | alone +0.694 ns; final +1.032 ns setup slow, +0.380 ns hold fast | `runs/profile_alone.rst`, `runs/signoff_second.rst` |
+| sustained block period | 600 cycles or less | 532.2 cycles (`FIGURE block_cycles`) | bench `test=workload`, `runs/signoff_second.rst` |
+| cells | about 32,000 planned, 64,000 limit | 50,291 synthesized without ABC buffers, 63,024 in the final layout | `runs/rtl_check.rst`, `runs/signoff_second.rst` |
+| outline | L frozen with the RTL, bounding box at most 2,992,650 um² | 1,815.84 x 1,648.08 um (2,992,650 um²), notch 726.24 x 657.72 um | `runs/rtl_freeze.rst` |
+| utilization over the L | 52% at the start | 52.0% at the floorplan, 58.1% final | `runs/signoff_second.rst` |
+| routing | no overflow, clean | 0 global-route overflow, 0 router violations, 0 antenna nets | `runs/signoff_second.rst` |
+| slew, capacitance, fanout | Liberty and SDC limits | 20 slew, 16 capacitance and 5 fanout pins over at the slow corner | `runs/signoff_second.rst` |
+| port-register skew | 0.5 ns with macros | 0.530 ns at the slow corner (22 registers) | `runs/signoff_second.rst` |
+| clock-pin slew, typical | 150 ps | 50 ps | `runs/signoff_second.rst` |
+| static IR drop | under 3% per rail | 0.16% (1.9 mV) | `runs/signoff_second.rst` |
+| power, sustained workload | reported | 112.3 mW | `runs/signoff_second.rst` |
+| scan | eight chains, flushed | 8 chains of 659 or 660 flops (5,279), one lockup latch, flush passes | `runs/scan_flush.rst`, `runs/signoff_second.rst` |
+| RTL against netlist | proved | `rtl` and `equiv` pass | `runs/rtl_check.rst`, `runs/signoff_second.rst` |
+| DRC and LVS | clean, no waiver | pass (SRAM insides as black boxes, density not checked) | `runs/signoff_second.rst` |
+| full sign-off run | SIGNOFF PASS | not signed off: slack, electrical, clocks and record fail and stand in `signoff/pending` (record was rewritten by `signoff run --record` on that database) | `runs/signoff_second.rst` |
 
 ## Status
 
-Closed: the specification with its bit-exact model, the RTL of every unit at full size (frozen),
-the testbench (nine runs against the model, all passing, also on the synthesized and final netlists,
-with mutants and coverage at 98.3% of lines and 97.6% of branches), constraints for `func` and
-`shift`, and the flow to GDS on the designed L floorplan. The first whole sign-off run passes
-lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement,
-macros, grid, routing, antenna, power, DRC, LVS and the constraint checks.
+Closed: the specification with its bit-exact model, the RTL of every unit at full size (frozen at
+188ddf3), the testbench (ten runs against the model, all passing, also on the synthesized and final
+netlists, with 29 of 30 mutants caught and the survivor proved unreachable in `runs/mutants.rst`,
+coverage 98.3% of lines and 97.6% of branches), constraints for `func` and `shift`, and the flow to
+GDS on the frozen L outline with an ECO stage on the extracted routed design. Setup, IR drop,
+clock-pin slew, the `rtl` proof, DRC, LVS and every layout check pass.
 
-The RTL is frozen at commit 188ddf3 (run record `runs/rtl_freeze.rst`). At 52% starting
-utilization its synthesis gives a 1,815.84 x 1,648.08 um bounding box (2,992,650 um²) with a
-726.24 x 657.72 um notch. Every later RTL change names its reason.
-
-Open, each in `signoff/pending` with its figure: setup and hold after routing, slew and
-capacitance, port-register skew and clock-pin slew, the IR drop at the west edge, and the rtl
-proof of the AHB slave's core-side registers. The next work is a scripted ECO stage on the routed
-database and a tighter grid at the west edge. The cell count is 57% over the plan's 32,000 (area
-only 3% over), within the specification's limit. `LANES` stays at 8 although 4 lanes give the
-count nearer 32,000 (43,634 cells), because four lanes need 1,014 issue cycles a block and cannot
-meet the 600-cycle block period.
+Open, each in `signoff/pending` with its figure and cause: 14 ps of hold on two plane write-data
+pins, slew, capacitance and fanout misses on nets rerouted by the ECO, and 30 ps of port-register
+skew in the block buffer channels. The next run repairs in two ECO passes. `LANES` stays at 8
+although 4 lanes give a count nearer 32,000 (43,634 cells), because four lanes need 1,014 issue
+cycles a block and cannot meet the 600-cycle block period.
 
 ## Tools
 
@@ -77,7 +75,7 @@ from committed files.
 | `make place` | floorplan, power grid, scan, placement (`build/flow/place/zabrze_scd.odb`) |
 | `make global_route` | global route of the placed design |
 | `make profile-alone` | the profile unit synthesized and placed alone |
-| `make final` | clock tree, route, fill and GDS (`build/flow/final/`) |
+| `make final` | clock tree, shift-mode hold, route, two ECO passes on the extracted design, fill and GDS (`build/flow/final/`) |
 | `make views` | hand-off views from the final database (`build/views/`) |
 | `make own-checks` | scan flush, four-state reset run and profile-loop timing on a database (`DB=`) |
 | `make signoff` | every stage to GDS, the whole `signoff` run, and the project's own checks |
