@@ -29,3 +29,6 @@ signoff_first,2026-12-21,6c1346c,signoff,-1.265,-14.09,-0.967,0,0,883593,62604,"
 closing1_route,2026-12-21,9e9cbad,route,-0.557,-4.002,-0.037,0,0,n/a,n/a,"clean make signoff; routed design extracted at both corners with sign-off's capacitance scale; 0 router violations, one antenna round"
 closing1_eco,2026-12-21,9e9cbad,eco,0.016,0.000,-0.014,0,0,890586,63024,"one ECO pass: 88 cells changed or added, 1898 nets rerouted, two antenna rounds; shift hold -0.014 fast, +0.132 slow"
 signoff_second,2026-12-21,9e9cbad,signoff,0.016,0.000,-0.014,0,0,890586,63024,"whole clean make signoff: 25 checks pass; slack (hold 2 endpoints), electrical, clocks (port skew 0.530) and record fail; IR 0.16%; rtl, DRC and LVS pass"
+closing2_eco,2026-12-21,4003310,eco,-0.732,-6.703,0.029,0,0,n/a,n/a,"first ECO pass: 111 cells, 2058 nets rerouted, 41 clock leaves moved; rerouted steering nets left setup open"
+closing2_eco2,2026-12-21,4003310,eco2,0.103,0.000,0.025,0,0,940264,66091,"second ECO pass: 33 cells, 1365 nets rerouted, 23 leaves moved; 21 SRAM pin slew and capacitance misses left"
+signoff_third,2026-12-21,4003310,signoff,0.112,0.000,0.025,0,0,940264,66091,"whole clean make signoff (sign-off step at 7aefea7): 27 checks pass incl. slack and clocks (port skew 0.411); electrical (18 SRAM A_DIN slew, 3 A_DOUT cap) and record (area +5.6%) fail"
