@@ -73,7 +73,8 @@ the 21 that remain. The flow's extraction after the second pass lists the same p
 run, and added 3,444 cells (61,794 to 65,238) where the second run's stage added 195. That margin
 bought +0.025 ns of shift hold after routing instead of -0.014 ns, at 5.6% more cell area, so the
 recorded area and wire length moved by more than 2% and ``record`` failed. ``runs/signoff.csv`` was
-written again by ``signoff run --record`` on this run's database.
+written again by ``signoff run --record`` on this run's database. That second sign-off run of the
+same database gave the same verdict line: 27 checks pass and electrical fails.
 
 *Clock skew.* Moving 64 late leaves in the two ECO passes, from 0.3 ns after the mean, brought the
 port-register skew from 0.530 to 0.411 ns.
@@ -81,6 +82,8 @@ port-register skew from 0.530 to 0.411 ns.
 Not checked
 -----------
 
-The SRAMs are black boxes in DRC and LVS, and DRC did not check density. ``make views`` was not
-run on this database. The own checks passed: four-state, scan flush of the eight chains (659 and
+The SRAMs are black boxes in DRC and LVS, and DRC did not check density. ``make views`` built every
+view from this run's final database in 3 minutes 17 seconds. ``make views-check`` passes on every
+port check but ``s_axis_tready`` hold, where the models are optimistic by 1.136 ns at slow and
+0.436 ns at fast (the known miss of record "Hand-off views"). The own checks passed: four-state, scan flush of the eight chains (659 and
 660 flops, one lockup latch) and the profile loop.
