@@ -917,8 +917,7 @@ Every register counts for the port-register skew limit, because ``scan_en``
 reaches each scan flop in ``func``. Registers that the tree builder leaves on
 a branch net are moved to the nearest leaf net. Leaves whose registers arrive
 late are fed from a higher level of the tree, on the placement estimate after
-the tree is built, on the global-route estimate and on the extracted routed
-design in the ECO stage. The late leaves sit in the block buffer and plane
+the tree is built and on the extracted routed design in each ECO pass. The late leaves sit in the block buffer and plane
 channels, which open on one side only, so their clock wires are routed around
 the macro ends.
 
