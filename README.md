@@ -64,7 +64,7 @@ block period.
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS from
 `signoff run signoff/zabrze_scd.toml` signs the design off. It also needs OpenROAD-flow-scripts
 (`$FLOW_HOME`) for synthesis, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout
-and the IHP SG13G2 PDK in `$PDK_ROOT`.
+and the IHP SG13G2 PDK in `$PDK_ROOT`. `scripts/ir_map.py` needs Python with numpy.
 
 ## Building
 
@@ -84,7 +84,7 @@ from committed files.
 | `make own-checks` | scan flush, four-state reset run and profile-loop timing on a database (`DB=`) |
 | `make signoff` | every stage to GDS, the whole `signoff` run, and the project's own checks |
 
-Open items stand in `signoff/pending` and `tb/pending`.
+Open items stand in `signoff/pending`: rows keyed `zabrze_scd:CHECK` are sign-off checks, and a row without a colon is an own check of the project.
 
 ## Hand-off views
 
