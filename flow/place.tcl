@@ -72,6 +72,99 @@ puts [format "place: moved %d u_steer cells into the strip, x %.2f to %.2f" $cou
 # Stitch the scan chains by location
 source $flow_dir/scan_chains.tcl
 
+# Buffer the block buffer SRAM pins inside their channels
+# Each block buffer channel is closed by its two macros and by the west edge, and opens east into the
+# strip only. A net into a pin there is routed out through the mouth and back: on the third whole
+# run's ECO database one write data bit into all four macros had 467 um between its pins and 2,380 um
+# of wire, so its pin slew read 0.20 ns on the placement estimate and 0.89 ns extracted, and every
+# repair stage judged the net short. One buffer in the channel beside each net's pins now drives the
+# pins of that channel over a wire that the estimate sees, and one beside each data output pin takes
+# the route to the mouth off the macro. The long wire then ends on a standard cell input.
+proc buffer_channel_pins {pairs} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    set half_width [expr {[$master getWidth] / 2}]
+    set output_offset [expr {round(12.0 * $dbu)}]
+    set inputs 0
+    set outputs 0
+    foreach pair $pairs {
+        lassign $pair upper_pattern lower_pattern
+        set upper [find_macro $upper_pattern]
+        set lower [find_macro $lower_pattern]
+        set channel_y0 [[$lower getBBox] yMax]
+        set channel_y1 [[$upper getBBox] yMin]
+        set channel_mid [expr {($channel_y0 + $channel_y1) / 2}]
+        set prefix [string map {/ _} [$upper getName]]
+        set groups [dict create]
+        foreach macro [list $upper $lower] {
+            foreach iterm [$macro getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} {
+                    continue
+                }
+                set pin [[$iterm getMTerm] getName]
+                if {[$iterm getIoType] eq "INPUT" && [regexp {^A_(ADDR|DIN)\[|^A_(MEN|WEN|REN)$} $pin]} {
+                    dict lappend groups [$net getName] $iterm
+                } elseif {[$iterm getIoType] eq "OUTPUT" && [string match {A_DOUT\[*} $pin]} {
+                    # The macro pin moves to a new net that feeds the buffer, which drives the old loads
+                    lassign [$iterm getAvgXY] found pin_x pin_y
+                    set y [expr {$macro eq $upper ? $pin_y - $output_offset : $pin_y + $output_offset}]
+                    set name ${prefix}_channel_out_$outputs
+                    set buffer [odb::dbInst_create $block $master $name]
+                    set pin_net [odb::dbNet_create $block ${name}_net]
+                    $iterm disconnect
+                    $iterm connect $pin_net
+                    [$buffer findITerm A] connect $pin_net
+                    [$buffer findITerm X] connect $net
+                    $buffer setLocation [expr {round($pin_x) - $half_width}] [expr {round($y)}]
+                    $buffer setPlacementStatus PLACED
+                    incr outputs
+                }
+            }
+        }
+        dict for {net_name iterms} $groups {
+            set net [$block findNet $net_name]
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT"} {
+                    set driver [[$iterm getInst] getMaster]
+                }
+            }
+            if {$driver eq ""} {
+                stage_fail "$net_name into [[lindex $iterms 0] getInst] getName] has no driver"
+            }
+            if {[string match sg13g2_tie* [$driver getName]]} {
+                continue
+            }
+            set sum_x 0
+            foreach iterm $iterms {
+                lassign [$iterm getAvgXY] found pin_x pin_y
+                set sum_x [expr {$sum_x + $pin_x}]
+            }
+            set name ${prefix}_channel_in_$inputs
+            set buffer [odb::dbInst_create $block $master $name]
+            set pin_net [odb::dbNet_create $block ${name}_net]
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $pin_net
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $pin_net
+            $buffer setLocation [expr {round($sum_x / [llength $iterms]) - $half_width}] $channel_mid
+            $buffer setPlacementStatus PLACED
+            incr inputs
+        }
+    }
+    puts "place: $inputs channel buffers on SRAM inputs, $outputs on SRAM data outputs"
+    if {$inputs == 0 || $outputs == 0} {
+        stage_fail "no block buffer SRAM pins were buffered in the channels"
+    }
+}
+# Placed before the first parasitic estimate, which odb edits made after it leave
+# inconsistent (EST-0104)
+buffer_channel_pins {{*u_bb_e0* *u_bb_e1*} {*u_bb_o0* *u_bb_o1*}}
+
 # Buffer the ports, scan outputs included
 buffer_ports
 estimate_parasitics -placement
