@@ -17,7 +17,7 @@ VIEWS_GDS_SOURCE := $(dir $(DB))zabrze_scd.gds
 VIEWS_CORNERS := slow fast
 VIEWS_MODES := func shift
 VIEW_FILES := $(addprefix $(VIEWS_BUILD)/zabrze_scd,.gds .lef .v _pg.v \
-	$(foreach corner,$(VIEWS_CORNERS),_$(corner).spef _$(corner).lib) \
+	$(foreach corner,$(VIEWS_CORNERS),_$(corner).spef _$(corner).lib _$(corner)_min.lib) \
 	$(foreach mode,$(VIEWS_MODES),_$(mode).sdc))
 VIEWS_ENV = VIEWS_DB=$(DB) VIEWS_DIR=$(VIEWS_BUILD) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS_THREADS=$(VIEWS_THREADS)
 
@@ -62,7 +62,13 @@ $(VIEWS_BUILD)/zabrze_scd.lef $(VIEWS_BUILD)/zabrze_scd.v $(VIEWS_BUILD)/zabrze_
 # The session sets block_model, so the functional constraints leave out their driving cells.
 $(VIEWS_BUILD)/zabrze_scd_%.spef $(VIEWS_BUILD)/zabrze_scd_%.lib: $(DB) constraints/zabrze_scd_func.sdc flow/views_corner.tcl
 	$(call views_session,VIEWS_CORNER=$* VIEWS_SOURCE_SDC=constraints/zabrze_scd_func.sdc,flow/views_corner.tcl, \
-		$(VIEWS_BUILD)/corner_$*.log,$(VIEWS_BUILD)/zabrze_scd_$*.spef $(VIEWS_BUILD)/zabrze_scd_$*.lib)
+		$(VIEWS_BUILD)/corner_$*.log,$(VIEWS_BUILD)/zabrze_scd_$*.spef $(VIEWS_BUILD)/zabrze_scd_$*.lib \
+		$(VIEWS_BUILD)/zabrze_scd_$*_min.lib)
+
+# The minimum-delay model comes from the same session as the model
+# Make takes this rule for it, whose stem is the shorter.
+$(VIEWS_BUILD)/zabrze_scd_%_min.lib: $(VIEWS_BUILD)/zabrze_scd_%.lib
+	@test -s $@ || { echo "views: FAIL $@ was not written with $<"; exit 1; }
 
 # Mode constraints on the built tree
 $(VIEWS_BUILD)/zabrze_scd_%.sdc: constraints/zabrze_scd_%.sdc $(DB) flow/views_sdc.tcl \
@@ -70,7 +76,8 @@ $(VIEWS_BUILD)/zabrze_scd_%.sdc: constraints/zabrze_scd_%.sdc $(DB) flow/views_s
 	$(call views_session,VIEWS_MODE=$* VIEWS_SOURCE_SDC=$<,flow/views_sdc.tcl,$(VIEWS_BUILD)/sdc_$*.log,$@)
 
 # Pins and arcs of each model
-$(VIEWS_CHECK_DIR)/%_structure.log: $(VIEWS_BUILD)/zabrze_scd_%.lib $(VIEWS_BUILD)/zabrze_scd.v flow/views_check.tcl
+$(VIEWS_CHECK_DIR)/%_structure.log: $(VIEWS_BUILD)/zabrze_scd_%.lib $(VIEWS_BUILD)/zabrze_scd_%_min.lib \
+		$(VIEWS_BUILD)/zabrze_scd.v flow/views_check.tcl
 	$(call views_check,VIEWS_CHECK=structure VIEWS_CORNER=$*)
 
 # Port timing of the netlist and of the model

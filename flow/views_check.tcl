@@ -7,6 +7,7 @@ set views_dir $::env(VIEWS_DIR)
 set check_dir $::env(VIEWS_CHECK_DIR)
 set netlist $views_dir/$design.v
 set liberty $views_dir/${design}_$corner.lib
+set min_liberty $views_dir/${design}_${corner}_min.lib
 set spef $views_dir/${design}_$corner.spef
 set figures_file $check_dir/${corner}_design.txt
 file mkdir $check_dir
@@ -124,61 +125,65 @@ proc port_figures {} {
 
 switch $side {
     structure {
-        # Read the model alone
-        if {![file exists $liberty]} {
-            views_fail "$liberty does not exist"
-        }
-        read_liberty $liberty
-        set cell [get_lib_cells -quiet ${design}_$corner/$design]
-        if {$cell eq ""} {
-            views_fail "$liberty holds no cell $design"
-        }
-
-        # Check the clock pins
-        # Pin names and directions against the abstract are left to the chip's sign-off, which
-        # compares every macro's LEF and Liberty.
-        set ports [netlist_ports $netlist]
-        foreach clock {clk hclk} {
-            set pin [get_lib_pins -quiet ${design}_$corner/$design/$clock]
-            if {$pin eq "" || ![get_property $pin is_clock]} {
-                views_fail "$clock is no clock pin in the model"
+        # Read the model and its minimum-delay model alone
+        foreach {file library} [list $liberty ${design}_$corner $min_liberty ${design}_${corner}_min] {
+            if {![file exists $file]} {
+                views_fail "$file does not exist"
+            }
+            read_liberty $file
+            if {[get_lib_cells -quiet $library/$design] eq ""} {
+                views_fail "$file holds no cell $library/$design"
             }
         }
-        puts "views: $corner model has clk and hclk as clocks"
+        foreach library [list ${design}_$corner ${design}_${corner}_min] {
+            set cell [get_lib_cells $library/$design]
 
-        # Collect the arcs by pin
-        # The name of a clock tree arc crashes the timer, so those arcs are passed over first.
-        set arcs [dict create]
-        foreach arc [lindex [get_timing_edges -of_objects $cell] 0] {
-            set role [$arc role]
-            if {$role in {setup hold {Reg Clk to Q}} \
-                && [regexp {^\S+ (\S+) -> (\S+)$} [get_property $arc full_name] -> from to]} {
-                dict lappend arcs $to [list $role $from]
-            }
-        }
-
-        # Check the stream and AHB arcs
-        # htrans[0] has no arc, because the slave decodes htrans[1] alone.
-        set expected {}
-        foreach port $ports {
-            lassign $port name direction
-            if {[string match s_axis_* $name]} {
-                set clock clk
-            } elseif {[regexp {^(hsel|hwrite|hready|haddr|htrans|hsize|hwdata|hresetn|hreadyout|hresp|hrdata|irq)\M} $name] \
-                && $name ne "htrans\[0\]"} {
-                set clock hclk
-            } else {
-                continue
-            }
-            set roles [expr {$direction eq "input" ? {setup hold} : {{Reg Clk to Q}}}]
-            foreach role $roles {
-                if {[lsearch -exact [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}] [list $role $clock]] < 0} {
-                    views_fail "$name has no $role arc from $clock"
+            # Check the clock pins
+            # Pin names and directions against the abstract are left to the chip's sign-off, which
+            # compares every macro's LEF and Liberty.
+            set ports [netlist_ports $netlist]
+            foreach clock {clk hclk} {
+                set pin [get_lib_pins -quiet $library/$design/$clock]
+                if {$pin eq "" || ![get_property $pin is_clock]} {
+                    views_fail "$clock is no clock pin in $library"
                 }
             }
-            lappend expected $name
+            puts "views: $library has clk and hclk as clocks"
+
+            # Collect the arcs by pin
+            # The name of a clock tree arc crashes the timer, so those arcs are passed over first.
+            set arcs [dict create]
+            foreach arc [lindex [get_timing_edges -of_objects $cell] 0] {
+                set role [$arc role]
+                if {$role in {setup hold {Reg Clk to Q}} \
+                    && [regexp {^\S+ (\S+) -> (\S+)$} [get_property $arc full_name] -> from to]} {
+                    dict lappend arcs $to [list $role $from]
+                }
+            }
+
+            # Check the stream and AHB arcs
+            # htrans[0] has no arc, because the slave decodes htrans[1] alone.
+            set expected {}
+            foreach port $ports {
+                lassign $port name direction
+                if {[string match s_axis_* $name]} {
+                    set clock clk
+                } elseif {[regexp {^(hsel|hwrite|hready|haddr|htrans|hsize|hwdata|hresetn|hreadyout|hresp|hrdata|irq)\M} $name] \
+                    && $name ne "htrans\[0\]"} {
+                    set clock hclk
+                } else {
+                    continue
+                }
+                set roles [expr {$direction eq "input" ? {setup hold} : {{Reg Clk to Q}}}]
+                foreach role $roles {
+                    if {[lsearch -exact [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}] [list $role $clock]] < 0} {
+                        views_fail "$name has no $role arc from $clock in $library"
+                    }
+                }
+                lappend expected $name
+            }
+            puts "views: $library has setup and hold arcs on every stream and AHB input and clock-to-output arcs on their outputs ([llength $expected] pins)"
         }
-        puts "views: $corner model has setup and hold arcs on every stream and AHB input and clock-to-output arcs on their outputs ([llength $expected] pins)"
         puts "views: PASS $corner model structure"
     }
 
@@ -203,7 +208,12 @@ switch $side {
         set file [open $figures_file r]
         set reference [read $file]
         close $file
+        # The minimum-delay model gives the shortest clock-to-output paths
+        if {![file exists $min_liberty]} {
+            views_fail "$min_liberty does not exist"
+        }
         read_liberty $liberty
+        read_liberty -min $min_liberty
         set names {}
         set declarations {}
         set connections {}

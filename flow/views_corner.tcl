@@ -135,39 +135,135 @@ set outline_area [expr {abs($twice) / 2.0 / $dbu / $dbu}]
 set raw_file [open $liberty.raw r]
 set text [read $raw_file]
 close $raw_file
-if {![regsub {\n(\s*)area : [0-9.]+ *\n} $text "\n\\1area : [format %.3f $outline_area];\n" text]} {
-    views_fail "the model has no area statement"
+
+# Write the shortest clock-to-output paths into a minimum-delay model
+# The writer gives each output one clock-to-output arc, from its longest path, so an output with a
+# short path too reads hold slack that it doesn't have (s_axis_tready by 1.136 ns at the slow corner
+# on the third whole run's database). A timer takes one arc of each kind from a model, so the
+# shortest paths go into a second model of the same corner, read for minimum delays (OpenSTA:
+# read_liberty -min). Each arc's table is timed again here at every load of its index, without
+# derate, as the writer times it: the longest arrivals must reproduce the written table within
+# 0.010 ns, the tolerance of the model comparison, and the shortest ones replace it in the second
+# model. Setup and hold constraints at the inputs are the writer's in both.
+proc table_values {group table} {
+    set pattern [format {%s\(\w+\) \{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\);} $table]
+    if {![regexp $pattern $group -> index values]} {
+        views_fail "no $table table in a clock-to-output arc"
+    }
+    return [list [split [string map {" " ""} $index] ,] [split [string map {" " ""} $values] ,]]
 }
-if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
-    views_fail "the model has no nominal voltage"
+proc port_arrival {port delay edge} {
+    set path [lindex [find_timing_paths -path_delay $delay -${edge}_to $port] 0]
+    if {$path eq ""} {
+        views_fail "no $delay path to [get_full_name $port] for its clock-to-output arc"
+    }
+    return [get_property [lindex [get_property $path points] end] arrival]
 }
-set voltage_maps ""
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    switch [$bterm getSigType] {
-        POWER {
-            set type primary_power
-            set level $voltage
-        }
-        GROUND {
-            set type primary_ground
-            set level 0.0
-        }
-        default {
+unset_timing_derate
+set min_text $text
+set min_arcs 0
+set largest_gap 0.0
+set largest_error 0.0
+foreach port [get_ports -filter "direction == output"] {
+    set name [get_full_name $port]
+    set start [string first "pin(\"$name\") \{" $text]
+    if {$start < 0} {
+        continue
+    }
+    set end [string first "\n    pin(" $text [expr {$start + 1}]]
+    if {$end < 0} {
+        set end [string length $text]
+    }
+    set pin_text [string range $text $start $end]
+    foreach group [regexp -all -inline {\n      timing\(\) \{\n.*?\n      \}} $pin_text] {
+        if {![regexp {timing_type : (rising|falling)_edge;} $group]} {
             continue
         }
+        lassign [table_values $group cell_rise] loads rise_max
+        lassign [table_values $group cell_fall] fall_loads fall_max
+        if {$fall_loads ne $loads} {
+            views_fail "$name has rise and fall tables on different loads"
+        }
+        set tables {cell_rise {} rise_transition {} cell_fall {} fall_transition {}}
+        foreach load $loads written_rise $rise_max written_fall $fall_max {
+            set_load $load $port
+            foreach edge {rise fall} written [list $written_rise $written_fall] {
+                set longest [port_arrival $port max $edge]
+                set largest_error [expr {max($largest_error, abs($longest - $written))}]
+                if {abs($longest - $written) > 0.010} {
+                    views_fail "$name $edge at $load pF times to $longest ns against the written $written ns"
+                }
+                set shortest [port_arrival $port min $edge]
+                set largest_gap [expr {max($largest_gap, $written - $shortest)}]
+                dict lappend tables cell_$edge [format %.5f $shortest]
+                dict lappend tables ${edge}_transition [format %.5f [get_property $port slew_min_$edge]]
+            }
+        }
+        set_load 0 $port
+        regexp {related_pin : "[^"]+";\s*timing_type : \w+;} $group header
+        regexp {cell_rise\((\w+)\)} $group -> template
+        set index [join [lmap load $loads {format %.5f $load}] ", "]
+        set min_group "\n      timing() \{\n        $header"
+        foreach table {cell_rise rise_transition cell_fall fall_transition} {
+            append min_group "\n        $table\($template\) \{\n          index_1(\"$index\");"
+            append min_group "\n          values(\"[join [dict get $tables $table] ,]\");\n        \}"
+        }
+        append min_group "\n      \}"
+        set position [string first $group $min_text [string first "pin(\"$name\") \{" $min_text]]
+        set min_text "[string range $min_text 0 [expr {$position - 1}]]$min_group[string range $min_text [expr {$position + [string length $group]}] end]"
+        incr min_arcs
     }
-    set pattern "pin\\(\"$name\"\\) \{\[^\}\]*\}"
-    set replacement "pg_pin(\"$name\") \{\n      voltage_name : $name;\n      pg_type : $type;\n    \}"
-    if {![regsub $pattern $text $replacement text]} {
-        views_fail "the model has no pin $name"
-    }
-    append voltage_maps "  voltage_map ($name, $level);\n"
 }
-regsub {(nom_voltage\s*:\s*[0-9.]+;\n)} $text "\\1$voltage_maps" text
-set liberty_file [open $liberty w]
-puts -nonewline $liberty_file $text
-close $liberty_file
+if {$min_arcs == 0} {
+    views_fail "the model has no clock-to-output arc"
+}
+puts [format "views: %d clock-to-output arcs timed again; longest paths within %.4f ns of the written tables, shortest up to %.3f ns under them" \
+    $min_arcs $largest_error $largest_gap]
+
+# Mend the area and supplies of a model
+proc mend_model {text library} {
+    global block outline_area design corner
+    if {![regsub {\n(\s*)area : [0-9.]+ *\n} $text "\n\\1area : [format %.3f $outline_area];\n" text]} {
+        views_fail "the model has no area statement"
+    }
+    if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+        views_fail "the model has no nominal voltage"
+    }
+    if {![regsub "library \\(${design}_$corner\\)" $text "library ($library)" text]} {
+        views_fail "the model has no library ${design}_$corner"
+    }
+    set voltage_maps ""
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        switch [$bterm getSigType] {
+            POWER {
+                set type primary_power
+                set level $voltage
+            }
+            GROUND {
+                set type primary_ground
+                set level 0.0
+            }
+            default {
+                continue
+            }
+        }
+        set pattern "pin\\(\"$name\"\\) \{\[^\}\]*\}"
+        set replacement "pg_pin(\"$name\") \{\n      voltage_name : $name;\n      pg_type : $type;\n    \}"
+        if {![regsub $pattern $text $replacement text]} {
+            views_fail "the model has no pin $name"
+        }
+        append voltage_maps "  voltage_map ($name, $level);\n"
+    }
+    regsub {(nom_voltage\s*:\s*[0-9.]+;\n)} $text "\\1$voltage_maps" text
+    return $text
+}
+set min_liberty $views_dir/${design}_${corner}_min.lib
+foreach {file model_text library} [list $liberty $text ${design}_$corner $min_liberty $min_text ${design}_${corner}_min] {
+    set liberty_file [open $file w]
+    puts -nonewline $liberty_file [mend_model $model_text $library]
+    close $liberty_file
+    puts "views: wrote $file, area [format %.0f $outline_area] um2"
+}
 file delete $liberty.raw
-puts "views: wrote $liberty, area [format %.0f $outline_area] um2"
 
