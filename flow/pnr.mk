@@ -26,7 +26,9 @@ ECO_ODB := $(PNR_BUILD)/eco/zabrze_scd.odb
 ECO_SPEF := $(PNR_BUILD)/eco/zabrze_scd_slow.spef
 ECO2_ODB := $(PNR_BUILD)/eco2/zabrze_scd.odb
 ECO2_SPEF := $(PNR_BUILD)/eco2/zabrze_scd_slow.spef
-ECO2_SHIFT_TIMING := $(PNR_BUILD)/eco2/shift_timing.txt
+PINS_ODB := $(PNR_BUILD)/pins/zabrze_scd.odb
+PINS_SPEF := $(PNR_BUILD)/pins/zabrze_scd_slow.spef
+PINS_SHIFT_TIMING := $(PNR_BUILD)/pins/shift_timing.txt
 SHIFT_SDC := constraints/zabrze_scd_shift.sdc
 FINAL_ODB := $(PNR_BUILD)/final/zabrze_scd.odb
 FINAL_GDS := $(PNR_BUILD)/final/zabrze_scd.gds
@@ -76,7 +78,7 @@ hold_shift: $(HOLD_SHIFT_ODB)
 
 route: $(ROUTED_ODB) $(ROUTED_SPEF)
 
-eco: $(ECO2_ODB) $(ECO2_SPEF) $(ECO2_SHIFT_TIMING)
+eco: $(PINS_ODB) $(PINS_SPEF) $(PINS_SHIFT_TIMING)
 
 final: $(FINAL_ODB) $(FINAL_GDS)
 
@@ -165,13 +167,26 @@ $(PNR_BUILD)/eco2/extract.sha256: $(ECO2_ODB) flow/extract.tcl $(PNR_COMMON) FOR
 $(ECO2_SPEF): $(PNR_BUILD)/eco2/extract.sha256
 	$(call run_stage,eco2,extract,EXTRACT_STAGE=eco2,extract)
 
+# Buffers at the block buffer SRAM pins, on the second pass's extraction
+$(PNR_BUILD)/pins/inputs.sha256: $(ECO2_ODB) $(ECO2_SPEF) flow/eco_pins.tcl $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+
+$(PINS_ODB): $(PNR_BUILD)/pins/inputs.sha256
+	$(call run_stage,pins,eco_pins,ECO_INPUT=eco2 ECO_STAGE=pins)
+
+$(PNR_BUILD)/pins/extract.sha256: $(PINS_ODB) flow/extract.tcl $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+
+$(PINS_SPEF): $(PNR_BUILD)/pins/extract.sha256
+	$(call run_stage,pins,extract,EXTRACT_STAGE=pins,extract)
+
 # Shift-mode timing after the ECO
-$(ECO2_SHIFT_TIMING): $(ECO2_SPEF) flow/mode_timing.tcl $(SHIFT_SDC)
-	$(call run_stage,eco2,mode_timing,PNR_SDC=$(SHIFT_SDC) REPORT_STAGE=eco2 REPORT_MODE=shift,shift_timing)
+$(PINS_SHIFT_TIMING): $(PINS_SPEF) flow/mode_timing.tcl $(SHIFT_SDC)
+	$(call run_stage,pins,mode_timing,PNR_SDC=$(SHIFT_SDC) REPORT_STAGE=pins REPORT_MODE=shift,shift_timing)
 
 # Final database, netlist, DEF and GDS
 # The technology file names its LEFs relative to the DEF, so it is written beside the DEF.
-$(PNR_BUILD)/final/inputs.sha256: $(ECO2_ODB) $(ECO2_SPEF) $(ECO2_SHIFT_TIMING) flow/finish.tcl $(PNR_COMMON) $(GDS_CELLS) FORCE
+$(PNR_BUILD)/final/inputs.sha256: $(PINS_ODB) $(PINS_SPEF) $(PINS_SHIFT_TIMING) flow/finish.tcl $(PNR_COMMON) $(GDS_CELLS) FORCE
 	$(stamp_inputs)
 
 $(FINAL_ODB): $(PNR_BUILD)/final/inputs.sha256

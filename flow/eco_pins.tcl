@@ -1,0 +1,196 @@
+# SRAM pin ECO on the routed database
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_physical_libraries
+set ::clock_tree_built 1
+set input $::env(ECO_INPUT)
+set stage $::env(ECO_STAGE)
+load_stage $input
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stage_dir $flow_build/$stage
+file mkdir $stage_dir
+read_corner_parasitics $input
+report_stage_timing $stage before
+
+# Find the block buffer SRAM pins near their limits
+# The block buffer channels open east only, so a net into a pin there is routed out through the
+# mouth and back, up to five times its placement estimate, and repair on estimates judges it short.
+# A pin is taken at two thirds of its slow-corner limit (0.595 ns, 64 fF), which leaves room for the
+# typical and fast limits (80% and 64% of it) and for the reroute.
+set slew_threshold 0.40
+set load_threshold 0.045e-12
+set slow_scene [sta::cmd_scene]
+set input_nets [dict create]
+set output_pins {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock] || ![string match u_block_buffer/* [$macro getName]]} {
+        continue
+    }
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set pin_name [[$iterm getMTerm] getName]
+        set pin [get_pins [$macro getName]/$pin_name]
+        if {[$iterm getIoType] eq "INPUT" && [regexp {^A_(ADDR|DIN)\[|^A_(MEN|WEN|REN)$} $pin_name]} {
+            if {[get_property $pin slew_max] > $slew_threshold} {
+                dict set input_nets [$net getName] 1
+            }
+        } elseif {[$iterm getIoType] eq "OUTPUT" && [string match {A_DOUT\[*} $pin_name]} {
+            if {[[get_nets -of_objects $pin] capacitance $slow_scene max] > $load_threshold} {
+                lappend output_pins $iterm
+            }
+        }
+    }
+}
+puts "$stage: [dict size $input_nets] SRAM input nets and [llength $output_pins] data outputs over two thirds of their limits"
+
+# Find the channel of each macro
+# Each pair faces one channel, the upper macro with its pins south and the lower one north.
+set channels {}
+foreach {upper_pattern lower_pattern} {*u_bb_e0* *u_bb_e1* *u_bb_o0* *u_bb_o1*} {
+    set upper [find_macro $upper_pattern]
+    set lower [find_macro $lower_pattern]
+    set y0 [[$lower getBBox] yMax]
+    set y1 [[$upper getBBox] yMin]
+    dict set channels [$upper getName] [list $y0 $y1 -1]
+    dict set channels [$lower getName] [list $y0 $y1 1]
+}
+
+# Add a buffer at a point
+proc add_buffer {name x y} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Buffer the pins inside their channels
+# Each input net gets one buffer per channel beside its pins there, and each data output one beside
+# the pin, so that the long route ends on a standard cell input.
+remove_fillers
+set_routing_capacity
+global_route -start_incremental
+set count 0
+set touched [dict create]
+set output_offset [expr {12.0 * $dbu}]
+foreach iterm $output_pins {
+    set macro [$iterm getInst]
+    lassign [dict get $channels [$macro getName]] y0 y1 side
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set net [$iterm getNet]
+    set buffer [add_buffer sram_pin_buffer_$count $pin_x [expr {$pin_y + $side * $output_offset}]]
+    set pin_net [odb::dbNet_create $block sram_pin_net_$count]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm X] connect $net
+    dict set touched [$net getName] 1
+    incr count
+}
+dict for {net_name found} $input_nets {
+    set net [$block findNet $net_name]
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+        set macro [$iterm getInst]
+        if {[dict exists $channels [$macro getName]] && [$iterm getIoType] eq "INPUT"} {
+            dict lappend groups [lrange [dict get $channels [$macro getName]] 0 1] $iterm
+        }
+    }
+    dict for {channel iterms} $groups {
+        lassign $channel y0 y1
+        set sum_x 0.0
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set sum_x [expr {$sum_x + $pin_x}]
+        }
+        set buffer [add_buffer sram_pin_buffer_$count [expr {$sum_x / [llength $iterms]}] [expr {($y0 + $y1) / 2}]]
+        set pin_net [odb::dbNet_create $block sram_pin_net_$count]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $pin_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $pin_net
+        incr count
+    }
+    dict set touched $net_name 1
+}
+puts "$stage: $count buffers added in the channels"
+if {$count == 0} {
+    stage_fail "no SRAM pin was found near its limit"
+}
+
+# Legalize the new buffers only
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match sram_pin_buffer_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement {200 100}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+tee -variable placement_log {check_placement -verbose}
+if {[regexp {ERROR|violation} $placement_log]} {
+    stage_fail "detailed placement left illegal cells"
+}
+
+# Take the wires off the changed nets
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "$stage: [dict size $touched] nets touched, $rerouted of them rerouted"
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_incremental.rpt
+
+# Fill and route the changed nets
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_supplies
+set detail_args [list -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log -drc_report_iter_step 1 \
+    -droute_end_iter 64 -verbose 1]
+detailed_route {*}$detail_args
+
+# Repair the antennas that rerouting left
+set antenna_rounds 0
+while {[check_antennas -report_file $stage_dir/antenna.rpt] > 0 && $antenna_rounds < 3} {
+    incr antenna_rounds
+    puts "$stage: antenna round $antenna_rounds"
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route {*}$detail_args
+}
+
+# Count what is left
+set violations 0
+if {[file exists $stage_dir/drc.rpt]} {
+    set drc [open $stage_dir/drc.rpt r]
+    while {[gets $drc line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr violations
+        }
+    }
+    close $drc
+}
+set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+puts "$stage: $violations detailed routing violations, $antennas nets with antenna violations"
+report_utilization $stage
+
+write_stage $stage
+if {$violations > 0 || $antennas > 0} {
+    stage_fail "the $stage pass left $violations routing violations and $antennas antenna nets"
+}
