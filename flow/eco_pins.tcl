@@ -48,6 +48,36 @@ foreach macro [$block getInsts] {
 }
 puts "$stage: [dict size $input_nets] SRAM input nets and [llength $output_pins] data outputs over two thirds of their limits"
 
+# Find the other nets over their limits
+# Their drivers sit far from their loads, and the repair passes judged them on estimates.
+tee -variable electrical_log {report_check_types -max_slew -max_capacitance -violators}
+set driver_nets [dict create]
+foreach line [split $electrical_log "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set split [string last / $pin_name]
+    set instance [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$split - 1}]]]
+    set pin [get_pins -quiet $instance/[string range $pin_name [expr {$split + 1}] end]]
+    if {$pin eq ""} {
+        stage_fail "the electrical report names $pin_name, which is not found"
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $input_nets [$net getName]]} {
+        continue
+    }
+    set sram_output 0
+    foreach iterm $output_pins {
+        if {[$iterm getNet] eq $net} {
+            set sram_output 1
+        }
+    }
+    if {!$sram_output} {
+        dict set driver_nets [$net getName] 1
+    }
+}
+puts "$stage: [dict size $driver_nets] other nets over their slew or capacitance limits"
+
 # Find the channel of each macro
 # Each pair faces one channel, the upper macro with its pins south and the lower one north.
 set channels {}
@@ -61,9 +91,9 @@ foreach {upper_pattern lower_pattern} {*u_bb_e0* *u_bb_e1* *u_bb_o0* *u_bb_o1*} 
 }
 
 # Add a buffer at a point
-proc add_buffer {name x y} {
+proc add_buffer {name x y {cell sg13g2_buf_4}} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    set master [[ord::get_db] findMaster $cell]
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
@@ -122,6 +152,31 @@ dict for {net_name found} $input_nets {
     dict set touched $net_name 1
 }
 puts "$stage: $count buffers added in the channels"
+
+# Buffer the drivers of the other nets
+# A strong buffer beside the driver takes the whole net, and the driver sees only its input.
+dict for {net_name found} $driver_nets {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        stage_fail "$net_name has no driver"
+    }
+    lassign [$driver getAvgXY] found pin_x pin_y
+    set buffer [add_buffer sram_pin_buffer_$count $pin_x $pin_y sg13g2_buf_8]
+    set pin_net [odb::dbNet_create $block sram_pin_net_$count]
+    $driver disconnect
+    $driver connect $pin_net
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm X] connect $net
+    dict set touched $net_name 1
+    incr count
+}
+puts "$stage: $count buffers added"
 if {$count == 0} {
     stage_fail "no SRAM pin was found near its limit"
 }
