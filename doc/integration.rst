@@ -6,29 +6,38 @@ Zabrze-SCD is the cyclostationary carrier classifier of the payload
 processor, built as one hard macro on IHP SG13G2. The chip carries one
 instance. It takes 32-bin frames from the channelizer on ``clk`` at 115 MHz,
 is controlled and read over an AHB-Lite slave on ``hclk`` at 50 MHz, and
-raises one level interrupt. It contains seven SRAM macros and 63,024 placed
-standard cells on an L-shaped outline whose notch at the north-east corner is
-left to the telemetry controller. The block is hardened with ``LANES = 8``,
-and that is the only setting handed over.
+raises one level interrupt. It contains seven SRAM macros and 66,128 placed
+standard cells (run record "Fourth sign-off run") on an L-shaped outline
+whose notch at the north-east corner is left to the telemetry controller. The
+block is hardened with ``LANES = 8``, and that is the only setting handed
+over.
 
 The behaviour at the ports and registers is specified in the Zabrze-SCD
 interface document, and the design, floorplan and clocking in the Zabrze-SCD
 specification. The bit-exact reference model is ``model/scd_model_pkg.sv``.
 
-The figures in these notes come from one ``make signoff`` on a clean checkout
-of commit 9e9cbad, run record "Second whole sign-off run", and from the views
-that ``make views`` wrote from its final database, unless another source is
-named. The block is not signed off. That run passed 25 checks, including
-DRC, LVS, routing, antennas, the power grid and the IR drop, and failed
-slack, electrical, clocks and record. The open misses are listed in the
-section Open misses, and the views handed over carry them.
+The figures in these notes come from the run record "Fourth sign-off run"
+and from the views that ``make views`` wrote from that run's final database,
+unless another record is named. That run was a ``make signoff`` at commit
+26b4a3e in a build continued from the third whole sign-off run, a clean
+``make signoff`` of commit 4003310. The stages up to the second ECO pass were
+reused, because their inputs are unchanged by content. The SRAM pin ECO stage,
+which places buffers beside the block buffer SRAM pins inside their channels
+and beside the drivers of four long nets, then the final database and GDS,
+were built in that build by the same scripts.
+
+That run gave SIGNOFF PASS. All 28 checks that apply passed, among them
+slack, electrical, clocks, DRC, LVS, routing, antennas, the power grid and
+the IR drop. The project's own checks (four-state reset run, scan flush and
+profile loop) passed too. A clean checkout of commit 26b4a3e has not yet been
+taken through every stage.
 
 Outline and pins
 ================
 
 The outline is an L, drawn as a rectilinear die. The figures below are those
-of the specification, section Floorplan, and the abstract written in the
-second whole sign-off run reads back the same size and area.
+of the specification, section Floorplan, and the abstract written from the
+database of the fourth sign-off run reads back the same size and area.
 
 ===========================  ===========================================
 Item                         Value
@@ -46,10 +55,10 @@ pins face the fabric on the south. The block draws nothing in the notch on
 any layer.
 
 Every signal pin is a 0.2 um wide, 1.0 um deep shape on the die edge. The
-positions below are pin centres in the abstract written in the second whole
-sign-off run (``build/views/zabrze_scd.lef``). Buses
-run in ascending bit order at the edge's pitch, from west to east on the
-south edge and from south to north on the west edge.
+positions below are pin centres in the abstract ``zabrze_scd.lef`` written
+from the database of the fourth sign-off run. They are the same as in the
+earlier runs. Buses run in ascending bit order at the edge's pitch, from west
+to east on the south edge and from south to north on the west edge.
 
 ======================  ======  =========  ===================================
 Pins                    Edge    Layer      Centre (um)
@@ -86,16 +95,16 @@ edge, the east edge and both notch edges carry no pin.
 The block routes its own signals on Metal1 to TopMetal1, and the abstract
 obstructs those layers over the whole L except for the pin shapes. TopMetal2
 is free over the whole block, so chip signals and the chip grid may cross the
-block on TopMetal2 only. The second whole sign-off run found no wire of the
-block on TopMetal2.
+block on TopMetal2 only. The fourth sign-off run found no wire of the block on
+TopMetal2.
 
 Power
 =====
 
 The block has one voltage domain with the nets ``VDD`` and ``VSS``. The SRAM
 supplies (``VDD!``, ``VDDARRAY!``, ``VSS!``) are tied to them inside. The
-supply pins are the block's TopMetal1 straps, 24 of each net, as the
-abstract of the second whole sign-off run gives them.
+supply pins are the block's TopMetal1 straps, 24 of each net, as the abstract
+written from the database of the fourth sign-off run gives them.
 
 ====================  ========================================================
 Item                  Value
@@ -129,17 +138,17 @@ split as follows (percentages of 1.2 V):
 =============================================  ==============  ============================
 Part                                           Share           Figure
 =============================================  ==============  ============================
-Block, from its TopMetal1 pins to its cells    0.2% (2.4 mV)   0.16% (1.89 mV) on ``VDD``,
-                                                               0.13% (1.58 mV) on ``VSS``
+Block, from its TopMetal1 pins to its cells    0.2% (2.4 mV)   0.16% (1.91 mV) on ``VDD``,
+                                                               0.13% (1.62 mV) on ``VSS``
 Chip, from its supply to the block's pins      2.8% (33.6 mV)  your own figure
 =============================================  ==============  ============================
 
-The block's figures come from the sign-off IR check of the second whole
-sign-off run. It drew the 112.3 mW of the sustained workload at 1.2 V and
-held every TopMetal1 pin shape at the ideal supply over its whole length. The
-block's share adds to that figure the drop along a TopMetal1 strap between
-two chip vias, under 0.5 mV when the strap is fed every 200 um (hand
-estimate in the specification, section IR drop).
+The block's figures come from the sign-off IR check of the fourth sign-off
+run. It drew the 114.1 mW of the sustained workload at 1.2 V and held every
+TopMetal1 pin shape at the ideal supply over its whole length. The block's
+share adds to that figure the drop along a TopMetal1 strap between two chip
+vias, under 0.5 mV when the strap is fed every 200 um (hand estimate in the
+specification, section IR drop).
 
 The chip grid on TopMetal2 must therefore cross the block with straps of each
 net at 200 um or closer, with vias to every TopMetal1 strap of the same net
@@ -149,25 +158,26 @@ in the same hand estimate.
 Power consumption
 -----------------
 
-The power of the sustained workload was computed at the typical corner
+Sign-off computed the power of the sustained workload at the typical corner
 (1.20 V, 25 C) in functional mode, with the activity of the testbench's
-``workload`` run from 13,095 ns to 59,375 ns (second whole sign-off run). The
-activity comes from a simulation without cell delays, so glitch power is left
-out. The macro power rests on the kit's SRAM Liberty views and is an
-estimate.
+``workload`` run from 13,095 ns to 59,375 ns (run record "Fourth sign-off
+run"). The activity comes from a simulation without cell delays, so glitch
+power is left out. The figures hold for the typical corner only. The macro
+power rests on the kit's SRAM Liberty views and is an estimate, and so is the
+total.
 
 =====================  ========
 Group                  mW
 =====================  ========
-Clock network          26.9
-Registers              33.2
-Combinational logic    22.8
+Clock network          27.0
+Registers              32.8
+Combinational logic    24.9
 SRAM macros            29.4
-Total                  112.3
+Total                  114.1
 =====================  ========
 
-By kind, the total is 83.3 mW internal, 29.0 mW switching and 0.013 mW
-leakage power. At 1.2 V it draws about 94 mA from each rail.
+By kind, the total is 84.8 mW internal, 29.2 mW switching and 0.014 mW
+leakage power. At 1.2 V it draws about 95 mA from each rail.
 
 Clocks and resets
 =================
@@ -191,15 +201,15 @@ In scan shift both clock ports must come from one 25 MHz source, in phase
 
 The port budgets count from the mean clock arrival at the block's registers,
 so your clock tree must see the block's insertion delay. The mean arrivals
-below were measured in the second whole sign-off run, and the pin
-capacitances are those of its timing models.
+below were measured by sign-off in the fourth sign-off run, and the pin
+capacitances are those of the timing models written from its database.
 
-=========  ===================  ===================  ====================
+=========  ===================  ===================  ========================
 Clock      Mean arrival, slow   Mean arrival, fast   Pin capacitance
-=========  ===================  ===================  ====================
-``clk``    1.991 ns             0.898 ns             242 fF slow, 202 fF fast
-``hclk``   0.493 ns             0.217 ns             88 fF slow, 75 fF fast
-=========  ===================  ===================  ====================
+=========  ===================  ===================  ========================
+``clk``    1.955 ns             0.884 ns             209 fF slow, 176 fF fast
+``hclk``   0.493 ns             0.218 ns             88 fF slow, 75 fF fast
+=========  ===================  ===================  ========================
 
 Clock crossing
 --------------
@@ -210,7 +220,8 @@ stage of a synchronizer (``scd_sync``) or in a register whose data is held
 until a synchronized request or acknowledge selects it. The constraints bound
 each direction to 8.695 ns without clock latency and do not check hold. The
 crossings are listed in the specification, section Crossings. The sign-off
-crossing check found 61 crossing paths and passed.
+crossing check of the fourth sign-off run found 61 crossing paths and
+passed.
 
 Reset of one domain
 -------------------
@@ -224,8 +235,8 @@ accepted start. The plane and profile macros keep their contents.
 ``s_axis_tready`` stays low until the third ``clk`` edge after ``rst_n``
 rises. The fabric sees the reset through a sticky flag and shows it as
 STATUS.CORE_RESET. If an integration was running, the fabric sets ABORTED and
-raises ``irq``. While CORE_RESET reads 1, a START, a STOP or any core register access
-ends with ERROR, and LENGTH and STATUS answer normally.
+raises ``irq``. While CORE_RESET reads 1, a START, a STOP or any core
+register access ends with ERROR, and LENGTH and STATUS answer normally.
 
 ``hresetn`` alone clears the fabric registers, the handshake request and
 ``irq``. The core ends a running integration without DONE, as after STOP, and
@@ -328,18 +339,24 @@ and nets. The budgets of the stream and the AHB-Lite ports bind in functional
 operation. In shift the tester holds those ports, and the same numbers are
 applied.
 
-In the second whole sign-off run the only timing misses were two hold
-endpoints inside the block (section Open misses), so every port budget above
-was met in both modes at the slow, typical and fast corners. The tightest
-port results were:
+In the fourth sign-off run every setup, hold, recovery and removal check
+passed in both modes at the slow, typical and fast corners, so every port
+budget above was met. The tightest port results were:
 
-================================  =========================  ===========
-Check                             Port, corner               Slack
-================================  =========================  ===========
-Output setup                      ``s_axis_tready``, slow    +1.573 ns
-Output hold                       ``hrdata[13]``, fast       +0.152 ns
-Removal of ``hresetn``            fast                       +0.137 ns
-================================  =========================  ===========
+==============================  =================================  =======================
+Check                           Port, corner and mode              Result
+==============================  =================================  =======================
+Output setup                    ``s_axis_tready``, slow, func      +1.509 ns
+Output hold                     ``hrdata[31]``, fast, both modes   +0.219 ns
+Removal of ``hresetn``          fast, both modes                   +0.141 ns
+Port-register skew, ``clk``     slow, func                         0.411 ns (limit 0.5 ns)
+Port-register skew, ``hclk``    slow, func                         0.012 ns (limit 0.6 ns)
+==============================  =================================  =======================
+
+The skew limit counts every scan flop as a port register of ``clk`` in
+functional mode, 5,180 registers in all, because ``scan_en`` reaches each of
+them. In shift mode, where ``scan_en`` is held, the 94 port registers on
+``clk`` lie within 0.390 ns of the mean arrival at the slow corner.
 
 Interrupt
 =========
@@ -363,7 +380,7 @@ Every flop is a scan flop. The block has eight chains, from ``scan_in[i]`` to
 on the ``hclk`` flops of the AHB slave and passes to ``clk`` behind one
 lockup latch (``scan_lockup_0``, ``sg13g2_dllrq_1``), which is transparent
 while ``hclk`` is low. This is why both clocks must come from the same source
-while shifting. In the second whole sign-off run the scan flush on the final
+while shifting. In the fourth sign-off run the scan flush on the final
 database traced every chain and shifted 2,044 bits through each without
 error:
 
@@ -376,10 +393,9 @@ Total    5,279       1
 =======  ==========  ===============
 
 The flush simulation has no delays, so shift timing rests on the shift mode
-of sign-off. In the second whole sign-off run that mode showed +1.923 ns of
-setup at the slow corner and -0.014 ns of hold at the fast corner, on the
-same two plane endpoints as in functional mode. No capture mode is
-constrained, and no test patterns have been generated.
+of sign-off. In the fourth sign-off run that mode showed +2.011 ns of setup
+at the slow corner and +0.025 ns of hold at the fast corner. No capture mode
+is constrained, and no test patterns have been generated.
 
 SRAM BIST
 =========
@@ -400,7 +416,9 @@ first if it is out of date. You can name another database with ``DB=`` and
 another folder with ``VIEWS_BUILD=``. Each view is rebuilt when its database,
 script or constraints change, and a missing input stops the build. No view is
 committed. Whenever the database is built again, the views must be built
-again from it.
+again from it. The views described here were built from the final database of
+the fourth sign-off run, outside ``make signoff`` (run record "Hand-off
+views", section Minimum-delay models).
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +446,7 @@ again from it.
    * - Netlist
      - ``zabrze_scd.v``
      - none
-     - Verilog without supply connections, 63,031 instances (the cells and
+     - Verilog without supply connections, 66,135 instances (the cells and
        the seven SRAMs). Fill and tap cells are left out, and antenna diodes
        stay.
    * - Netlist with supplies
@@ -444,12 +462,18 @@ again from it.
      - Extracted once with the platform's OpenRCX rules and the via
        resistances of the technology LEF, capacitance scaled by 1.12 (slow)
        or 0.88 (fast), resistance unscaled. Every net with a load is
-       annotated. The 584 drivers without a load (dummy clock loads,
+       annotated. The 588 drivers without a load (dummy clock loads,
        unused SRAM outputs, ``htrans[0]``) are left out.
    * - Timing models
      - ``zabrze_scd_slow.lib``, ``zabrze_scd_fast.lib``
      - slow, fast
-     - Functional mode only, one corner each (section Timing models).
+     - Functional mode only, one corner each, longest clock-to-output paths
+       (section Timing models).
+   * - Minimum-delay models
+     - ``zabrze_scd_slow_min.lib``, ``zabrze_scd_fast_min.lib``
+     - slow, fast
+     - The same models with the shortest clock-to-output paths, read for
+       minimum delays only (section Timing models).
    * - Constraints
      - ``zabrze_scd_func.sdc``, ``zabrze_scd_shift.sdc``
      - both
@@ -459,60 +483,78 @@ again from it.
 The slow views use the cell library at 1.08 V and 125 C and the fast views
 the one at 1.32 V and -40 C. The kit's SRAM views have no -40 C corner, so
 the fast views use its SRAM corner at 1.32 V and -55 C. No typical-corner
-SPEF or timing model is written.
+SPEF or timing model is written, so the typical corner, at which the power
+above was computed, has no view. The SRAMs enter every view through the
+kit's own views, whose Liberty models are abstract and whose insides were not
+checked by DRC or LVS, so every figure that passes through a macro is an
+estimate.
 
 ``make views`` checks each view as it writes it. The abstract is read back
-for its size, pins, pin edges and obstruction cover. The models are read for
-their clocks and arcs. Each mode's constraints are read on the netlist with
-each SPEF, and their worst slack must equal that of the flow session. In the
-second whole sign-off run all of these checks passed.
+for its size, pins, pin edges and obstruction cover. Both models of each
+corner are read for their clocks and arcs. Each mode's constraints are read
+on the netlist with each SPEF, and their worst slack must equal that of the
+flow session. On the views of the fourth sign-off run all of these checks
+passed, and so did ``make views-check`` (section Timing models).
 
 Timing models
 -------------
 
-Each model was written from the routed database with its extracted
-parasitics, under the functional constraints with the clock tree propagated,
-at one corner per session. Two corners in one session would give both models
-the slow clock-to-output times. Use the slow model for setup and the fast
-model for hold.
+Each corner session writes two models from the routed database with its
+extracted parasitics, under the functional constraints with the clock tree
+propagated. Two corners in one session would give both corners the slow
+clock-to-output times, so each session loads one corner only.
+
+``zabrze_scd_<corner>.lib`` is the model as the writer gives it. It holds the
+setup and hold constraints of every stream and AHB input and one
+clock-to-output arc per output, taken from its longest path.
+``zabrze_scd_<corner>_min.lib`` is the same model with the clock-to-output
+tables of the shortest paths. Read the model for maximum delays and the
+minimum-delay model of the same corner for minimum delays. In OpenSTA that
+is::
+
+    read_liberty zabrze_scd_slow.lib
+    read_liberty -min zabrze_scd_slow_min.lib
+
+Other timers take the second file through their option for a minimum-delay
+library. Time the chip's slow corner with the slow pair and its fast corner
+with the fast pair. If you read the model alone, your hold checks at the
+block's outputs are optimistic by the difference between the longest and the
+shortest path of an output, which reached 1.489 ns at the slow corner and
+0.527 ns at the fast corner on this run's database.
 
 The arcs count from the clock pins of the block, so they contain the clock
 insertion delay. Each model also states its minimum and maximum clock tree
-path (``clk`` 1.301 to 2.420 ns slow, 0.608 to 1.230 ns fast). The models
-carry no clock uncertainty and no derate, so you must apply your own at the
-chip as you do for your own registers. They hold no power data and no shift
-mode, so time shift from the netlist with the shift constraints. The
-internal paths of the block, which sign-off checked, rest on the kit's SRAM
-Liberty views, and their SRAM figures are estimates.
+path, for a rising edge ``clk`` 1.297 to 2.220 ns slow and 0.606 to
+1.109 ns fast, ``hclk`` 0.395 to 0.419 ns slow and 0.183 to 0.206 ns fast.
+The models carry no clock uncertainty and no derate, so you must apply your
+own at the chip as you do for your own registers. They hold no power data
+and no shift mode, so time shift from the netlist with the shift constraints.
+The internal paths of the block, which sign-off checked, rest on the kit's
+SRAM Liberty views, and their SRAM figures are estimates.
 
-``make views-check`` times the netlist with its SPEF and the model of the same
-corner under the same port constraints, counted from the clock pins, without
-derate and with the clock uncertainty. It compares the slack port by port and
-fails when the model promises more than 10 ps that the netlist does not have.
-Each row below gives the port with the largest difference in the second
-whole sign-off run, in ns.
+``make views-check`` times the netlist with its SPEF and the model pair of
+the same corner under the same port constraints, counted from the clock pins,
+without derate and with the clock uncertainty. It compares the slack port by
+port and fails when the models promise more than 10 ps that the netlist does
+not have. Each row below gives the port with the largest difference on the
+views of the fourth sign-off run, in ns.
 
 ===================  ===================  =======  ======  ====================  =======  ======
 Ports, check         Slow: port           Netlist  Model   Fast: port            Netlist  Model
 ===================  ===================  =======  ======  ====================  =======  ======
-Stream input setup   ``s_axis_tdata[5]``  8.810    8.810   ``s_axis_tdata[10]``  8.850    8.850
-Stream input hold    ``s_axis_tdata[9]``  -1.071   -1.071  ``s_axis_tvalid``     -0.407   -0.407
-Stream output setup  ``s_axis_tready``    3.788    3.788   ``s_axis_tready``     6.563    6.563
-Stream output hold   ``s_axis_tready``    3.119    4.221   ``s_axis_tready``     1.299    1.686
-AHB input setup      ``hresetn``          17.414   17.414  ``hwdata[3]``         18.452   18.452
-AHB input hold       ``hwdata[3]``        0.421    0.421   ``hwdata[20]``        0.171    0.171
-AHB output setup     ``hrdata[1]``        18.407   18.408  ``hrdata[1]``         18.967   18.967
-AHB output hold      ``hrdata[21]``       0.936    0.936   ``hresp``             0.377    0.377
+Stream input setup   ``s_axis_tdata[9]``  9.048    9.048   ``s_axis_tdata[14]``  8.831    8.831
+Stream input hold    ``s_axis_tdata[7]``  -0.973   -0.973  ``s_axis_tvalid``     -0.396   -0.396
+Stream output setup  ``s_axis_tready``    3.744    3.744   ``s_axis_tready``     6.557    6.557
+Stream output hold   ``s_axis_tready``    3.152    3.152   ``s_axis_tready``     1.301    1.301
+AHB input setup      ``hresetn``          17.406   17.406  ``hresetn``           18.668   18.668
+AHB input hold       ``hwdata[18]``       0.645    0.645   ``hwdata[9]``         0.090    0.090
+AHB output setup     ``hrdata[24]``       17.816   17.817  ``hrdata[24]``        18.718   18.719
+AHB output hold      ``hrdata[0]``        1.516    1.516   ``hreadyout``         0.633    0.632
 ===================  ===================  =======  ======  ====================  =======  ======
 
 The negative hold slack of the stream inputs is the clock insertion delay,
 because this check counts from the clock pin. Every port agrees within 1 ps
-except the hold of ``s_axis_tready``, where the model is optimistic by
-1.102 ns at the slow corner and 0.387 ns at the fast corner. The model
-writer keeps one clock-to-output table for each output, from its longest
-path, and ``s_axis_tready`` also has a short one. Time the hold of that port
-from the netlist with its SPEF. ``make views-check`` fails on it at both
-corners.
+at both corners, and ``make views-check`` passed at both.
 
 Constraints and parasitics
 --------------------------
@@ -535,41 +577,21 @@ hold a slash. That suits a reader that takes the names from the netlist view,
 such as OpenSTA. A tool that reads the SPEF against a flat database instead
 must read a copy that declares another divider (``|``).
 
-Open misses
+Not checked
 ===========
 
-These checks failed in the second whole sign-off run. They stay in every view
-written from its database.
+The fourth sign-off run and the views leave these points open, and you may
+need to cover them at the chip:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 40 30
-
-   * - Check
-     - Figure
-     - Where
-   * - Hold, fast corner, func and shift
-     - -0.014 ns, 2 of 16,185 endpoints
-     - ``u_power/p16[24]`` to ``u_plane0`` ``B_DIN[24]``
-   * - Slew
-     - 20 pins over at the slow corner, worst 2.717 ns (limit 2.507 ns),
-       and 7 at the typical and fast corners
-     - ``u_ahb/_1151_/B``
-   * - Capacitance
-     - 16 pins over at the slow corner, worst 343.9 fF (limit 300 fF), 2 at
-       the typical and 1 at the fast corner
-     - ``u_block_buffer/odd_column[98]``
-   * - Fanout
-     - 5 clock leaf buffers at 9 (limit 8)
-     - ``clkbuf_leaf_104_engine_clk``
-   * - Port-register skew, slow corner
-     - 0.530 ns (limit 0.5 ns), 22 of 5,180 registers
-     - Block buffer, odd channel
-   * - Timing model against the netlist
-     - ``s_axis_tready`` hold, 1.102 ns slow, 0.387 ns fast
-     - Section Timing models
-
-The skew limit counts every scan flop as a port register in functional mode,
-because ``scan_en`` reaches each of them. In shift mode, where ``scan_en`` is
-held, the 94 port registers on ``clk`` lie within 0.360 ns of the mean
-arrival at the slow corner.
+- DRC and LVS treated the SRAMs as black boxes, and DRC did not check
+  density.
+- The crossing check searched functional mode with ``scan_en`` at 0. It
+  checks the structure of each crossing and leaves the Gray coding of the
+  done count, pulse widths and the stability of the held words to the
+  testbench. The two ``rst_n`` crossings of the kind "other" were taken on
+  their written reasons.
+- The minimum-delay models replace only the clock-to-output tables. Their
+  setup and hold constraints at the inputs are those that the model writer
+  chose (run record "Hand-off views", section Minimum-delay models).
+- The views were built from the final database outside ``make signoff``,
+  and no chip-level run has used them yet.

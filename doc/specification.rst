@@ -791,6 +791,17 @@ of the plane channel, and partial blockages made the legalizer move cells by
 up to 480 um (run record "Placement and the macro channels"). The logic that
 fills the channels is the logic that uses the macro pins.
 
+A net that leaves a block buffer channel must run out through its mouth or
+cross a macro on Metal5 or TopMetal1, so its routed length can be several
+times its placement estimate, and repair on estimates leaves its SRAM pin
+over the slew or load limit. After the second ECO pass a stage of its own
+therefore buffers, on the extracted design, every block buffer SRAM pin over
+two thirds of its slow-corner limit: one buffer per channel beside an input
+net's pins and one beside each such data output pin. It also buffers the
+driver of any other net over its limit. Buffering every pin at placement
+instead left shorts over ``u_bb_o1`` that the router could not clear (run
+record "Fourth sign-off run").
+
 Corridor and steering strip
 ---------------------------
 

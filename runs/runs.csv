@@ -32,3 +32,7 @@ signoff_second,2026-12-21,9e9cbad,signoff,0.016,0.000,-0.014,0,0,890586,63024,"w
 closing2_eco,2026-12-21,4003310,eco,-0.732,-6.703,0.029,0,0,n/a,n/a,"first ECO pass: 111 cells, 2058 nets rerouted, 41 clock leaves moved; rerouted steering nets left setup open"
 closing2_eco2,2026-12-21,4003310,eco2,0.103,0.000,0.025,0,0,940264,66091,"second ECO pass: 33 cells, 1365 nets rerouted, 23 leaves moved; 21 SRAM pin slew and capacitance misses left"
 signoff_third,2026-12-21,4003310,signoff,0.112,0.000,0.025,0,0,940264,66091,"whole clean make signoff (sign-off step at 7aefea7): 27 checks pass incl. slack and clocks (port skew 0.411); electrical (18 SRAM A_DIN slew, 3 A_DOUT cap) and record (area +5.6%) fail"
+closing3_route,2026-12-21,07e202f,route,n/a,n/a,n/a,0,6,n/a,n/a,"clean make signoff with channel buffers at placement (427 buffers, +379 cells): 64 router iterations left 6 shorts over u_bb_o1 on Metal5 and TopMetal1; stopped in the first antenna round after 2 h 56 min of routing"
+closing4_pins_a,2026-12-22,adc2746,pins,0.104,0.000,0.025,0,0,940743,66124,"SRAM pin ECO on the third run's build: 33 channel buffers; sign-off then failed electrical on 6 slew and 1 capacitance standard-cell pins that the third run already had"
+closing4_pins,2026-12-22,d018f38,pins,0.103,0.000,0.025,0,0,940837,66128,"SRAM pin ECO with far drivers buffered: 37 buffers, 30 nets rerouted; flow extraction lists no pin over a limit"
+signoff_fourth,2026-12-22,26b4a3e,signoff,0.112,0.000,0.025,0,0,940837,66128,"make signoff in the build continued from the third clean run: SIGNOFF PASS, 28 checks pass; own checks pass; not from a clean checkout"

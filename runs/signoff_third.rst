@@ -62,7 +62,9 @@ new extraction, closed it. Sign-off read +0.112 ns and +0.025 ns on the same dat
 Causes of what is left
 ----------------------
 
-*SRAM pins.* Every remaining electrical miss is on a block buffer macro pin. Each write-data bit
+*SRAM pins.* Of the remaining electrical misses, 12 slew and 2 capacitance pins are on block buffer
+macro pins, and 6 slew and 1 capacitance pin on standard cells, which the tool's lines above do not
+show (record "Fourth sign-off run"). Each write-data bit
 drives the ``A_DIN`` pins of two macros that face one channel, and each read bit leaves an
 ``A_DOUT`` pin toward the steering strip through the channel mouth. Their routes run along the
 120 um channels to the east mouths, and each ECO pass reroutes some of them around new buffers.

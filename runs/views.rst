@@ -145,15 +145,10 @@ difference is slack that the model promises and the netlist does not have.
      - 0.404
      - 0.404
 
-Every port agrees within 1 ps except ``s_axis_tready`` hold, where the model is optimistic by
+Every port agreed within 1 ps except ``s_axis_tready`` hold, where the model was optimistic by
 1.087 ns at the slow corner and 0.397 ns at the fast corner (1.214 and 0.440 ns on the clock tree
 database). The writer keeps one clock-to-output table for each output, from its longest path, and
-``s_axis_tready`` also has a short one. This stays a listed miss, and ``make views-check`` fails on
-it at both corners::
-
-    views: slow model is optimistic at 1 port checks, worst first:
-      s_axis_tready      min 1.087 ns
-    views: FAIL slow model timing differs from the netlist
+``s_axis_tready`` also has a short one. The minimum-delay models below close this.
 
 The comparison was run once on a model of the wrong corner, with the fast model put in place of the
 slow one against the slow netlist and SPEF. It failed at 110 port checks::
@@ -166,6 +161,49 @@ slow one against the slow netlist and SPEF. It failed at 110 port checks::
 
 Both models state the area of the L (2,514,987 um2), ``VDD`` and ``VSS`` as ``pg_pin`` groups, and a
 voltage map at 1.08 V or 1.32 V.
+
+Minimum-delay models
+--------------------
+
+A timer takes one arc of each kind from a cell, so a second arc with the shortest paths in the same
+model is not read: with both arcs in ``zabrze_scd_slow.lib`` the slow check still failed by 1.136 ns
+on the third whole run's database. Each corner session therefore writes a second model,
+``zabrze_scd_<corner>_min.lib``, for minimum delays (``read_liberty -min`` in OpenSTA). After the
+writer has run, the session removes the derate, times every clock-to-output table again at each of
+its seven loads, and fails unless the longest arrivals reproduce the written table within 0.010 ns.
+The shortest arrivals and their slews then replace the table in the second model. Setup and hold
+constraints at the inputs are the writer's in both models. The model side of ``views-check`` reads
+the first model for both delays and the second for minimum delays.
+
+On the final database of the fourth sign-off run (commit 26b4a3e, views built with the scripts of
+that commit)::
+
+    views: 44 clock-to-output arcs timed again; longest paths within 0.0060 ns of the written tables, shortest up to 1.489 ns under them
+    views: 44 clock-to-output arcs timed again; longest paths within 0.0016 ns of the written tables, shortest up to 0.527 ns under them
+    views: PASS slow model timing within 0.010 ns of the netlist
+    views: PASS fast model timing within 0.010 ns of the netlist
+
+======================  ====================  ==========  ==========  ====================  ==========  ==========
+Ports, check            slow: port            netlist     model       fast: port            netlist     model
+======================  ====================  ==========  ==========  ====================  ==========  ==========
+Stream input setup      ``s_axis_tdata[9]``   9.048       9.048       ``s_axis_tdata[14]``  8.831       8.831
+Stream input hold       ``s_axis_tdata[7]``   -0.973      -0.973      ``s_axis_tvalid``     -0.396      -0.396
+Stream output setup     ``s_axis_tready``     3.744       3.744       ``s_axis_tready``     6.557       6.557
+Stream output hold      ``s_axis_tready``     3.152       3.152       ``s_axis_tready``     1.301       1.301
+AHB input setup         ``hresetn``           17.406      17.406      ``hresetn``           18.668      18.668
+AHB input hold          ``hwdata[18]``        0.645       0.645       ``hwdata[9]``         0.090       0.090
+AHB output setup        ``hrdata[24]``        17.816      17.817      ``hrdata[24]``        18.718      18.719
+AHB output hold         ``hrdata[0]``         1.516       1.516       ``hreadyout``         0.633       0.632
+======================  ====================  ==========  ==========  ====================  ==========  ==========
+
+Each row gives the port with the largest difference. The check was seen to fail once with the slow
+model copied in place of the slow minimum-delay model::
+
+    views: slow model is optimistic at 1 port checks, worst first:
+      s_axis_tready      min 1.136 ns
+    views: FAIL slow model timing differs from the netlist
+
+On the same database ``make views`` took 4 min 8 s on three threads, including every check.
 
 Abstract and netlists
 ---------------------
@@ -188,7 +226,8 @@ OpenSTA, and the SRAMs connect ``VDD!`` and ``VDDARRAY!`` to ``VDD`` and ``VSS!`
 Not checked
 -----------
 
-- ``make views-check`` fails on ``s_axis_tready`` hold at both corners, as above.
+- The minimum-delay models replace only the clock-to-output tables. Their input constraints are
+  the writer's, taken from the longest and shortest paths as it chose them.
 - The GDS view is a copy of the flow's GDS and is not read again. Sign-off runs DRC and LVS on that
   file.
 - The Liberty pins are no longer matched against the ports here, because the chip's sign-off
@@ -196,5 +235,5 @@ Not checked
 - The netlist with supply connections was only linked. It has not been simulated or compared with
   the layout.
 - No typical-corner SPEF or model is written.
-- The views carry the misses of the database itself (setup, hold, slew and capacitance listed as
-  pending). The closing run will rebuild the database, and the views must then be built again.
+- The views of the fourth sign-off run were built from its final database with the view scripts
+  of commit 26b4a3e, outside ``make signoff``.

@@ -17,29 +17,33 @@ and the hand-off notes [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The design is **not signed off**. The figures come from one `make signoff` on a clean checkout of
-commit 4003310 (run record `runs/signoff_third.rst`, sign-off step at 7aefea7) unless a row names
+The `signoff` command gave **SIGNOFF PASS** on the final database of the fourth sign-off run
+(run record `runs/signoff_fourth.rst`): `make signoff` at commit 26b4a3e in a build continued from
+the third whole run, a clean `make signoff` of commit 4003310, whose stages up to the second ECO
+pass it reused because their inputs are unchanged by content. A clean checkout of 26b4a3e has not
+yet been taken through every stage. The figures below come from the fourth run unless a row names
 another record.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock `clk`, setup at the slow corner | 115 MHz (8.695 ns), 1.08 V, 125 C, 5% OCV, 260 ps | +0.112 ns WNS, met at every corner and in both modes | `runs/signoff_third.rst` |
-| hold | met at every corner and mode | +0.025 ns (fast corner), shift +0.239 ns at slow | `runs/signoff_third.rst` |
-| profile sum loop, one cycle, no exception | at least 0.6 ns placed alone; slack at both corners | alone +0.694 ns; final +0.838 ns setup slow, +0.362 ns hold fast | `runs/profile_alone.rst`, `runs/signoff_third.rst` |
-| sustained block period | 600 cycles or less | 532.2 cycles (`FIGURE block_cycles`) | bench `test=workload`, `runs/signoff_third.rst` |
-| cells | about 32,000 planned, 64,000 limit | 50,291 synthesized without ABC buffers, 66,091 in the final layout | `runs/rtl_check.rst`, `runs/signoff_third.rst` |
+| core clock `clk`, setup at the slow corner | 115 MHz (8.695 ns), 1.08 V, 125 C, 5% OCV, 260 ps | +0.112 ns WNS, met at every corner and in both modes | `runs/signoff_fourth.rst` |
+| hold | met at every corner and mode | +0.025 ns (fast corner), shift +0.239 ns at slow | `runs/signoff_fourth.rst` |
+| profile sum loop, one cycle, no exception | at least 0.6 ns placed alone; slack at both corners | alone +0.694 ns; final +0.838 ns setup slow, +0.362 ns hold fast | `runs/profile_alone.rst`, `runs/signoff_fourth.rst` |
+| sustained block period | 600 cycles or less | 532.2 cycles (`FIGURE block_cycles`) | bench `test=workload`, `runs/signoff_fourth.rst` |
+| cells | about 32,000 planned, 64,000 limit | 50,291 synthesized without ABC buffers, 66,128 in the final layout | `runs/rtl_check.rst`, `runs/signoff_fourth.rst` |
 | outline | L frozen with the RTL, bounding box at most 2,992,650 um² | 1,815.84 x 1,648.08 um (2,992,650 um²), notch 726.24 x 657.72 um | `runs/rtl_freeze.rst` |
-| utilization over the L | 52% at the start | 52.0% at the floorplan, 60.1% final | `runs/signoff_third.rst` |
-| routing | no overflow, clean | 0 global-route overflow, 0 router violations, 0 antenna nets | `runs/signoff_third.rst` |
-| slew, capacitance, fanout | Liberty and SDC limits | 18 slew and 3 capacitance pins over, all on block buffer SRAM pins | `runs/signoff_third.rst` |
-| port-register skew | 0.5 ns with macros | 0.411 ns | `runs/signoff_third.rst` |
-| clock-pin slew, typical | 150 ps | 37 ps | `runs/signoff_third.rst` |
-| static IR drop | under 3% per rail | 0.16% (1.9 mV) | `runs/signoff_third.rst` |
-| power, sustained workload | reported | 114.1 mW | `runs/signoff_third.rst` |
-| scan | eight chains, flushed | 8 chains of 659 or 660 flops (5,279), one lockup latch, flush passes | `runs/scan_flush.rst`, `runs/signoff_third.rst` |
-| RTL against netlist | proved | `rtl` and `equiv` pass | `runs/rtl_check.rst`, `runs/signoff_third.rst` |
-| DRC and LVS | clean, no waiver | pass (SRAM insides as black boxes, density not checked) | `runs/signoff_third.rst` |
-| full sign-off run | SIGNOFF PASS | not signed off: 27 checks pass, electrical fails (in `signoff/pending`), and record failed on area and wire length until `runs/signoff.csv` was written again from this run | `runs/signoff_third.rst` |
+| utilization over the L | 52% at the start | 52.0% at the floorplan, 60.1% final | `runs/signoff_fourth.rst` |
+| routing | no overflow, clean | 0 global-route overflow, 0 router violations, 0 antenna nets | `runs/signoff_fourth.rst` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit at any corner | `runs/signoff_fourth.rst` |
+| port-register skew | 0.5 ns with macros | 0.411 ns | `runs/signoff_fourth.rst` |
+| clock-pin slew, typical | 150 ps | 37 ps | `runs/signoff_fourth.rst` |
+| static IR drop | under 3% per rail | 0.16% (1.9 mV) | `runs/signoff_fourth.rst` |
+| power, sustained workload | reported | 114.1 mW at the typical corner | `runs/signoff_fourth.rst` |
+| scan | eight chains, flushed | 8 chains of 659 or 660 flops (5,279), one lockup latch, flush passes | `runs/scan_flush.rst`, `runs/signoff_fourth.rst` |
+| RTL against netlist | proved | `rtl` and `equiv` pass | `runs/rtl_check.rst`, `runs/signoff_fourth.rst` |
+| DRC and LVS | clean, no waiver | pass (SRAM insides as black boxes, density not checked) | `runs/signoff_fourth.rst` |
+| timing models against the netlist | within 10 ps at every port | within 1 ps at both corners, with the minimum-delay models | `runs/views.rst` |
+| full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; lock passes in the project folder | `runs/signoff_fourth.rst` |
 
 ## Status
 
@@ -47,17 +51,19 @@ Closed: the specification with its bit-exact model, the RTL of every unit at ful
 188ddf3), the testbench (ten runs against the model, all passing, also on the synthesized and final
 netlists, with 29 of 30 mutants caught and the survivor proved unreachable in `runs/mutants.rst`,
 coverage 98.3% of lines and 97.6% of branches), constraints for `func` and `shift`, and the flow to
-GDS on the frozen L outline with two ECO passes on the extracted routed design. Setup, hold, clock
-skew and slew at the clock pins, IR drop, the `rtl` proof, DRC, LVS and every layout check pass.
-The flow's extraction agrees with sign-off's on the worst paths (`runs/signoff_second.rst`).
+GDS on the frozen L outline: two ECO passes on the extracted routed design and an ECO stage that
+buffers the block buffer SRAM pins inside their channels. Every sign-off check passes on the fourth
+run's database, and so do the project's own checks and the comparison of the timing models with
+the netlist. The flow's extraction agrees with sign-off's on the worst paths
+(`runs/signoff_second.rst`). `signoff/pending` is empty.
 
-Open: 21 slew and capacitance misses on the block buffer SRAM pins (`signoff/pending`, cause in
-`runs/signoff_third.rst`), and the `s_axis_tready` hold figure of the timing models (own check
-`views-check`). Release 1.0 is not recorded yet, and the integration notes carry the figures of
-the second run. The shift-mode hold margin of 0.2 ns added 3,444 cells in the third run, and a
-smaller margin is the next change. `LANES` stays at 8 although 4 lanes give a count nearer 32,000
-(43,634 cells), because four lanes need 1,014 issue cycles a block and cannot meet the 600-cycle
-block period.
+Open: a `make signoff` from a clean checkout of the landed commit, which takes about three hours at
+eight threads, has not been run with the SRAM pin stage in place. The SRAM pin stage repeats the
+rerouting and antenna steps of `flow/eco.tcl` and `flow/route.tcl` in its own copy, which is to move
+into one shared script before that clean run. The shift-mode hold stage repairs
+to a 0.2 ns margin and adds 3,444 cells for it (`runs/signoff_third.rst`). `LANES` stays at 8
+although 4 lanes give a count nearer 32,000 (43,634 cells), because four lanes need 1,014 issue
+cycles a block and cannot meet the 600-cycle block period.
 
 ## Tools
 
@@ -96,10 +102,21 @@ typed by hand, and no view is committed.
 | --- | --- | --- | --- |
 | layout | `zabrze_scd.gds` | | nothing; SRAM and standard-cell layouts merged |
 | abstract | `zabrze_scd.lef` | | inside of the block; CLASS BLOCK, the L on `OVERLAP`, obstructions on Metal1 to TopMetal1, supply pins on TopMetal1, nothing on TopMetal2 |
-| timing models | `zabrze_scd_slow.lib`, `zabrze_scd_fast.lib` | slow 1.08 V 125 C, fast 1.32 V -40 C, `func` | derate and uncertainty (the chip applies its own), the shift mode, and a separate minimum clock-to-output table for `s_axis_tready` |
+| timing models | `zabrze_scd_slow.lib`, `zabrze_scd_fast.lib` | slow 1.08 V 125 C, fast 1.32 V -40 C, `func` | derate and uncertainty (the chip applies its own), the shift mode; clock-to-output arcs from the longest paths |
+| minimum-delay models | `zabrze_scd_slow_min.lib`, `zabrze_scd_fast_min.lib` | the same corners, read for minimum delays (`read_liberty -min`) | as above; clock-to-output arcs from the shortest paths |
 | netlists | `zabrze_scd.v`, `zabrze_scd_pg.v` (with supplies) | | fill cells |
 | parasitics | `zabrze_scd_slow.spef`, `zabrze_scd_fast.spef` | slow and fast, capacitance scaled by 1.12 and 0.88 | |
 | constraints | `zabrze_scd_func.sdc`, `zabrze_scd_shift.sdc` | `func`, `shift` | |
 
 The SRAM models are the kit's, abstract inside, with their fast view at -55 C. The integration
 notes give the pins, the supply straps, the IR budget and the port budgets.
+
+## Release 1.0
+
+The candidate for release 1.0 is the final database of the fourth sign-off run (commit 26b4a3e),
+with its views built by `make views` from the same database at the slow (1.08 V, 125 C) and fast
+(1.32 V, -40 C) corners, the minimum-delay models at both, and constraints for `func` and `shift`.
+`signoff run --release` passed on it with 29 checks (`runs/release_1_0.rst`). The tag `v1.0` waits
+for a `make signoff` from a clean checkout that gives the same verdict. Not checked: the SRAM
+insides and density in DRC and LVS, the kit's extra DRC rules, 97 of the 17,947 compare points of
+the `rtl` proof (random cycles only), and any typical-corner view.
