@@ -60,8 +60,8 @@ the netlist. The flow's extraction agrees with sign-off's on the worst paths
 Open: a `make signoff` from a clean checkout of the landed commit, which takes about three hours at
 eight threads, has not been run with the SRAM pin stage in place. The SRAM pin stage repeats the
 rerouting and antenna steps of `flow/eco.tcl` and `flow/route.tcl` in its own copy, which is to move
-into one shared script before that clean run. The shift-mode hold stage repairs
-to a 0.2 ns margin and adds 3,444 cells for it (`runs/signoff_third.rst`). `LANES` stays at 8
+into one shared script before that clean run. The shift-mode hold stage repairs to a 0.2 ns margin
+and adds 3,444 cells for it (`runs/signoff_third.rst`). `LANES` stays at 8
 although 4 lanes give a count nearer 32,000 (43,634 cells), because four lanes need 1,014 issue
 cycles a block and cannot meet the 600-cycle block period.
 
@@ -85,12 +85,12 @@ from committed files.
 | `make place` | floorplan, power grid, scan, placement (`build/flow/place/zabrze_scd.odb`) |
 | `make global_route` | global route of the placed design |
 | `make profile-alone` | the profile unit synthesized and placed alone |
-| `make final` | clock tree, shift-mode hold, route, two ECO passes on the extracted design, fill and GDS (`build/flow/final/`) |
+| `make final` | clock tree, shift-mode hold, route, two ECO passes on the extracted design, the SRAM pin ECO, fill and GDS (`build/flow/final/`) |
 | `make views` | hand-off views from the final database (`build/views/`) |
 | `make own-checks` | scan flush, four-state reset run and profile-loop timing on a database (`DB=`) |
 | `make signoff` | every stage to GDS, the whole `signoff` run, and the project's own checks |
 
-Open items stand in `signoff/pending`: rows keyed `zabrze_scd:CHECK` are sign-off checks, and a row without a colon is an own check of the project.
+Open items stand in `signoff/pending`, which is empty now. A row keyed `zabrze_scd:CHECK` names a sign-off check, and a row without a colon an own check of the project.
 
 ## Hand-off views
 
