@@ -522,3 +522,70 @@ proc read_corner_parasitics {stage} {
         read_spef -corner $corner $spef
     }
 }
+
+# Legalize with the given cells locked, so that only new and resized cells move, then unlock them
+proc legalize_around {locked} {
+    detailed_placement -max_displacement {200 100}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    tee -variable placement_log {check_placement -verbose}
+    if {[regexp {ERROR|violation} $placement_log]} {
+        stage_fail "detailed placement left illegal cells"
+    }
+}
+
+# Take the wires off the named nets, so that the incremental global route routes them again
+proc destroy_net_wires {names} {
+    set block [ord::get_db_block]
+    set destroyed 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
+
+# Fill the rows, route in detail and repair the antennas that routing left
+# The rows are full of fill, so it is taken out while the diodes go in. Plain fill only, because the
+# kit's decap cells break M1.b next to some cells. Returns the detailed routing violations and the
+# nets with antenna violations that are left.
+proc route_detail_and_antennas {stage} {
+    global flow_build
+    set stage_dir $flow_build/$stage
+    set fill {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    filler_placement $fill
+    global_connect
+    check_supplies
+    set detail_args [list -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log \
+        -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1]
+    detailed_route {*}$detail_args
+
+    set antenna_rounds 0
+    while {[check_antennas -report_file $stage_dir/antenna.rpt] > 0 && $antenna_rounds < 3} {
+        incr antenna_rounds
+        puts "$stage: antenna round $antenna_rounds"
+        remove_fillers
+        repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+        filler_placement $fill
+        global_connect
+        detailed_route {*}$detail_args
+    }
+
+    set violations 0
+    if {[file exists $stage_dir/drc.rpt]} {
+        set drc [open $stage_dir/drc.rpt r]
+        while {[gets $drc line] >= 0} {
+            if {[string match "violation type:*" $line]} {
+                incr violations
+            }
+        }
+        close $drc
+    }
+    set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+    puts "$stage: $violations detailed routing violations, $antennas nets with antenna violations"
+    return [list $violations $antennas]
+}

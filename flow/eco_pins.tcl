@@ -189,60 +189,15 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement -max_displacement {200 100}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-tee -variable placement_log {check_placement -verbose}
-if {[regexp {ERROR|violation} $placement_log]} {
-    stage_fail "detailed placement left illegal cells"
-}
+legalize_around $locked
 
 # Take the wires off the changed nets
-set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
+set rerouted [destroy_net_wires [dict keys $touched]]
 puts "$stage: [dict size $touched] nets touched, $rerouted of them rerouted"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_incremental.rpt
 
-# Fill and route the changed nets
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_supplies
-set detail_args [list -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log -drc_report_iter_step 1 \
-    -droute_end_iter 64 -verbose 1]
-detailed_route {*}$detail_args
-
-# Repair the antennas that rerouting left
-set antenna_rounds 0
-while {[check_antennas -report_file $stage_dir/antenna.rpt] > 0 && $antenna_rounds < 3} {
-    incr antenna_rounds
-    puts "$stage: antenna round $antenna_rounds"
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    detailed_route {*}$detail_args
-}
-
-# Count what is left
-set violations 0
-if {[file exists $stage_dir/drc.rpt]} {
-    set drc [open $stage_dir/drc.rpt r]
-    while {[gets $drc line] >= 0} {
-        if {[string match "violation type:*" $line]} {
-            incr violations
-        }
-    }
-    close $drc
-}
-set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
-puts "$stage: $violations detailed routing violations, $antennas nets with antenna violations"
+# Fill, route the changed nets and repair the antennas that rerouting left
+lassign [route_detail_and_antennas $stage] violations antennas
 report_utilization $stage
 
 write_stage $stage

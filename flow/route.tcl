@@ -57,43 +57,8 @@ if {[regexp {ERROR|violation} $placement_log]} {
     stage_fail "antenna repair left illegal cells"
 }
 
-# Fill the rows before detailed routing
-# Plain fill only, because the kit's decap cells break M1.b next to some cells.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_supplies
-
-# Route in detail
-set detail_args [list -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log -drc_report_iter_step 1 \
-    -droute_end_iter 64 -verbose 1]
-detailed_route {*}$detail_args
-
-# Repair the antennas that routing left
-# The rows are full of fill, so it is taken out while the diodes go in.
-set antenna_rounds 0
-while {[check_antennas -report_file $stage_dir/antenna.rpt] > 0 && $antenna_rounds < 3} {
-    incr antenna_rounds
-    puts "route: antenna round $antenna_rounds"
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    detailed_route {*}$detail_args
-}
-
-# Count what is left
-set violations 0
-if {[file exists $stage_dir/drc.rpt]} {
-    set drc [open $stage_dir/drc.rpt r]
-    while {[gets $drc line] >= 0} {
-        if {[string match "violation type:*" $line]} {
-            incr violations
-        }
-    }
-    close $drc
-}
-set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
-puts "route: $violations detailed routing violations, $antennas nets with antenna violations"
+# Fill, route in detail and repair the antennas that routing left
+lassign [route_detail_and_antennas route] violations antennas
 
 write_stage route
 if {$violations > 0 || $antennas > 0} {
