@@ -7,7 +7,7 @@ processor, built as one hard macro on IHP SG13G2. The chip carries one
 instance. It takes 32-bin frames from the channelizer on ``clk`` at 115 MHz,
 is controlled and read over an AHB-Lite slave on ``hclk`` at 50 MHz, and
 raises one level interrupt. It contains seven SRAM macros and 66,128 placed
-standard cells (run record "Fourth sign-off run") on an L-shaped outline
+standard cells (run record "Fifth sign-off run") on an L-shaped outline
 whose notch at the north-east corner is left to the telemetry controller. The
 block is hardened with ``LANES = 8``, and that is the only setting handed
 over.
@@ -16,28 +16,25 @@ The behaviour at the ports and registers is specified in the Zabrze-SCD
 interface document, and the design, floorplan and clocking in the Zabrze-SCD
 specification. The bit-exact reference model is ``model/scd_model_pkg.sv``.
 
-The figures in these notes come from the run record "Fourth sign-off run"
-and from the views that ``make views`` wrote from that run's final database,
-unless another record is named. That run was a ``make signoff`` at commit
-26b4a3e in a build continued from the third whole sign-off run, a clean
-``make signoff`` of commit 4003310. The stages up to the second ECO pass were
-reused, because their inputs are unchanged by content. The SRAM pin ECO stage,
-which places buffers beside the block buffer SRAM pins inside their channels
-and beside the drivers of four long nets, then the final database and GDS,
-were built in that build by the same scripts.
+The figures in these notes come from the run record "Fifth sign-off run" and
+from the views that ``make views`` wrote from that run's final database,
+unless another record is named. That run was one ``make signoff`` from a
+clean checkout of commit 27eb703, from synthesis through the SRAM pin ECO
+stage, the final database and GDS to the whole sign-off run and the project's
+own checks. Its final database is bit for bit the one of the fourth sign-off
+run, which had reused earlier stages.
 
 That run gave SIGNOFF PASS. All 28 checks that apply passed, among them
 slack, electrical, clocks, DRC, LVS, routing, antennas, the power grid and
 the IR drop. The project's own checks (four-state reset run, scan flush and
-profile loop) passed too. A clean checkout of commit 26b4a3e has not yet been
-taken through every stage.
+profile loop) passed too.
 
 Outline and pins
 ================
 
 The outline is an L, drawn as a rectilinear die. The figures below are those
 of the specification, section Floorplan, and the abstract written from the
-database of the fourth sign-off run reads back the same size and area.
+database of the fifth sign-off run reads back the same size and area.
 
 ===========================  ===========================================
 Item                         Value
@@ -56,7 +53,7 @@ any layer.
 
 Every signal pin is a 0.2 um wide, 1.0 um deep shape on the die edge. The
 positions below are pin centres in the abstract ``zabrze_scd.lef`` written
-from the database of the fourth sign-off run. They are the same as in the
+from the database of the fifth sign-off run. They are the same as in the
 earlier runs. Buses run in ascending bit order at the edge's pitch, from west
 to east on the south edge and from south to north on the west edge.
 
@@ -95,7 +92,7 @@ edge, the east edge and both notch edges carry no pin.
 The block routes its own signals on Metal1 to TopMetal1, and the abstract
 obstructs those layers over the whole L except for the pin shapes. TopMetal2
 is free over the whole block, so chip signals and the chip grid may cross the
-block on TopMetal2 only. The fourth sign-off run found no wire of the block on
+block on TopMetal2 only. The fifth sign-off run found no wire of the block on
 TopMetal2.
 
 Power
@@ -104,7 +101,7 @@ Power
 The block has one voltage domain with the nets ``VDD`` and ``VSS``. The SRAM
 supplies (``VDD!``, ``VDDARRAY!``, ``VSS!``) are tied to them inside. The
 supply pins are the block's TopMetal1 straps, 24 of each net, as the abstract
-written from the database of the fourth sign-off run gives them.
+written from the database of the fifth sign-off run gives them.
 
 ====================  ========================================================
 Item                  Value
@@ -143,7 +140,7 @@ Block, from its TopMetal1 pins to its cells    0.2% (2.4 mV)   0.16% (1.91 mV) o
 Chip, from its supply to the block's pins      2.8% (33.6 mV)  your own figure
 =============================================  ==============  ============================
 
-The block's figures come from the sign-off IR check of the fourth sign-off
+The block's figures come from the sign-off IR check of the fifth sign-off
 run. It drew the 114.1 mW of the sustained workload at 1.2 V and held every
 TopMetal1 pin shape at the ideal supply over its whole length. The block's
 share adds to that figure the drop along a TopMetal1 strap between two chip
@@ -160,7 +157,7 @@ Power consumption
 
 Sign-off computed the power of the sustained workload at the typical corner
 (1.20 V, 25 C) in functional mode, with the activity of the testbench's
-``workload`` run from 13,095 ns to 59,375 ns (run record "Fourth sign-off
+``workload`` run from 13,095 ns to 59,375 ns (run record "Fifth sign-off
 run"). The activity comes from a simulation without cell delays, so glitch
 power is left out. The figures hold for the typical corner only. The macro
 power rests on the kit's SRAM Liberty views and is an estimate, and so is the
@@ -201,7 +198,7 @@ In scan shift both clock ports must come from one 25 MHz source, in phase
 
 The port budgets count from the mean clock arrival at the block's registers,
 so your clock tree must see the block's insertion delay. The mean arrivals
-below were measured by sign-off in the fourth sign-off run, and the pin
+below were measured by sign-off in the fifth sign-off run, and the pin
 capacitances are those of the timing models written from its database.
 
 =========  ===================  ===================  ========================
@@ -220,7 +217,7 @@ stage of a synchronizer (``scd_sync``) or in a register whose data is held
 until a synchronized request or acknowledge selects it. The constraints bound
 each direction to 8.695 ns without clock latency and do not check hold. The
 crossings are listed in the specification, section Crossings. The sign-off
-crossing check of the fourth sign-off run found 61 crossing paths and
+crossing check of the fifth sign-off run found 61 crossing paths and
 passed.
 
 Reset of one domain
@@ -339,7 +336,7 @@ and nets. The budgets of the stream and the AHB-Lite ports bind in functional
 operation. In shift the tester holds those ports, and the same numbers are
 applied.
 
-In the fourth sign-off run every setup, hold, recovery and removal check
+In the fifth sign-off run every setup, hold, recovery and removal check
 passed in both modes at the slow, typical and fast corners, so every port
 budget above was met. The tightest port results were:
 
@@ -380,7 +377,7 @@ Every flop is a scan flop. The block has eight chains, from ``scan_in[i]`` to
 on the ``hclk`` flops of the AHB slave and passes to ``clk`` behind one
 lockup latch (``scan_lockup_0``, ``sg13g2_dllrq_1``), which is transparent
 while ``hclk`` is low. This is why both clocks must come from the same source
-while shifting. In the fourth sign-off run the scan flush on the final
+while shifting. In the fifth sign-off run the scan flush on the final
 database traced every chain and shifted 2,044 bits through each without
 error:
 
@@ -393,7 +390,7 @@ Total    5,279       1
 =======  ==========  ===============
 
 The flush simulation has no delays, so shift timing rests on the shift mode
-of sign-off. In the fourth sign-off run that mode showed +2.011 ns of setup
+of sign-off. In the fifth sign-off run that mode showed +2.011 ns of setup
 at the slow corner and +0.025 ns of hold at the fast corner. No capture mode
 is constrained, and no test patterns have been generated.
 
@@ -417,8 +414,8 @@ another folder with ``VIEWS_BUILD=``. Each view is rebuilt when its database,
 script or constraints change, and a missing input stops the build. No view is
 committed. Whenever the database is built again, the views must be built
 again from it. The views described here were built from the final database of
-the fourth sign-off run, outside ``make signoff`` (run record "Hand-off
-views", section Minimum-delay models).
+the fifth sign-off run, outside ``make signoff`` (run record "Hand-off
+views", section Views of the fifth sign-off run).
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +490,7 @@ estimate.
 for its size, pins, pin edges and obstruction cover. Both models of each
 corner are read for their clocks and arcs. Each mode's constraints are read
 on the netlist with each SPEF, and their worst slack must equal that of the
-flow session. On the views of the fourth sign-off run all of these checks
+flow session. On the views of the fifth sign-off run all of these checks
 passed, and so did ``make views-check`` (section Timing models).
 
 Timing models
@@ -537,7 +534,7 @@ the same corner under the same port constraints, counted from the clock pins,
 without derate and with the clock uncertainty. It compares the slack port by
 port and fails when the models promise more than 10 ps that the netlist does
 not have. Each row below gives the port with the largest difference on the
-views of the fourth sign-off run, in ns.
+views of the fifth sign-off run, in ns.
 
 ===================  ===================  =======  ======  ====================  =======  ======
 Ports, check         Slow: port           Netlist  Model   Fast: port            Netlist  Model
@@ -580,7 +577,7 @@ must read a copy that declares another divider (``|``).
 Not checked
 ===========
 
-The fourth sign-off run and the views leave these points open, and you may
+The fifth sign-off run and the views leave these points open, and you may
 need to cover them at the chip:
 
 - DRC and LVS treated the SRAMs as black boxes, and DRC did not check

@@ -1,26 +1,33 @@
-Release 1.0 candidate
-=====================
+Release 1.0
+===========
 
-The candidate for release 1.0 is the final database of the fourth sign-off run (record "Fourth
-sign-off run"), ``make signoff`` at commit 26b4a3e in a build continued from the third whole run,
-with its views built by ``make views`` from the same database (record "Hand-off views"). The
-release bars were run on that build, with the figures of ``runs/signoff.csv`` as committed in
-e721b0b::
+Release 1.0 is the final database of the fifth sign-off run (record "Fifth sign-off run"), one
+``make signoff`` from a clean checkout of commit 27eb703, with its views built by ``make views`` from
+the same database (record "Hand-off views", section Views of the fifth sign-off run). The tag
+``v1.0`` is on the commit that lands this record. Between 27eb703 and that commit only run records,
+documents and the README changed, so the tag builds the same design.
+
+Release bars
+------------
+
+The release bars were run in that run's checkout on its build, with the figures of
+``runs/signoff.csv`` that the run itself had written (identical to those committed from the fourth
+run)::
 
     signoff run signoff/zabrze_scd.toml --release -j 8 --out build/signoff/release
 
-    PASS  electrical   19 of 19 items passed, 118 s
-    PASS  slack        42 of 42 items passed, 120 s
-    PASS  drc          3 of 3 items passed, 536 s
+    PASS  electrical   19 of 19 items passed, 119 s
+    PASS  slack        42 of 42 items passed, 121 s
+    PASS  drc          3 of 3 items passed, 556 s
     PASS  goals        2 of 2 items passed, 0 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS zabrze_scd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-It took 9 min 15 s. ``lock`` has nothing to compare in a copy outside the project folder, and
-``signoff run --only lock`` passed in the project folder.
+It took 9 min 24 s. ``lock`` has nothing to compare in a copy outside the project folder, and
+``signoff run signoff/zabrze_scd.toml --only lock`` passed in the project folder (2 of 2 items).
 
-The tag ``v1.0`` is not set yet. It goes on the commit whose ``make signoff`` from a clean checkout
-gives the same verdict, because this database reused the stages of an earlier clean run.
+The same bars had passed on the fourth run's database, whose final database is identical (the
+candidate recorded at commit ffda323, 29 checks, 9 min 15 s).
 
 Views
 -----
@@ -39,10 +46,10 @@ View                                       Corner or mode
 Not checked
 -----------
 
-- No clean checkout of the landed commit has been taken through every stage with the SRAM pin
-  ECO stage in place.
 - DRC and LVS treat the SRAMs as black boxes. DRC did not check density, and the kit's extra rules
   were not run, as the tool leaves them out above 10,000 cells.
 - The ``rtl`` proof compares with ``scan_en`` at 0, and 97 of its 17,947 compare points rest on
   20,000 random cycles instead of a proof.
 - No typical-corner view is written. Power is computed at the typical corner only.
+- The flow was taken to GDS at eight threads only.
+- No chip-level run has used the views.

@@ -36,3 +36,5 @@ closing3_route,2026-12-21,07e202f,route,n/a,n/a,n/a,0,6,n/a,n/a,"clean make sign
 closing4_pins_a,2026-12-22,adc2746,pins,0.104,0.000,0.025,0,0,940743,66124,"SRAM pin ECO on the third run's build: 33 channel buffers; sign-off then failed electrical on 6 slew and 1 capacitance standard-cell pins that the third run already had"
 closing4_pins,2026-12-22,d018f38,pins,0.103,0.000,0.025,0,0,940837,66128,"SRAM pin ECO with far drivers buffered: 37 buffers, 30 nets rerouted; flow extraction lists no pin over a limit"
 signoff_fourth,2026-12-22,26b4a3e,signoff,0.112,0.000,0.025,0,0,940837,66128,"make signoff in the build continued from the third clean run: SIGNOFF PASS, 28 checks pass; own checks pass; not from a clean checkout"
+signoff_fifth,2026-12-22,27eb703,signoff,0.112,0.000,0.025,0,0,940837,66128,"make signoff from a clean checkout: SIGNOFF PASS, 28 checks pass; own checks pass; final database identical to the fourth run's; 152 min at 8 threads"
+release_1_0,2026-12-22,27eb703,release,0.112,0.000,0.025,0,0,940837,66128,"signoff run --release on the fifth (clean) run's build: SIGNOFF PASS, 29 checks, record compared; views rebuilt from the same database, views-check passes"

@@ -223,6 +223,27 @@ The netlist is written twice without fill cells, once plain and once with supply
 (``zabrze_scd_pg.v``, written with ``-include_pwr_gnd``). Both hold 62,611 instances and link in
 OpenSTA, and the SRAMs connect ``VDD!`` and ``VDDARRAY!`` to ``VDD`` and ``VSS!`` to ``VSS``.
 
+Views of the fifth sign-off run
+-------------------------------
+
+``make views views-check`` ran in the checkout of the fifth sign-off run (commit 27eb703, record
+"Fifth sign-off run") on its final database, from an empty views folder, in 4 min 31 s::
+
+    views: PASS abstract
+    views: 44 clock-to-output arcs timed again; longest paths within 0.0060 ns of the written tables, shortest up to 1.489 ns under them
+    views: 44 clock-to-output arcs timed again; longest paths within 0.0016 ns of the written tables, shortest up to 0.527 ns under them
+    views: PASS func constraints at the slow corner
+    views: PASS func constraints at the fast corner
+    views: PASS shift constraints at the slow corner
+    views: PASS shift constraints at the fast corner
+    views: PASS slow model timing within 0.010 ns of the netlist
+    views: PASS fast model timing within 0.010 ns of the netlist
+
+The abstract, both netlists, all four models and both constraint files are identical, line by
+line, to those built from the fourth run's database, and the two SPEF files differ only in their
+date line, so the figures in the sections above hold for these views. The GDS is the flow's GDS of
+this run.
+
 Not checked
 -----------
 
@@ -235,5 +256,5 @@ Not checked
 - The netlist with supply connections was only linked. It has not been simulated or compared with
   the layout.
 - No typical-corner SPEF or model is written.
-- The views of the fourth sign-off run were built from its final database with the view scripts
-  of commit 26b4a3e, outside ``make signoff``.
+- The views are built by ``make views`` after ``make signoff``, not inside it. Those of the fifth
+  sign-off run were built with the view scripts of commit 27eb703.

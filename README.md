@@ -17,33 +17,34 @@ and the hand-off notes [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The `signoff` command gave **SIGNOFF PASS** on the final database of the fourth sign-off run
-(run record `runs/signoff_fourth.rst`): `make signoff` at commit 26b4a3e in a build continued from
-the third whole run, a clean `make signoff` of commit 4003310, whose stages up to the second ECO
-pass it reused because their inputs are unchanged by content. A clean checkout of 26b4a3e has not
-yet been taken through every stage. The figures below come from the fourth run unless a row names
+The `signoff` command gave **SIGNOFF PASS** on the final database of the fifth sign-off run (run
+record `runs/signoff_fifth.rst`): one `make signoff` from a clean checkout of commit 27eb703, every
+stage from synthesis to GDS, the whole sign-off run and the project's own checks, in 152 minutes at
+eight threads. Its final database is identical to that of the fourth run (`runs/signoff_fourth.rst`),
+which had reused earlier stages. The figures below come from the fifth run unless a row names
 another record.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock `clk`, setup at the slow corner | 115 MHz (8.695 ns), 1.08 V, 125 C, 5% OCV, 260 ps | +0.112 ns WNS, met at every corner and in both modes | `runs/signoff_fourth.rst` |
-| hold | met at every corner and mode | +0.025 ns (fast corner), shift +0.239 ns at slow | `runs/signoff_fourth.rst` |
-| profile sum loop, one cycle, no exception | at least 0.6 ns placed alone; slack at both corners | alone +0.694 ns; final +0.838 ns setup slow, +0.362 ns hold fast | `runs/profile_alone.rst`, `runs/signoff_fourth.rst` |
-| sustained block period | 600 cycles or less | 532.2 cycles (`FIGURE block_cycles`) | bench `test=workload`, `runs/signoff_fourth.rst` |
-| cells | about 32,000 planned, 64,000 limit | 50,291 synthesized without ABC buffers, 66,128 in the final layout | `runs/rtl_check.rst`, `runs/signoff_fourth.rst` |
+| core clock `clk`, setup at the slow corner | 115 MHz (8.695 ns), 1.08 V, 125 C, 5% OCV, 260 ps | +0.112 ns WNS, met at every corner and in both modes | `runs/signoff_fifth.rst` |
+| hold | met at every corner and mode | +0.025 ns (fast corner), shift +0.239 ns at slow | `runs/signoff_fifth.rst` |
+| profile sum loop, one cycle, no exception | at least 0.6 ns placed alone; slack at both corners | alone +0.694 ns; final +0.838 ns setup slow, +0.362 ns hold fast | `runs/profile_alone.rst`, `runs/signoff_fifth.rst` |
+| sustained block period | 600 cycles or less | 532.2 cycles (`FIGURE block_cycles`) | bench `test=workload`, `runs/signoff_fifth.rst` |
+| cells | about 32,000 planned, 64,000 limit | 50,291 synthesized without ABC buffers, 66,128 in the final layout | `runs/rtl_check.rst`, `runs/signoff_fifth.rst` |
 | outline | L frozen with the RTL, bounding box at most 2,992,650 um² | 1,815.84 x 1,648.08 um (2,992,650 um²), notch 726.24 x 657.72 um | `runs/rtl_freeze.rst` |
-| utilization over the L | 52% at the start | 52.0% at the floorplan, 60.1% final | `runs/signoff_fourth.rst` |
-| routing | no overflow, clean | 0 global-route overflow, 0 router violations, 0 antenna nets | `runs/signoff_fourth.rst` |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit at any corner | `runs/signoff_fourth.rst` |
-| port-register skew | 0.5 ns with macros | 0.411 ns | `runs/signoff_fourth.rst` |
-| clock-pin slew, typical | 150 ps | 37 ps | `runs/signoff_fourth.rst` |
-| static IR drop | under 3% per rail | 0.16% (1.9 mV) | `runs/signoff_fourth.rst` |
-| power, sustained workload | reported | 114.1 mW at the typical corner | `runs/signoff_fourth.rst` |
-| scan | eight chains, flushed | 8 chains of 659 or 660 flops (5,279), one lockup latch, flush passes | `runs/scan_flush.rst`, `runs/signoff_fourth.rst` |
-| RTL against netlist | proved | `rtl` and `equiv` pass | `runs/rtl_check.rst`, `runs/signoff_fourth.rst` |
-| DRC and LVS | clean, no waiver | pass (SRAM insides as black boxes, density not checked) | `runs/signoff_fourth.rst` |
+| utilization over the L | 52% at the start | 52.0% at the floorplan, 60.1% final | `runs/signoff_fifth.rst` |
+| routing | no overflow, clean | 0 global-route overflow, 0 router violations, 0 antenna nets | `runs/signoff_fifth.rst` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit at any corner | `runs/signoff_fifth.rst` |
+| port-register skew | 0.5 ns with macros | 0.411 ns | `runs/signoff_fifth.rst` |
+| clock-pin slew, typical | 150 ps | 37 ps | `runs/signoff_fifth.rst` |
+| static IR drop | under 3% per rail | 0.16% (1.9 mV) | `runs/signoff_fifth.rst` |
+| power, sustained workload | reported | 114.1 mW at the typical corner | `runs/signoff_fifth.rst` |
+| scan | eight chains, flushed | 8 chains of 659 or 660 flops (5,279), one lockup latch, flush passes | `runs/scan_flush.rst`, `runs/signoff_fifth.rst` |
+| RTL against netlist | proved | `rtl` and `equiv` pass | `runs/rtl_check.rst`, `runs/signoff_fifth.rst` |
+| DRC and LVS | clean, no waiver | pass (SRAM insides as black boxes, density not checked) | `runs/signoff_fifth.rst` |
 | timing models against the netlist | within 10 ps at every port | within 1 ps at both corners, with the minimum-delay models | `runs/views.rst` |
-| full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; lock passes in the project folder | `runs/signoff_fourth.rst` |
+| full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; lock passes in the project folder | `runs/signoff_fifth.rst` |
+| release bars | `signoff run --release` passes | SIGNOFF PASS, 29 checks, record compared | `runs/release_1_0.rst` |
 
 ## Status
 
@@ -52,18 +53,16 @@ Closed: the specification with its bit-exact model, the RTL of every unit at ful
 netlists, with 29 of 30 mutants caught and the survivor proved unreachable in `runs/mutants.rst`,
 coverage 98.3% of lines and 97.6% of branches), constraints for `func` and `shift`, and the flow to
 GDS on the frozen L outline: two ECO passes on the extracted routed design and an ECO stage that
-buffers the block buffer SRAM pins inside their channels. Every sign-off check passes on the fourth
-run's database, and so do the project's own checks and the comparison of the timing models with
-the netlist. The flow's extraction agrees with sign-off's on the worst paths
+buffers the block buffer SRAM pins inside their channels. A `make signoff` from a clean checkout of
+27eb703 passes every sign-off check and the project's own checks, and the timing models match the
+netlist (`runs/views.rst`). The flow's extraction agrees with sign-off's on the worst paths
 (`runs/signoff_second.rst`). `signoff/pending` is empty.
 
-Open: a `make signoff` from a clean checkout of the landed commit, which takes about three hours at
-eight threads, has not been run with the SRAM pin stage in place. The SRAM pin stage repeats the
-rerouting and antenna steps of `flow/eco.tcl` and `flow/route.tcl` in its own copy, which is to move
-into one shared script before that clean run. The shift-mode hold stage repairs to a 0.2 ns margin
-and adds 3,444 cells for it (`runs/signoff_third.rst`). `LANES` stays at 8
-although 4 lanes give a count nearer 32,000 (43,634 cells), because four lanes need 1,014 issue
-cycles a block and cannot meet the 600-cycle block period.
+Open: nothing against a target. Known weaknesses: the shift-mode hold stage repairs to a 0.2 ns
+margin and adds 3,444 cells for it (`runs/signoff_third.rst`). `LANES` stays at 8 although 4 lanes
+give a count nearer 32,000 (43,634 cells), because four lanes need 1,014 issue cycles a block and
+cannot meet the 600-cycle block period. The flow was run to GDS at eight threads only; results at
+another thread count were not compared.
 
 ## Tools
 
@@ -113,10 +112,12 @@ notes give the pins, the supply straps, the IR budget and the port budgets.
 
 ## Release 1.0
 
-The candidate for release 1.0 is the final database of the fourth sign-off run (commit 26b4a3e),
-with its views built by `make views` from the same database at the slow (1.08 V, 125 C) and fast
-(1.32 V, -40 C) corners, the minimum-delay models at both, and constraints for `func` and `shift`.
-`signoff run --release` passed on it with 29 checks (`runs/release_1_0.rst`). The tag `v1.0` waits
-for a `make signoff` from a clean checkout that gives the same verdict. Not checked: the SRAM
-insides and density in DRC and LVS, the kit's extra DRC rules, 97 of the 17,947 compare points of
-the `rtl` proof (random cycles only), and any typical-corner view.
+Release 1.0, tag `v1.0`, is the final database of the fifth sign-off run, a `make signoff` from a
+clean checkout of commit 27eb703 (`runs/signoff_fifth.rst`), with its views built by `make views`
+from the same database at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, the
+minimum-delay models at both, and constraints for `func` and `shift` (`runs/views.rst`). The design
+is signed off: `signoff run --release` passed on that build with 29 checks (`runs/release_1_0.rst`).
+The tag sits on the commit that records the release; after 27eb703 only records, documents and
+this README changed. Not checked: the SRAM insides and density in DRC and LVS, the kit's extra DRC
+rules, 97 of the 17,947 compare points of the `rtl` proof (random cycles only), any typical-corner
+view, and any thread count other than eight.
