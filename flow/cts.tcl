@@ -31,9 +31,19 @@ puts "cts: [llength $macro_clocks] macros taken off the clock net"
 
 # Build the trees
 # The IHP fanout limit of 8 binds the clock nets too, so leaf clusters hold 8 sinks at most.
+# A leaf buffer drives eight clock pins at most, so it is a buf_4 and the branches buf_8, and no
+# dummy loads are added. Release 1.0 let the builder choose: it put buf_16 on all 792 leaves and
+# 386 branches and added 361 dummy loads, for clock pins at 37 ps of slew where 150 ps is the limit.
+# On one placement the smaller tree took the tree from 1,546 cells and 59,300 um2 to 1,185 cells and
+# 20,900 um2, and the clock group's power at the slow corner from 24.5 to 11.0 mW (default activity),
+# with the same spread of register arrivals, their mean 0.12 ns later, and clock-pin slew at most
+# 139 ps at the slow corner before routing.
 clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -tree_buf sg13g2_buf_8 \
+    -sink_clustering_buffer sg13g2_buf_4 \
+    -dont_use_dummy_load \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 \
@@ -154,6 +164,57 @@ set report [open $stage_dir/macro_clocks.txt w]
 puts $report [join $lines "\n"]
 close $report
 puts [join $lines "\n"]
+
+# Balance hclk to clk
+# In shift both clocks come from one tester source, and the hclk tree, with 99 registers, reaches
+# them some 1.9 ns before the clk tree reaches its own at the slow corner. Every path from hclk to
+# clk then missed hold in shift by up to 1.3 ns, and per-path repair put 48 delay cells on 14 such
+# endpoints. Delay cells at the hclk root, added one by one until the hclk registers' mean arrival
+# is within 0.15 ns of clk's, took three cells on the same placement and left no shift hold endpoint
+# to repair, at the same slack in both modes. The port budgets of both clocks count from their own
+# mean arrival, so functional slack is unchanged; the hclk port's insertion delay grows by as much.
+proc mean_register_arrival {clock} {
+    set arrivals [register_arrivals $clock]
+    set sum 0.0
+    dict for {name arrival} $arrivals {
+        set sum [expr {$sum + $arrival}]
+    }
+    return [expr {$sum / [dict size $arrivals]}]
+}
+set target [mean_register_arrival clk]
+set port_net [[$block findBTerm hclk] getNet]
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set added 0
+while {[mean_register_arrival hclk] < $target - 0.15} {
+    if {$added == 8} {
+        stage_fail "eight delay cells did not bring hclk within 0.15 ns of clk"
+    }
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    set cell [odb::dbInst_create $block $delay_master hclk_balance_$added]
+    set net [odb::dbNet_create $block hclk_balance_${added}_net]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$cell findITerm A] connect $port_net
+    [$cell findITerm X] connect $net
+    $cell setLocation [expr {round($x)}] [expr {round($y)}]
+    $cell setPlacementStatus PLACED
+    incr added
+    estimate_parasitics -placement
+}
+puts [format "cts: %d delay cells at the hclk root, mean register arrival %.3f ns for hclk and %.3f ns for clk" \
+    $added [mean_register_arrival hclk] $target]
+detailed_placement -max_displacement {500 300}
+global_connect
+estimate_parasitics -placement
 
 # Time with the port budgets that follow the tree
 set ::clock_tree_built 1

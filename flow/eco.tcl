@@ -1,4 +1,9 @@
 # Timing and electrical ECO on the routed database
+#
+# ECO_MODE func (the default) repairs slew, capacitance, setup and hold with the functional
+# constraints. ECO_MODE shift repairs hold alone with the shift constraints, which the stage is then
+# given as PNR_SDC: in shift both clocks come from one tester source, so paths between clk and hclk
+# are timed there and nowhere else.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -6,6 +11,10 @@ read_physical_libraries
 set ::clock_tree_built 1
 set input $::env(ECO_INPUT)
 set stage $::env(ECO_STAGE)
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+if {$mode ni {func shift}} {
+    stage_fail "ECO_MODE must be func or shift, not $mode"
+}
 load_stage $input
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
@@ -32,18 +41,42 @@ proc instance_state {} {
     return $state
 }
 
+# Hold margin of the repair, in both modes
+# The flow's extraction gives sign-off's slack to the picosecond on the worst setup and hold endpoints
+# (record "Second whole sign-off run", scripts/correlate.tcl). The 0.05 ns margin is left for the nets
+# that this stage reroutes around its new cells, which are timed on estimates while it repairs; with
+# it, the second functional pass left +0.025 ns of hold at sign-off in releases 1.0 and earlier.
+set hold_margin 0.05
+
+# A shift pass with nothing to repair leaves the database as it is
+if {$mode eq "shift"} {
+    lassign [corner_slack fast min] hold_fast
+    lassign [corner_slack slow min] hold_slow
+    puts [format "%s: shift hold before repair %.3f ns fast, %.3f ns slow" $stage $hold_fast $hold_slow]
+    if {$hold_fast >= $hold_margin && $hold_slow >= $hold_margin} {
+        puts "$stage: no shift hold endpoint below the margin, nothing to repair"
+        report_utilization $stage
+        write_stage $stage
+        exit 0
+    }
+}
+
 # Repair in place
 # Unchanged cells are locked, so that only new and resized cells move in legalization. Clock leaves
 # that routing made late are moved first, on the extracted arrivals: tree nets that reach into the
 # block buffer channels from both sides of a macro pair are routed around the macros' east ends.
+# The shift pass moves no clock leaf and repairs only hold: its setup checks are at the 40 ns tester
+# period, and the functional pass that follows it checks setup and hold again at 115 MHz.
 remove_fillers
 set before [instance_state]
 set_routing_capacity
 global_route -start_incremental
-trim_late_leaves 0.3 200.0
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+if {$mode eq "func"} {
+    trim_late_leaves 0.3 200.0
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+}
+repair_timing -hold -hold_margin $hold_margin
 set after [instance_state]
 set locked {}
 dict for {name entry} $after {

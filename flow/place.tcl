@@ -72,8 +72,9 @@ puts [format "place: moved %d u_steer cells into the strip, x %.2f to %.2f" $cou
 # Stitch the scan chains by location
 source $flow_dir/scan_chains.tcl
 
-# Buffer the ports, scan outputs included
+# Buffer the ports, scan outputs included, and spread scan_en from its port buffer
 buffer_ports
+source $flow_dir/scan_enable.tcl
 estimate_parasitics -placement
 
 # Check that every endpoint is constrained
@@ -113,6 +114,8 @@ check_supplies
 estimate_parasitics -placement
 report_stage_timing place
 report_utilization place
+report_checks -path_delay max -scenes slow -from [get_ports scan_en] -fields {fanout cap slew} -digits 3 \
+    > $flow_build/place/scan_enable_slow.rpt
 
 write_stage place
 write_def $flow_build/place/$design.def

@@ -24,6 +24,8 @@ ROUTED_ODB := $(PNR_BUILD)/route/zabrze_scd.odb
 ROUTED_SPEF := $(PNR_BUILD)/route/zabrze_scd_slow.spef
 ECO_ODB := $(PNR_BUILD)/eco/zabrze_scd.odb
 ECO_SPEF := $(PNR_BUILD)/eco/zabrze_scd_slow.spef
+ECO_SHIFT_ODB := $(PNR_BUILD)/eco_shift/zabrze_scd.odb
+ECO_SHIFT_SPEF := $(PNR_BUILD)/eco_shift/zabrze_scd_slow.spef
 ECO2_ODB := $(PNR_BUILD)/eco2/zabrze_scd.odb
 ECO2_SPEF := $(PNR_BUILD)/eco2/zabrze_scd_slow.spef
 PINS_ODB := $(PNR_BUILD)/pins/zabrze_scd.odb
@@ -99,7 +101,7 @@ $(PDN_ODB): $(PNR_BUILD)/pdn/inputs.sha256
 	$(call run_stage,pdn,pdn)
 
 # Placement and scan chains
-$(PNR_BUILD)/place/inputs.sha256: $(PDN_ODB) flow/place.tcl flow/scan_chains.tcl flow/picture.py $(PNR_COMMON) FORCE
+$(PNR_BUILD)/place/inputs.sha256: $(PDN_ODB) flow/place.tcl flow/scan_chains.tcl flow/scan_enable.tcl flow/picture.py $(PNR_COMMON) FORCE
 	$(stamp_inputs)
 
 $(PLACED_ODB): $(PNR_BUILD)/place/inputs.sha256
@@ -140,7 +142,7 @@ $(PNR_BUILD)/route/extract.sha256: $(ROUTED_ODB) flow/extract.tcl $(PNR_COMMON) 
 $(ROUTED_SPEF): $(PNR_BUILD)/route/extract.sha256
 	$(call run_stage,route,extract,EXTRACT_STAGE=route,extract)
 
-# ECO on the extracted routed design, in two passes
+# ECO on the extracted routed design: a functional pass, a shift-mode hold pass and a second functional pass
 # The first pass repairs on the routed extraction, but the nets that it reroutes have only estimates
 # while it repairs, so a second pass repairs again on the new extraction.
 $(PNR_BUILD)/eco/inputs.sha256: $(ROUTED_ODB) $(ROUTED_SPEF) flow/eco.tcl $(PNR_COMMON) FORCE
@@ -155,11 +157,25 @@ $(PNR_BUILD)/eco/extract.sha256: $(ECO_ODB) flow/extract.tcl $(PNR_COMMON) FORCE
 $(ECO_SPEF): $(PNR_BUILD)/eco/extract.sha256
 	$(call run_stage,eco,extract,EXTRACT_STAGE=eco,extract)
 
-$(PNR_BUILD)/eco2/inputs.sha256: $(ECO_ODB) $(ECO_SPEF) flow/eco.tcl $(PNR_COMMON) FORCE
+# Shift-mode hold on the first pass's extraction, with the shift constraints
+$(PNR_BUILD)/eco_shift/inputs.sha256: $(ECO_ODB) $(ECO_SPEF) flow/eco.tcl flow/common.tcl $(SHIFT_SDC) FORCE
+	$(stamp_inputs)
+
+$(ECO_SHIFT_ODB): $(PNR_BUILD)/eco_shift/inputs.sha256
+	$(call run_stage,eco_shift,eco,ECO_INPUT=eco ECO_STAGE=eco_shift ECO_MODE=shift PNR_SDC=$(SHIFT_SDC))
+
+$(PNR_BUILD)/eco_shift/extract.sha256: $(ECO_SHIFT_ODB) flow/extract.tcl $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+
+$(ECO_SHIFT_SPEF): $(PNR_BUILD)/eco_shift/extract.sha256
+	$(call run_stage,eco_shift,extract,EXTRACT_STAGE=eco_shift,extract)
+
+# Second functional pass, which checks setup and hold again after the shift repair
+$(PNR_BUILD)/eco2/inputs.sha256: $(ECO_SHIFT_ODB) $(ECO_SHIFT_SPEF) flow/eco.tcl $(PNR_COMMON) FORCE
 	$(stamp_inputs)
 
 $(ECO2_ODB): $(PNR_BUILD)/eco2/inputs.sha256
-	$(call run_stage,eco2,eco,ECO_INPUT=eco ECO_STAGE=eco2)
+	$(call run_stage,eco2,eco,ECO_INPUT=eco_shift ECO_STAGE=eco2)
 
 $(PNR_BUILD)/eco2/extract.sha256: $(ECO2_ODB) flow/extract.tcl $(PNR_COMMON) FORCE
 	$(stamp_inputs)
