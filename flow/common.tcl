@@ -179,6 +179,24 @@ proc port_names {patterns} {
     return $names
 }
 
+# Split {object x y} items into groups of at most size by location
+# A group splits along the longer side of its box at a multiple of size items, so that every group
+# but one is full.
+proc group_by_location {items size} {
+    set count [llength $items]
+    if {$count <= $size} {
+        return [list $items]
+    }
+    set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+    set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $items]
+    set groups [expr {($count + $size - 1) / $size}]
+    set first [expr {(($groups + 1) / 2) * $size}]
+    return [concat [group_by_location [lrange $sorted 0 [expr {$first - 1}]] $size] \
+        [group_by_location [lrange $sorted $first end] $size]]
+}
+
 proc microns {dbu_value} {
     return [ord::dbu_to_microns $dbu_value]
 }

@@ -223,8 +223,11 @@ estimate_parasitics -placement
 report_clock_skew -scenes slow -digits 3 > $stage_dir/skew_before_repair.rpt
 
 # Repair setup, then hold at both corners
-# The setup margin covers part of what global routing will take. The hold margin is the one that
-# left something at sign-off on this kit.
+# The setup margin covers part of what global routing will take (the 2.1 ns that the global-route
+# estimate lost against this stage in record "Release 1.0 baseline"); the route stage repairs the
+# rest. The hold margin of 0.05 ns is the one with which every release so far kept positive hold at
+# sign-off (+0.025 ns in record "Fifth sign-off run"); 'signoff help closing' reports 0.03 ns as
+# enough on this kit.
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.05
 

@@ -62,9 +62,12 @@ if {$mode eq "shift"} {
 }
 
 # Repair in place
-# Unchanged cells are locked, so that only new and resized cells move in legalization. Clock leaves
-# that routing made late are moved first, on the extracted arrivals: tree nets that reach into the
-# block buffer channels from both sides of a macro pair are routed around the macros' east ends.
+# The slew and capacitance margins of 20% cover the nets that the pass reroutes, which it times on
+# estimates (record "Third whole sign-off run", section Causes of what is left); the setup margin of
+# 0.05 ns is the hold margin's, for the same nets. Unchanged cells are locked, so that only new and
+# resized cells move in legalization. Clock leaves that routing made late are moved first, on the
+# extracted arrivals: tree nets that reach into the block buffer channels from both sides of a macro
+# pair are routed around the macros' east ends.
 # The shift pass moves no clock leaf and repairs only hold: its setup checks are at the 40 ns tester
 # period, and the functional pass that follows it checks setup and hold again at 115 MHz.
 remove_fillers

@@ -84,14 +84,19 @@ if {[regexp {Warning|WARNING|unconstrained|no clock} $setup_log]} {
 }
 
 # Repair slew, capacitance and fanout
-# The margins leave room for nets that global routing makes longer than their placement estimate.
+# The margins leave room for nets that global routing makes longer than their placement estimate:
+# the route stage repairs on global-route parasitics again, and every ECO pass after it, because
+# nets rerouted around new cells made the slew and capacitance misses that the third sign-off run
+# still had (record "Third whole sign-off run", section Causes of what is left).
 repair_design -slew_margin 20 -cap_margin 20
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+source $flow_dir/tie_cells.tcl
 
 # Resize for setup at the slow corner
-# Setup reads about 0.6 ns worse once global routing replaces the placement estimate, so every path
-# is repaired to a 0.5 ns margin here, where repair is still cheap.
+# Setup reads worse once global routing replaces the placement estimate: in the release 1.0 build of
+# record "Release 1.0 baseline" the clock tree stage ended at +0.035 ns and the global-route estimate
+# read -2.144 ns on the long nets before the route stage repaired it (record "Profile unit placed
+# alone" expected 0.6 ns on the loop). Every path is repaired to a 0.5 ns margin here, where repair is still
+# cheap.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.5
 

@@ -101,7 +101,7 @@ $(PDN_ODB): $(PNR_BUILD)/pdn/inputs.sha256
 	$(call run_stage,pdn,pdn)
 
 # Placement and scan chains
-$(PNR_BUILD)/place/inputs.sha256: $(PDN_ODB) flow/place.tcl flow/scan_chains.tcl flow/scan_enable.tcl flow/picture.py $(PNR_COMMON) FORCE
+$(PNR_BUILD)/place/inputs.sha256: $(PDN_ODB) flow/place.tcl flow/scan_chains.tcl flow/scan_enable.tcl flow/tie_cells.tcl flow/picture.py $(PNR_COMMON) FORCE
 	$(stamp_inputs)
 
 $(PLACED_ODB): $(PNR_BUILD)/place/inputs.sha256

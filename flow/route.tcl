@@ -35,7 +35,8 @@ if {$overflow > 0} {
 
 # Repair timing on the routed estimate
 # Extraction after detailed routing read up to 0.67 ns worse than this estimate on long nets with
-# weak drivers, so setup is repaired to a 0.4 ns margin here.
+# weak drivers (record "Routed database of the frozen RTL"), so setup is repaired to a 0.4 ns margin
+# here. The slew, capacitance and hold margins are the placement and clock tree stages'.
 estimate_parasitics -global_routing
 report_stage_timing route global
 repair_design -slew_margin 20 -cap_margin 20

@@ -5,8 +5,8 @@
 # functional setup path of release 1.0 (buf_1 cells driving 0.088 pF at 0.56 ns of slew). Here the
 # tree is built level by level from the port buffer at the south pin: the loads are split by
 # location into groups of eight, the fanout limit, each group gets a buffer at its centre, and the
-# buffers are grouped again until at most eight are left for the port buffer. A group splits along
-# the longer side of its box at a multiple of eight loads, so that every group but one is full.
+# buffers are grouped again until at most eight are left for the port buffer (group_by_location in
+# common.tcl).
 # Sourced by the placement stage after the ports are buffered and before repair_design.
 
 # Buffer of each level, counted from the scan flops: a leaf drives eight SCE pins, with a stronger
@@ -16,21 +16,6 @@
 set scan_enable_masters {1 sg13g2_buf_1 2 sg13g2_buf_4 3 sg13g2_buf_8}
 set scan_enable_spread_leaf {100.0 sg13g2_buf_2}
 set scan_enable_top_master sg13g2_buf_16
-
-proc scan_enable_groups {items size} {
-    set count [llength $items]
-    if {$count <= $size} {
-        return [list $items]
-    }
-    set xs [lsort -integer [lmap item $items {lindex $item 1}]]
-    set ys [lsort -integer [lmap item $items {lindex $item 2}]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $items]
-    set groups [expr {($count + $size - 1) / $size}]
-    set first [expr {(($groups + 1) / 2) * $size}]
-    return [concat [scan_enable_groups [lrange $sorted 0 [expr {$first - 1}]] $size] \
-        [scan_enable_groups [lrange $sorted $first end] $size]]
-}
 
 proc build_scan_enable_tree {} {
     global scan_enable_masters scan_enable_top_master scan_enable_spread_leaf
@@ -66,7 +51,7 @@ proc build_scan_enable_tree {} {
         set next {}
         set index 0
         set masters {}
-        foreach group [scan_enable_groups $items 8] {
+        foreach group [group_by_location $items 8] {
             set sx 0
             set sy 0
             set xs {}

@@ -3,9 +3,9 @@ Release 1.0
 
 Release 1.0 is the final database of the fifth sign-off run (record "Fifth sign-off run"), one
 ``make signoff`` from a clean checkout of commit 27eb703, with its views built by ``make views`` from
-the same database (record "Hand-off views", section Views of the fifth sign-off run). The tag
-``v1.0`` is on the commit that lands this record. Between 27eb703 and that commit only run records,
-documents and the README changed, so the tag builds the same design.
+the same database (record "Hand-off views", section Views of the fifth sign-off run). The release
+is named by its commit: 27eb703 builds it, and so does 5bd1c5e, the commit that landed this record,
+since only run records, documents and the README changed between the two.
 
 Release bars
 ------------
