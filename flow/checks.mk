@@ -14,7 +14,7 @@ RTL ?= rtl
 
 export FLOW_HOME PDK_ROOT CHECK_THREADS
 
-.PHONY: scan-flush four-state profile-loop own-checks
+.PHONY: scan-flush four-state profile-loop own-checks cell-classes
 
 # Shift patterns through every chain of the layout netlist
 scan-flush:
@@ -52,3 +52,8 @@ own-checks:
 		exit 1; \
 	fi; \
 	echo "own-checks: PASS four-state scan-flush profile-loop"
+
+# Cells and cell area of the final database by class and by the stage that added them
+# Not a check: the table is the one that the run records compare.
+cell-classes:
+	openroad -python -no_init -exit scripts/cell_classes.py $(BUILD)/flow $(BUILD)/flow/cell_classes.csv

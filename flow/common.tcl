@@ -197,6 +197,54 @@ proc group_by_location {items size} {
         [group_by_location [lrange $sorted $first end] $size]]
 }
 
+# Key of the gap between macros that a point lies in: the macros directly below and above it
+proc macro_gap_key {x y boxes} {
+    set below -1
+    set above -1
+    set below_y ""
+    set above_y ""
+    set index 0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1} {
+            if {$y1 <= $y && ($below_y eq "" || $y1 > $below_y)} {
+                set below $index
+                set below_y $y1
+            }
+            if {$y0 >= $y && ($above_y eq "" || $y0 < $above_y)} {
+                set above $index
+                set above_y $y0
+            }
+        }
+        incr index
+    }
+    return "$below/$above"
+}
+
+# Group {object x y} items by location, never across a macro
+# The block buffer macros are 785 um wide and stacked with 120 um channels, so a group that takes
+# items from both sides of one makes a net that crosses it, and its via stacks land at the macro's
+# edges, where detailed routing shorts them to the macro's Metal4 supply pins (record "Detailed
+# routing at the SRAM edges"). Items are first sorted by the macros directly below and above them.
+proc group_in_macro_gaps {items size} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set gaps {}
+    foreach item $items {
+        dict lappend gaps [macro_gap_key [lindex $item 1] [lindex $item 2] $boxes] $item
+    }
+    set groups {}
+    dict for {key members} $gaps {
+        lappend groups {*}[group_by_location $members $size]
+    }
+    return $groups
+}
+
 proc microns {dbu_value} {
     return [ord::dbu_to_microns $dbu_value]
 }

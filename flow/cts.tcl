@@ -168,10 +168,10 @@ puts [join $lines "\n"]
 # Balance hclk to clk
 # In shift both clocks come from one tester source, and the hclk tree, with 99 registers, reaches
 # them some 1.9 ns before the clk tree reaches its own at the slow corner. Every path from hclk to
-# clk then missed hold in shift by up to 1.3 ns, and per-path repair put 48 delay cells on 14 such
-# endpoints. Delay cells at the hclk root, added one by one until the hclk registers' mean arrival
-# is within 0.15 ns of clk's, took three cells on the same placement and left no shift hold endpoint
-# to repair, at the same slack in both modes. The port budgets of both clocks count from their own
+# clk then missed hold in shift by up to 1.3 ns, and per-path repair put 48 delay cells on the paths
+# into 33 such gate and register inputs. Delay cells at the hclk root, added one by one until the
+# hclk registers' mean arrival is within 0.15 ns of clk's, took three cells on the same placement and
+# left no shift hold endpoint to repair, at the same slack in both modes. The port budgets of both clocks count from their own
 # mean arrival, so functional slack is unchanged; the hclk port's insertion delay grows by as much.
 proc mean_register_arrival {clock} {
     set arrivals [register_arrivals $clock]

@@ -6,7 +6,9 @@
 # tree is built level by level from the port buffer at the south pin: the loads are split by
 # location into groups of eight, the fanout limit, each group gets a buffer at its centre, and the
 # buffers are grouped again until at most eight are left for the port buffer (group_by_location in
-# common.tcl).
+# common.tcl). The leaves and the level above them group only loads that lie in one gap between
+# macros (group_in_macro_gaps): a first trial grouped across the 785 um block buffer macros, and its
+# level-two nets crossed them where detailed routing shorts via stacks to the macros' supply pins.
 # Sourced by the placement stage after the ports are buffered and before repair_design.
 
 # Buffer of each level, counted from the scan flops: a leaf drives eight SCE pins, with a stronger
@@ -51,7 +53,9 @@ proc build_scan_enable_tree {} {
         set next {}
         set index 0
         set masters {}
-        foreach group [group_by_location $items 8] {
+        # The first two levels group only loads that lie in one gap between macros
+        set groups [expr {$level <= 2 ? [group_in_macro_gaps $items 8] : [group_by_location $items 8]}]
+        foreach group $groups {
             set sx 0
             set sy 0
             set xs {}

@@ -4,7 +4,8 @@
 # tied too. repair_tie_fanout gives each of these pins a tie cell of its own: release 1.0 carried
 # 5,215 sg13g2_tiehi and 1,167 sg13g2_tielo cells, 46,300 um2 and a tenth of all cells, each with one
 # load. Here the loads of each tie master are split by location into groups of eight, the fanout
-# limit, and each group gets one tie cell at its centre, which legalization then places beside them.
+# limit, never across a macro (group_in_macro_gaps), and each group gets one tie cell at its centre,
+# which legalization then places beside them.
 # A tie cell that drives a port is left as it is.
 # Sourced by the placement stage in place of repair_tie_fanout.
 
@@ -46,7 +47,7 @@ proc share_tie_cells {master_name pin_name prefix} {
     }
 
     set index 0
-    foreach group [group_by_location $items 8] {
+    foreach group [group_in_macro_gaps $items 8] {
         set sx 0
         set sy 0
         foreach item $group {
