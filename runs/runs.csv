@@ -38,3 +38,9 @@ closing4_pins,2026-12-22,d018f38,pins,0.103,0.000,0.025,0,0,940837,66128,"SRAM p
 signoff_fourth,2026-12-22,26b4a3e,signoff,0.112,0.000,0.025,0,0,940837,66128,"make signoff in the build continued from the third clean run: SIGNOFF PASS, 28 checks pass; own checks pass; not from a clean checkout"
 signoff_fifth,2026-12-22,27eb703,signoff,0.112,0.000,0.025,0,0,940837,66128,"make signoff from a clean checkout: SIGNOFF PASS, 28 checks pass; own checks pass; final database identical to the fourth run's; 152 min at 8 threads"
 release_1_0,2026-12-22,27eb703,release,0.112,0.000,0.025,0,0,940837,66128,"signoff run --release on the fifth (clean) run's build: SIGNOFF PASS, 29 checks, record compared; views rebuilt from the same database, views-check passes"
+baseline_1_0,2026-12-22,5bd1c5e,final,0.103,0.000,0.025,0,0,940837,66128,"make final from a clean clone of 5bd1c5e at 8 threads; final database identical to the fifth sign-off run's; flow's extracted figures; table in runs/baseline_1_0.rst"
+cts_tree_stock,2026-12-22,a33b83f-dirty,cts,0.033,0.000,0.050,n/a,n/a,873147,61610,"1.0 clock tree on the 1.1 placement without shared ties; tree 1,546 cells 59,324 um2; clock group 24.5 mW at slow with activity 0.1"
+cts_tree_small,2026-12-22,a33b83f-dirty,cts,0.044,0.000,0.050,n/a,n/a,834459,61243,"buf_4 leaves, buf_8 branches, no dummy loads; tree 1,185 cells 20,896 um2; clock group 11.0 mW; per-path shift hold added 48 cells; kept"
+cts_hclk_balance,2026-12-22,a33b83f,hold_shift,0.044,0.000,0.050,n/a,n/a,834508,61246,"three delay cells at the hclk root; shift hold stage added 0 cells against 48 per path; kept"
+cts_power_recovery,2026-12-22,a7eb1a3,cts,0.021,0.000,0.050,n/a,n/a,790079,55653,"repair_timing -recover_power 100 after the clock tree: -3,835 um2 (0.5%), setup +0.040 to +0.021 ns; not kept"
+signoff_sixth_a7eb1a3,2026-12-22,a7eb1a3,route,n/a,n/a,n/a,0,54,n/a,n/a,"clean make signoff stopped in detailed routing: tenth iteration 42 min, 54 violations over u_bb_o1 after eleven iterations; led to 79e1ec6"

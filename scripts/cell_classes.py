@@ -29,6 +29,7 @@ def classify(inst):
     """The class of one cell from its master and the name that its stage gave it."""
     master = inst.getMaster().getName()
     name = inst.getName()
+    leaf = name.rsplit("/", 1)[-1]
     if master.startswith("sg13g2_antennanp"):
         return "antenna diodes"
     if master.startswith("sg13g2_sdf"):
@@ -38,18 +39,18 @@ def classify(inst):
     if master.startswith("sg13g2_slgcp") or master.startswith("sg13g2_lgcp"):
         return "clock gates"
     if (name.startswith("clkbuf_") or name.startswith("clkload") or name.endswith("_clock_buffer")
-            or name.startswith("hclk_balance_")):
+            or name.startswith("hclk_balance_") or name.startswith("delaybuf_")):
         return "clock tree buffers"
     if name.startswith("scan_en_tree_"):
         return "scan enable distribution"
     if master.startswith("sg13g2_tie"):
         return "tie cells"
-    if re.match(r"(hold|dly)\d*", name) or master.startswith("sg13g2_dlygate"):
+    if re.match(r"(hold|dly)\d+$", leaf) or master.startswith("sg13g2_dlygate"):
         return "hold buffers and delay cells"
-    if re.match(r"(input|output)\d+$", name):
+    if re.match(r"(input|output)\d+$", leaf):
         return "port buffers"
-    if re.match(r"(rebuffer|split|wire|max_cap|max_length|load_slew|fanout|clone|gate_clone|buffer|"
-                r"rsz|pin_buffer|bb_pin|sram_pin)\w*", name) and "/" not in name:
+    if re.match(r"(rebuffer|split|wire|max_cap|max_length|load_slew|fanout|place|clone|gate_clone|buffer|"
+                r"rsz|pin_buffer|bb_pin|sram_pin_buffer_)\d*$", leaf) and master.startswith(("sg13g2_buf", "sg13g2_inv")):
         return "setup and electrical repair buffers"
     return "synthesized logic"
 

@@ -26,7 +26,7 @@ set worst_slew 0.0
 set worst_pin ""
 set sce_pins {}
 foreach pin [get_pins -hierarchical */SCE] {
-    if {![string match sg13g2_sdf* [[sta::sta_to_db_inst [$pin instance]] getMaster] getName]]} {
+    if {![string match sg13g2_sdf* [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]]} {
         continue
     }
     lappend sce_pins $pin

@@ -58,8 +58,10 @@ buffers the block buffer SRAM pins inside their channels. A `make signoff` from 
 netlist (`runs/views.rst`). The flow's extraction agrees with sign-off's on the worst paths
 (`runs/signoff_second.rst`). `signoff/pending` is empty.
 
-Open: nothing against a target. Known weaknesses: the shift-mode hold stage repairs to a 0.2 ns
-margin and adds 3,444 cells for it (`runs/signoff_third.rst`). `LANES` stays at 8 although 4 lanes
+Open: nothing against a target of release 1.0. Known weaknesses of release 1.0: the shift-mode
+hold stage repairs to a 0.2 ns margin and adds 3,444 cells for it (`runs/signoff_third.rst`), and
+each tied pin has a tie cell of its own (6,382 cells, `runs/baseline_1_0.rst`); the flow on main
+removes both for release 1.1, which is not signed off yet (section Releases). `LANES` stays at 8 although 4 lanes
 give a count nearer 32,000 (43,634 cells), because four lanes need 1,014 issue cycles a block and
 cannot meet the 600-cycle block period. The flow was run to GDS at eight threads only; results at
 another thread count were not compared.
@@ -84,9 +86,10 @@ from committed files.
 | `make place` | floorplan, power grid, scan, placement (`build/flow/place/zabrze_scd.odb`) |
 | `make global_route` | global route of the placed design |
 | `make profile-alone` | the profile unit synthesized and placed alone |
-| `make final` | clock tree, shift-mode hold, route, two ECO passes on the extracted design, the SRAM pin ECO, fill and GDS (`build/flow/final/`) |
+| `make final` | clock tree, shift-mode hold, route, three ECO passes on the extracted design (functional, shift-mode hold, functional), the SRAM pin ECO, fill and GDS (`build/flow/final/`) |
 | `make views` | hand-off views from the final database (`build/views/`) |
 | `make own-checks` | scan flush, four-state reset run and profile-loop timing on a database (`DB=`) |
+| `make cell-classes` | cells and cell area of the final database by class and by the stage that added them (`build/flow/cell_classes.csv`) |
 | `make signoff` | every stage to GDS, the whole `signoff` run, and the project's own checks |
 
 Open items stand in `signoff/pending`, which is empty now. A row keyed `zabrze_scd:CHECK` names a sign-off check, and a row without a colon an own check of the project.
@@ -110,14 +113,38 @@ typed by hand, and no view is committed.
 The SRAM models are the kit's, abstract inside, with their fast view at -55 C. The integration
 notes give the pins, the supply straps, the IR budget and the port budgets.
 
-## Release 1.0
+## Releases
 
-Release 1.0, tag `v1.0`, is the final database of the fifth sign-off run, a `make signoff` from a
-clean checkout of commit 27eb703 (`runs/signoff_fifth.rst`), with its views built by `make views`
-from the same database at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, the
-minimum-delay models at both, and constraints for `func` and `shift` (`runs/views.rst`). The design
-is signed off: `signoff run --release` passed on that build with 29 checks (`runs/release_1_0.rst`).
-The tag sits on the commit that records the release; after 27eb703 only records, documents and
-this README changed. Not checked: the SRAM insides and density in DRC and LVS, the kit's extra DRC
+| version | built from | run record | views | release bars |
+| --- | --- | --- | --- | --- |
+| 1.0 | commit 27eb703 (records landed with 5bd1c5e) | `runs/signoff_fifth.rst` | `runs/views.rst`, Views of the fifth sign-off run | `runs/release_1_0.rst`: SIGNOFF PASS, 29 checks |
+| 1.1 | not released: the flow of 79e1ec6 is its candidate | its clean `make signoff` had not ended when this README was written | not built | not run |
+
+Each release is named by its commit; the repository holds no tags. To build release 1.0 again,
+clone the repository, `git checkout 27eb703`, link `build/` to an empty folder and run
+`make signoff THREADS=8`: its flow is the one of that commit, and its final database has the
+SHA-256 `3fa61e8caa4d84c5...` (records "Fifth sign-off run" and "Release 1.0 baseline").
+
+### Release 1.0
+
+The final database of the fifth sign-off run, a `make signoff` from a clean checkout of commit
+27eb703 (`runs/signoff_fifth.rst`), with its views built by `make views` from the same database at
+the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, the minimum-delay models at both, and
+constraints for `func` and `shift` (`runs/views.rst`). `signoff run --release` passed on that build
+with 29 checks (`runs/release_1_0.rst`). After 27eb703 only records, documents and this README
+changed up to 5bd1c5e. Not checked: the SRAM insides and density in DRC and LVS, the kit's extra DRC
 rules, 97 of the 17,947 compare points of the `rtl` proof (random cycles only), any typical-corner
 view, and any thread count other than eight.
+
+### Release 1.1, in progress
+
+Release 1.1 recovers area and power at the same RTL, outline, pins and grid. The flow of 79e1ec6
+builds the scan enable as a designed tree from its port (`flow/scan_enable.tcl`), shares each tie
+cell among up to eight neighbouring loads (`flow/tie_cells.tcl`), builds the clock tree from
+`sg13g2_buf_4` leaves and `sg13g2_buf_8` branches without dummy loads, balances `hclk` to `clk`
+with three delay cells at its root, repairs shift-mode hold to 0.05 ns instead of 0.2 ns before
+routing and again on the extracted routed design in a shift pass of the ECO stage, and stops the
+flow when the shift timing after the SRAM pin stage misses. The causes and the trials that chose
+each change are in `runs/recovery_1_1.rst`; the table that every figure is compared with is
+`runs/baseline_1_0.rst`. At the clock tree stage that flow has 55,678 cells and 794,464 um² where
+release 1.0 had 61,794 and 873,866 um². No routed or signed-off figure of it is recorded yet.
