@@ -615,6 +615,29 @@ proc destroy_net_wires {names} {
     return $destroyed
 }
 
+# Signal nets named in a detailed routing report, or every violation with 'all'
+proc violating_signal_nets {report {what nets}} {
+    set nets {}
+    set violations {}
+    if {![file exists $report]} {
+        return {}
+    }
+    set drc [open $report r]
+    while {[gets $drc line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            lappend violations $line
+        } elseif {[regexp {srcs:(.*)} $line -> sources]} {
+            foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
+                if {$name ni {VDD VSS}} {
+                    dict set nets $name 1
+                }
+            }
+        }
+    }
+    close $drc
+    return [expr {$what eq "all" ? $violations : [dict keys $nets]}]
+}
+
 # Fill the rows, route in detail and repair the antennas that routing left
 # The rows are full of fill, so it is taken out while the diodes go in. Plain fill only, because the
 # kit's decap cells break M1.b next to some cells. Returns the detailed routing violations and the
@@ -641,16 +664,22 @@ proc route_detail_and_antennas {stage} {
         detailed_route {*}$detail_args
     }
 
-    set violations 0
-    if {[file exists $stage_dir/drc.rpt]} {
-        set drc [open $stage_dir/drc.rpt r]
-        while {[gets $drc line] >= 0} {
-            if {[string match "violation type:*" $line]} {
-                incr violations
-            }
-        }
-        close $drc
+    # Route the nets that still have violations again from new guides
+    # The closure run of release 1.1 ended its first ECO pass with four shorts between two rerouted
+    # nets and the Metal5 straps over u_bb_o1, at via stacks that the detailed router had put down
+    # just inside the macro's edge. Their wires are taken off and the incremental global route gives
+    # them new guides, at most twice.
+    set retry 0
+    while {[llength [set nets [violating_signal_nets $stage_dir/drc.rpt]]] > 0 && $retry < 2} {
+        incr retry
+        puts "$stage: reroute round $retry of [llength $nets] nets: [join $nets { }]"
+        global_route -start_incremental
+        destroy_net_wires $nets
+        global_route -end_incremental
+        detailed_route {*}$detail_args
     }
+
+    set violations [llength [violating_signal_nets $stage_dir/drc.rpt all]]
     set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
     puts "$stage: $violations detailed routing violations, $antennas nets with antenna violations"
     return [list $violations $antennas]

@@ -187,6 +187,7 @@ Not done
 --------
 
 - No RTL change for finer clock gating was made; the RTL stays at its freeze.
-- The trials ran at the clock tree stage, on placement estimates; only the sixth sign-off run
-  carried them through routing.
+- The trials ran at the clock tree stage, on placement estimates. The sixth sign-off run carried
+  them through routing and stopped in the first ECO pass (record "Sixth sign-off run"), so none
+  of them has a routed, extracted or signed-off figure yet.
 - The power figures of the tree trial are at a uniform activity, not the workload's.

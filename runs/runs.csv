@@ -44,3 +44,4 @@ cts_tree_small,2026-12-22,a33b83f-dirty,cts,0.044,0.000,0.050,n/a,n/a,834459,612
 cts_hclk_balance,2026-12-22,a33b83f,hold_shift,0.044,0.000,0.050,n/a,n/a,834508,61246,"three delay cells at the hclk root; shift hold stage added 0 cells against 48 per path; kept"
 cts_power_recovery,2026-12-22,a7eb1a3,cts,0.021,0.000,0.050,n/a,n/a,790079,55653,"repair_timing -recover_power 100 after the clock tree: -3,835 um2 (0.5%), setup +0.040 to +0.021 ns; not kept"
 signoff_sixth_a7eb1a3,2026-12-22,a7eb1a3,route,n/a,n/a,n/a,0,54,n/a,n/a,"clean make signoff stopped in detailed routing: tenth iteration 42 min, 54 violations over u_bb_o1 after eleven iterations; led to 79e1ec6"
+signoff_sixth,2026-12-22,79e1ec6,eco,-0.667,n/a,-0.045,0,4,807883,56784,"clean make signoff stopped in the first ECO pass: 4 Metal5 shorts at the south edge of u_bb_o1; figures are the routed extraction's slack and the ECO pass's cells before routing"

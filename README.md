@@ -118,7 +118,7 @@ notes give the pins, the supply straps, the IR budget and the port budgets.
 | version | built from | run record | views | release bars |
 | --- | --- | --- | --- | --- |
 | 1.0 | commit 27eb703 (records landed with 5bd1c5e) | `runs/signoff_fifth.rst` | `runs/views.rst`, Views of the fifth sign-off run | `runs/release_1_0.rst`: SIGNOFF PASS, 29 checks |
-| 1.1 | not released: the flow of 79e1ec6 is its candidate | its clean `make signoff` had not ended when this README was written | not built | not run |
+| 1.1 | not released | `runs/signoff_sixth.rst`: the clean `make signoff` of 79e1ec6 stopped in the first ECO pass (four shorts) | not built | not run |
 
 Each release is named by its commit; the repository holds no tags. To build release 1.0 again,
 clone the repository, `git checkout 27eb703`, link `build/` to an empty folder and run
@@ -138,13 +138,20 @@ view, and any thread count other than eight.
 
 ### Release 1.1, in progress
 
-Release 1.1 recovers area and power at the same RTL, outline, pins and grid. The flow of 79e1ec6
-builds the scan enable as a designed tree from its port (`flow/scan_enable.tcl`), shares each tie
-cell among up to eight neighbouring loads (`flow/tie_cells.tcl`), builds the clock tree from
-`sg13g2_buf_4` leaves and `sg13g2_buf_8` branches without dummy loads, balances `hclk` to `clk`
-with three delay cells at its root, repairs shift-mode hold to 0.05 ns instead of 0.2 ns before
-routing and again on the extracted routed design in a shift pass of the ECO stage, and stops the
-flow when the shift timing after the SRAM pin stage misses. The causes and the trials that chose
-each change are in `runs/recovery_1_1.rst`; the table that every figure is compared with is
-`runs/baseline_1_0.rst`. At the clock tree stage that flow has 55,678 cells and 794,464 um² where
-release 1.0 had 61,794 and 873,866 um². No routed or signed-off figure of it is recorded yet.
+Release 1.1 recovers area and power at the same RTL, outline, pins and grid, and is not signed off.
+The flow on main builds the scan enable as a designed tree from its port (`flow/scan_enable.tcl`),
+shares each tie cell among up to eight neighbouring loads (`flow/tie_cells.tcl`), groups both only
+among loads between the same macros, builds the clock tree from `sg13g2_buf_4` leaves and
+`sg13g2_buf_8` branches without dummy loads, balances `hclk` to `clk` with three delay cells at its
+root, repairs shift-mode hold to 0.05 ns instead of 0.2 ns before routing and again on the
+extracted routed design in a shift pass of the ECO stage, and stops the flow when the shift timing
+after the SRAM pin stage misses. The causes and the trials that chose each change are in
+`runs/recovery_1_1.rst`; the table that every figure is compared with is `runs/baseline_1_0.rst`.
+
+The clean `make signoff` of 79e1ec6 (`runs/signoff_sixth.rst`) routed with no violation and stopped
+in its first ECO pass, which left four Metal5 shorts at the south edge of `u_bb_o1`. Up to that
+pass it held 56,784 cells and 807,883 um² (release 1.0 final: 66,128 and 940,837 um²); no power,
+IR, clock or sign-off figure of 1.1 exists yet. The commit after it reroutes the nets that a
+detailed route leaves with violations from new guides, at most twice; that change has carried no
+clean run. Until a run of the flow on main passes, release 1.0 is the signed-off design, and a
+build of main is not.
