@@ -146,6 +146,19 @@ proc set_routing_capacity {} {
     }
 }
 
+# Close Metal5 over each SRAM to the global router, where the macro grid's straps run
+proc close_metal5_over_srams {} {
+    global sram_masters
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} {
+            continue
+        }
+        set box [$inst getBBox]
+        set_global_routing_region_adjustment [list [microns [$box xMin]] [microns [$box yMin]] \
+            [microns [$box xMax]] [microns [$box yMax]]] -layer Metal5 -adjustment 1.0
+    }
+}
+
 # Macros by master and instance pattern
 proc find_macro {pattern} {
     global sram_masters
@@ -664,15 +677,20 @@ proc route_detail_and_antennas {stage} {
         detailed_route {*}$detail_args
     }
 
-    # Route the nets that still have violations again from new guides
-    # The closure run of release 1.1 ended its first ECO pass with four shorts between two rerouted
-    # nets and the Metal5 straps over u_bb_o1, at via stacks that the detailed router had put down
-    # just inside the macro's edge. Their wires are taken off and the incremental global route gives
-    # them new guides, at most twice.
+    # Route the nets that still have violations again from new guides, off Metal5 over the SRAMs
+    # The closing runs of release 1.1 ended their first ECO pass with four shorts between two rerouted
+    # nets and the Metal5 straps of the macro grid over u_bb_o1: each net crosses the macro from the
+    # channel north of it to loads south of it, and its guides gave it Metal5 over the macro, where
+    # the detailed router jogged across the straps next to the south edge. Taking the wires off and
+    # routing again from the same guides left the same four shorts (run signoff_seventh). Metal5 is
+    # therefore closed over every SRAM in the global routing of the retry, so that a rerouted net
+    # crosses a macro on TopMetal1 and puts its via stack down clear of the macro, beyond the closed
+    # Metal4 band. Nets without a violation keep their wires. At most two rounds.
     set retry 0
     while {[llength [set nets [violating_signal_nets $stage_dir/drc.rpt]]] > 0 && $retry < 2} {
         incr retry
         puts "$stage: reroute round $retry of [llength $nets] nets: [join $nets { }]"
+        close_metal5_over_srams
         global_route -start_incremental
         destroy_net_wires $nets
         global_route -end_incremental
