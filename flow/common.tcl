@@ -147,6 +147,8 @@ proc set_routing_capacity {} {
 }
 
 # Close Metal5 over each SRAM to the global router, where the macro grid's straps run
+# Used by flow/route_retry.tcl only. A region adjustment takes effect in a session whose global
+# routing has not yet been set up: in the session of an ECO pass it changed no guide.
 proc close_metal5_over_srams {} {
     global sram_masters
     foreach inst [[ord::get_db_block] getInsts] {
@@ -674,26 +676,6 @@ proc route_detail_and_antennas {stage} {
         repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
         filler_placement $fill
         global_connect
-        detailed_route {*}$detail_args
-    }
-
-    # Route the nets that still have violations again from new guides, off Metal5 over the SRAMs
-    # The closing runs of release 1.1 ended their first ECO pass with four shorts between two rerouted
-    # nets and the Metal5 straps of the macro grid over u_bb_o1: each net crosses the macro from the
-    # channel north of it to loads south of it, and its guides gave it Metal5 over the macro, where
-    # the detailed router jogged across the straps next to the south edge. Taking the wires off and
-    # routing again from the same guides left the same four shorts (run signoff_seventh). Metal5 is
-    # therefore closed over every SRAM in the global routing of the retry, so that a rerouted net
-    # crosses a macro on TopMetal1 and puts its via stack down clear of the macro, beyond the closed
-    # Metal4 band. Nets without a violation keep their wires. At most two rounds.
-    set retry 0
-    while {[llength [set nets [violating_signal_nets $stage_dir/drc.rpt]]] > 0 && $retry < 2} {
-        incr retry
-        puts "$stage: reroute round $retry of [llength $nets] nets: [join $nets { }]"
-        close_metal5_over_srams
-        global_route -start_incremental
-        destroy_net_wires $nets
-        global_route -end_incremental
         detailed_route {*}$detail_args
     }
 

@@ -125,6 +125,9 @@ lassign [route_detail_and_antennas $stage] violations antennas
 report_utilization $stage
 
 write_stage $stage
-if {$violations > 0 || $antennas > 0} {
+if {$antennas > 0} {
     stage_fail "the $stage pass left $violations routing violations and $antennas antenna nets"
+}
+if {$violations > 0} {
+    puts "$stage: $violations routing violations left to flow/route_retry.tcl"
 }

@@ -144,12 +144,14 @@ $(ROUTED_SPEF): $(PNR_BUILD)/route/extract.sha256
 
 # ECO on the extracted routed design: a functional pass, a shift-mode hold pass and a second functional pass
 # The first pass repairs on the routed extraction, but the nets that it reroutes have only estimates
-# while it repairs, so a second pass repairs again on the new extraction.
-$(PNR_BUILD)/eco/inputs.sha256: $(ROUTED_ODB) $(ROUTED_SPEF) flow/eco.tcl $(PNR_COMMON) FORCE
+# while it repairs, so a second pass repairs again on the new extraction. The nets that a pass leaves with
+# routing violations are routed again in a session of their own (flow/route_retry.tcl).
+$(PNR_BUILD)/eco/inputs.sha256: $(ROUTED_ODB) $(ROUTED_SPEF) flow/eco.tcl flow/route_retry.tcl $(PNR_COMMON) FORCE
 	$(stamp_inputs)
 
 $(ECO_ODB): $(PNR_BUILD)/eco/inputs.sha256
 	$(call run_stage,eco,eco,ECO_INPUT=route ECO_STAGE=eco)
+	$(call run_stage,eco,route_retry,RETRY_STAGE=eco,route_retry)
 
 $(PNR_BUILD)/eco/extract.sha256: $(ECO_ODB) flow/extract.tcl $(PNR_COMMON) FORCE
 	$(stamp_inputs)
@@ -158,11 +160,12 @@ $(ECO_SPEF): $(PNR_BUILD)/eco/extract.sha256
 	$(call run_stage,eco,extract,EXTRACT_STAGE=eco,extract)
 
 # Shift-mode hold on the first pass's extraction, with the shift constraints
-$(PNR_BUILD)/eco_shift/inputs.sha256: $(ECO_ODB) $(ECO_SPEF) flow/eco.tcl flow/common.tcl $(SHIFT_SDC) FORCE
+$(PNR_BUILD)/eco_shift/inputs.sha256: $(ECO_ODB) $(ECO_SPEF) flow/eco.tcl flow/route_retry.tcl flow/common.tcl $(SHIFT_SDC) FORCE
 	$(stamp_inputs)
 
 $(ECO_SHIFT_ODB): $(PNR_BUILD)/eco_shift/inputs.sha256
 	$(call run_stage,eco_shift,eco,ECO_INPUT=eco ECO_STAGE=eco_shift ECO_MODE=shift PNR_SDC=$(SHIFT_SDC))
+	$(call run_stage,eco_shift,route_retry,RETRY_STAGE=eco_shift PNR_SDC=$(SHIFT_SDC),route_retry)
 
 $(PNR_BUILD)/eco_shift/extract.sha256: $(ECO_SHIFT_ODB) flow/extract.tcl $(PNR_COMMON) FORCE
 	$(stamp_inputs)
@@ -171,11 +174,12 @@ $(ECO_SHIFT_SPEF): $(PNR_BUILD)/eco_shift/extract.sha256
 	$(call run_stage,eco_shift,extract,EXTRACT_STAGE=eco_shift,extract)
 
 # Second functional pass, which checks setup and hold again after the shift repair
-$(PNR_BUILD)/eco2/inputs.sha256: $(ECO_SHIFT_ODB) $(ECO_SHIFT_SPEF) flow/eco.tcl $(PNR_COMMON) FORCE
+$(PNR_BUILD)/eco2/inputs.sha256: $(ECO_SHIFT_ODB) $(ECO_SHIFT_SPEF) flow/eco.tcl flow/route_retry.tcl $(PNR_COMMON) FORCE
 	$(stamp_inputs)
 
 $(ECO2_ODB): $(PNR_BUILD)/eco2/inputs.sha256
 	$(call run_stage,eco2,eco,ECO_INPUT=eco_shift ECO_STAGE=eco2)
+	$(call run_stage,eco2,route_retry,RETRY_STAGE=eco2,route_retry)
 
 $(PNR_BUILD)/eco2/extract.sha256: $(ECO2_ODB) flow/extract.tcl $(PNR_COMMON) FORCE
 	$(stamp_inputs)
@@ -184,11 +188,12 @@ $(ECO2_SPEF): $(PNR_BUILD)/eco2/extract.sha256
 	$(call run_stage,eco2,extract,EXTRACT_STAGE=eco2,extract)
 
 # Buffers at the block buffer SRAM pins, on the second pass's extraction
-$(PNR_BUILD)/pins/inputs.sha256: $(ECO2_ODB) $(ECO2_SPEF) flow/eco_pins.tcl $(PNR_COMMON) FORCE
+$(PNR_BUILD)/pins/inputs.sha256: $(ECO2_ODB) $(ECO2_SPEF) flow/eco_pins.tcl flow/route_retry.tcl $(PNR_COMMON) FORCE
 	$(stamp_inputs)
 
 $(PINS_ODB): $(PNR_BUILD)/pins/inputs.sha256
 	$(call run_stage,pins,eco_pins,ECO_INPUT=eco2 ECO_STAGE=pins)
+	$(call run_stage,pins,route_retry,RETRY_STAGE=pins,route_retry)
 
 $(PNR_BUILD)/pins/extract.sha256: $(PINS_ODB) flow/extract.tcl $(PNR_COMMON) FORCE
 	$(stamp_inputs)
