@@ -45,3 +45,7 @@ cts_hclk_balance,2026-12-22,a33b83f,hold_shift,0.044,0.000,0.050,n/a,n/a,834508,
 cts_power_recovery,2026-12-22,a7eb1a3,cts,0.021,0.000,0.050,n/a,n/a,790079,55653,"repair_timing -recover_power 100 after the clock tree: -3,835 um2 (0.5%), setup +0.040 to +0.021 ns; not kept"
 signoff_sixth_a7eb1a3,2026-12-22,a7eb1a3,route,n/a,n/a,n/a,0,54,n/a,n/a,"clean make signoff stopped in detailed routing: tenth iteration 42 min, 54 violations over u_bb_o1 after eleven iterations; led to 79e1ec6"
 signoff_sixth,2026-12-22,79e1ec6,eco,-0.667,n/a,-0.045,0,4,807883,56784,"clean make signoff stopped in the first ECO pass: 4 Metal5 shorts at the south edge of u_bb_o1; figures are the routed extraction's slack and the ECO pass's cells before routing"
+signoff_seventh,2026-12-22,31ccbcd,eco,-0.667,-1.177,-0.045,0,4,807883,56784,"clean make signoff stopped in the first ECO pass: both in-session retry rounds left the same 4 Metal5 shorts at u_bb_o1; routed database identical up to the pass with signoff_sixth"
+eco_retry_metal5,2026-12-23,31ccbcd-dirty,eco,n/a,n/a,n/a,n/a,0,807883,56784,"new session on signoff_seventh's ECO database, 4 threads: Metal5 closed over the SRAMs to the global router, net6388 and net6456 routed again, 0 violations, 0 antenna nets"
+eco_retry_in_session,2026-12-23,02f1e57,eco,n/a,n/a,n/a,n/a,4,807883,56784,"first ECO pass rerun on signoff_seventh's routed database at 8 threads with the closure inside the pass's session: same 4 shorts after both rounds"
+eco_retry_session,2026-12-23,4b1ea2e,eco,n/a,n/a,n/a,n/a,0,807883,56784,"flow/route_retry.tcl on signoff_seventh's ECO database at 4 threads: 0 violations, 0 antenna nets"
