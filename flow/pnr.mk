@@ -66,6 +66,11 @@ endef
 
 .PHONY: floorplan pdn place global_route cts hold_shift route eco final FORCE
 
+# A stage or gate that fails loses its output, so that a later make never takes it as built
+# The shift timing gate writes its report before it judges it: without this a second make went past
+# a failed gate.
+.DELETE_ON_ERROR:
+
 floorplan: $(FLOORPLAN_ODB)
 
 pdn: $(PDN_ODB)

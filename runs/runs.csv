@@ -49,3 +49,7 @@ signoff_seventh,2026-12-22,31ccbcd,eco,-0.667,-1.177,-0.045,0,4,807883,56784,"cl
 eco_retry_metal5,2026-12-23,31ccbcd-dirty,eco,n/a,n/a,n/a,n/a,0,807883,56784,"new session on signoff_seventh's ECO database, 4 threads: Metal5 closed over the SRAMs to the global router, net6388 and net6456 routed again, 0 violations, 0 antenna nets"
 eco_retry_in_session,2026-12-23,02f1e57,eco,n/a,n/a,n/a,n/a,4,807883,56784,"first ECO pass rerun on signoff_seventh's routed database at 8 threads with the closure inside the pass's session: same 4 shorts after both rounds"
 eco_retry_session,2026-12-23,4b1ea2e,eco,n/a,n/a,n/a,n/a,0,807883,56784,"flow/route_retry.tcl on signoff_seventh's ECO database at 4 threads: 0 violations, 0 antenna nets"
+eco_preview_4b1ea2e,2026-12-23,4b1ea2e,pins,-0.385,-2.987,-0.049,0,0,809202,56877,"ECO stages of 4b1ea2e at 8 threads outside make on signoff_seventh's routed database; every database equals signoff_eighth's (pins SHA-256 c7d207cb052d2451)"
+eco_third_pass,2026-12-23,4b1ea2e,eco3,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"third functional pass on the preview's second pass: stopped in repair_timing with RSZ-0074 (no global route tree for a u_power net)"
+eco_estimate_new_nets,2026-12-23,4b1ea2e-dirty,eco,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"first pass with estimate_parasitics -global_routing then the extraction read again: stopped with EST-0104 inconsistent parasitics state"
+signoff_eighth,2026-12-23,4b1ea2e,final,-0.385,-2.987,-0.049,0,0,809202,56877,"clean make signoff stopped at the shift timing gate (hold -0.049 fast); final stage and signoff run past it: SIGNOFF FAIL on slack, clocks (port skew 0.651 ns) and record; 96.67 mW; DRC, LVS, IR (0.10%) pass"

@@ -56,15 +56,16 @@ GDS on the frozen L outline: two ECO passes on the extracted routed design and a
 buffers the block buffer SRAM pins inside their channels. A `make signoff` from a clean checkout of
 27eb703 passes every sign-off check and the project's own checks, and the timing models match the
 netlist (`runs/views.rst`). The flow's extraction agrees with sign-off's on the worst paths
-(`runs/signoff_second.rst`). `signoff/pending` is empty.
+(`runs/signoff_second.rst`). `signoff/pending` lists the misses of the release 1.1 flow on main, not of release 1.0.
 
-Open: nothing against a target of release 1.0. Known weaknesses of release 1.0: the shift-mode
-hold stage repairs to a 0.2 ns margin and adds 3,444 cells for it (`runs/signoff_third.rst`), and
-each tied pin has a tie cell of its own (6,382 cells, `runs/baseline_1_0.rst`); the flow on main
-removes both for release 1.1, which is not signed off yet (section Releases). `LANES` stays at 8 although 4 lanes
-give a count nearer 32,000 (43,634 cells), because four lanes need 1,014 issue cycles a block and
-cannot meet the 600-cycle block period. The flow was run to GDS at eight threads only; results at
-another thread count were not compared.
+Open: nothing against a target of release 1.0. Release 1.1 (area and power recovery) is not signed
+off: the clean `make signoff` of 4b1ea2e stopped at the shift timing gate (record
+`runs/signoff_eighth.rst`), and `signoff/pending` lists the two checks that its layout misses,
+`slack` (setup -0.385 ns, hold -0.049 ns) and `clocks` (port-register skew 0.651 ns), so a
+`make signoff` of main ends at that gate. Release 1.0 is built from its commit (section Releases).
+`LANES` stays at 8 although 4 lanes give a count nearer 32,000 (43,634 cells), because four lanes
+need 1,014 issue cycles a block and cannot meet the 600-cycle block period. The flow was run to GDS
+at eight threads only; results at another thread count were not compared.
 
 ## Tools
 
@@ -86,13 +87,13 @@ from committed files.
 | `make place` | floorplan, power grid, scan, placement (`build/flow/place/zabrze_scd.odb`) |
 | `make global_route` | global route of the placed design |
 | `make profile-alone` | the profile unit synthesized and placed alone |
-| `make final` | clock tree, shift-mode hold, route, three ECO passes on the extracted design (functional, shift-mode hold, functional), the SRAM pin ECO, fill and GDS (`build/flow/final/`) |
+| `make final` | clock tree, shift-mode hold, route, three ECO passes on the extracted design (functional, shift-mode hold, functional), the SRAM pin ECO, each pass's nets left with routing violations routed again in a session of their own, the shift timing gate, fill and GDS (`build/flow/final/`) |
 | `make views` | hand-off views from the final database (`build/views/`) |
 | `make own-checks` | scan flush, four-state reset run and profile-loop timing on a database (`DB=`) |
 | `make cell-classes` | cells and cell area of the final database by class and by the stage that added them (`build/flow/cell_classes.csv`) |
 | `make signoff` | every stage to GDS, the whole `signoff` run, and the project's own checks |
 
-Open items stand in `signoff/pending`, which is empty now. A row keyed `zabrze_scd:CHECK` names a sign-off check, and a row without a colon an own check of the project.
+Open items stand in `signoff/pending`, which lists the two misses of the release 1.1 flow (section Releases). A row keyed `zabrze_scd:CHECK` names a sign-off check, and a row without a colon an own check of the project.
 
 ## Hand-off views
 
@@ -118,7 +119,7 @@ notes give the pins, the supply straps, the IR budget and the port budgets.
 | version | built from | run record | views | release bars |
 | --- | --- | --- | --- | --- |
 | 1.0 | commit 27eb703 (records landed with 5bd1c5e) | `runs/signoff_fifth.rst` | `runs/views.rst`, Views of the fifth sign-off run | `runs/release_1_0.rst`: SIGNOFF PASS, 29 checks |
-| 1.1 | not released | `runs/signoff_sixth.rst`: the clean `make signoff` of 79e1ec6 stopped in the first ECO pass (four shorts) | not built | not run |
+| 1.1 | not released | `runs/signoff_eighth.rst`: the clean `make signoff` of 4b1ea2e stopped at the shift timing gate; sign-off past it: FAIL on slack, clocks and record | not built | not run |
 
 Each release is named by its commit; the repository holds no tags. To build release 1.0 again,
 clone the repository, `git checkout 27eb703`, link `build/` to an empty folder and run
@@ -148,10 +149,32 @@ extracted routed design in a shift pass of the ECO stage, and stops the flow whe
 after the SRAM pin stage misses. The causes and the trials that chose each change are in
 `runs/recovery_1_1.rst`; the table that every figure is compared with is `runs/baseline_1_0.rst`.
 
-The clean `make signoff` of 79e1ec6 (`runs/signoff_sixth.rst`) routed with no violation and stopped
-in its first ECO pass, which left four Metal5 shorts at the south edge of `u_bb_o1`. Up to that
-pass it held 56,784 cells and 807,883 um² (release 1.0 final: 66,128 and 940,837 um²); no power,
-IR, clock or sign-off figure of 1.1 exists yet. The commit after it reroutes the nets that a
-detailed route leaves with violations from new guides, at most twice; that change has carried no
-clean run. Until a run of the flow on main passes, release 1.0 is the signed-off design, and a
-build of main is not.
+Three clean runs of this flow have not closed it. The runs of 79e1ec6 and 31ccbcd
+(`runs/signoff_sixth.rst`, `runs/signoff_seventh.rst`) stopped in the first ECO pass with four Metal5
+shorts at the south edge of `u_bb_o1`, where two nets that cross the macro had Metal5 guides between
+the macro grid's straps. Commit 4b1ea2e routes the nets that a pass leaves with violations again in
+a session of their own, with Metal5 closed over the SRAMs (`flow/route_retry.tcl`). Its clean run
+(`runs/signoff_eighth.rst`) routed every pass clean and stopped at the shift timing gate: hold
+-0.049 ns at the fast corner. The final stage and `signoff run` were then run past the gate to
+measure the layout, without `--record`:
+
+| figure | release 1.0 (fifth run) | 1.1 flow (eighth run, past the gate) | 1.1 target |
+| --- | --- | --- | --- |
+| final cells | 66,128 | 56,877 | 63,500 |
+| cell area | 940,837 um² | 809,202 um² | 900,000 um² |
+| workload power, typical | 114.08 mW (clock tree 27.0) | 96.67 mW (clock tree 11.84) | 112.5 mW |
+| setup, slow | +0.112 ns | -0.385 ns | met |
+| hold, worst corner | +0.025 ns | -0.049 ns (fast) | met |
+| `clk` port-register skew | 0.411 ns | 0.651 ns | 0.5 ns |
+| clock-pin slew, typical | 37 ps | 72 ps | 150 ps |
+| static IR drop | 0.16% | 0.10% | 3% |
+| DRC, LVS, routing, antennas, electrical | pass | pass | pass |
+
+The area, cell and power targets are met; slack and port skew are not, and those figures are listed
+in `signoff/pending`. The setup misses run from `u_steer` at the east end of the block buffer to the
+`u_dft` lanes at its west end through `sg13g2_buf_1` cells that an ECO pass added on routes of about
+0.24 pF: a pass times the nets that it creates without wire load. The hold misses and the port skew
+both come from `u_steer` registers clocked up to 0.65 ns after the mean of the `clk` tree. Two
+trials of a fix in the ECO stage stopped on tool errors (RSZ-0074, EST-0104; record
+`runs/signoff_eighth.rst`). Until a run of the flow on main passes, release 1.0 is the signed-off
+design, and a build of main is not. Layout of the eighth run: `runs/signoff_eighth_layout.png`.
