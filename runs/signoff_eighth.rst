@@ -97,7 +97,11 @@ The shift timing gate
 The gate wrote its report before it judged it, and make left the report in place when the gate
 failed: a second ``make final`` in the run's checkout went past it without running it again, as
 ``make final`` did here to measure the layout (next section). ``flow/pnr.mk`` now sets
-``.DELETE_ON_ERROR``, so that a stage or gate that fails loses its output.
+``.DELETE_ON_ERROR``, so that a stage or gate that fails loses its output. With that ``pnr.mk`` in
+the run's checkout, the gate run again on the same database failed and make deleted its report::
+
+    FAIL: shift hold fast slack is -0.048606 ns after pins
+    make: *** Deleting file 'build/flow/pins/shift_timing.txt'
 
 Measured past the gate
 ----------------------
