@@ -53,3 +53,4 @@ eco_preview_4b1ea2e,2026-12-23,4b1ea2e,pins,-0.385,-2.987,-0.049,0,0,809202,5687
 eco_third_pass,2026-12-23,4b1ea2e,eco3,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"third functional pass on the preview's second pass: stopped in repair_timing with RSZ-0074 (no global route tree for a u_power net)"
 eco_estimate_new_nets,2026-12-23,4b1ea2e-dirty,eco,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"first pass with estimate_parasitics -global_routing then the extraction read again: stopped with EST-0104 inconsistent parasitics state"
 signoff_eighth,2026-12-23,4b1ea2e,final,-0.385,-2.987,-0.049,0,0,809202,56877,"clean make signoff stopped at the shift timing gate (hold -0.049 fast); final stage and signoff run past it: SIGNOFF FAIL on slack, clocks (port skew 0.651 ns) and record; 96.67 mW; DRC, LVS, IR (0.10%) pass"
+arrivals_eighth,2026-12-23,4b1ea2e,pins,n/a,n/a,n/a,n/a,n/a,809202,56877,"clk register arrivals by unit at slow, clock tree estimates against the SRAM pin stage's extraction: u_steer 2.441-2.622 ns became 2.074-2.907 ns (125 over 0.5 ns from the mean 2.223)"

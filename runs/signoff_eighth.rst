@@ -68,6 +68,34 @@ to ``u_steer`` registers, with 0.49 ns of clock skew between them (launch at 0.7
 1.199 ns). The shift gate reads the same paths, since the shift constraints time functional paths
 too.
 
+Clock arrivals before and after routing
+---------------------------------------
+
+A script outside the flow read the ``clk`` arrival at every register's clock pin (``register_arrivals``
+of ``flow/common.tcl``, at the slow corner) on this run's clock tree database with placement
+estimates and on the SRAM pin stage's database with its extraction (run ``arrivals_eighth``), and
+grouped them by unit:
+
+================================  =====  ===========================  ===========================
+Registers                         Count  Clock tree stage, estimates  SRAM pin stage, extracted
+================================  =====  ===========================  ===========================
+all ``clk`` registers             5,182  mean 2.486 ns                mean 2.223 ns
+``u_steer``                       581    2.441 to 2.622 ns            2.074 to 2.907 ns, 125 over
+                                                                      0.5 ns from the mean
+``u_block_buffer`` even columns   128    2.541 to 2.635 ns            1.838 to 2.780 ns
+``u_block_buffer`` odd columns    128    2.499 to 2.647 ns            1.840 to 2.780 ns
+``u_dft``, ``u_ingest``,          2,860  within 0.2 ns of the mean    within 0.2 ns of the mean
+``u_power``, ``u_ahb``
+``u_plane``                       111    2.502 to 3.031 ns, 29 over   1.951 to 2.792 ns, 29 over
+================================  =====  ===========================  ===========================
+
+On estimates the tree held ``u_steer`` and the block buffer columns within 0.2 ns of the mean; once
+routed, their leaves at the east end of the block buffer, where the channels between the macros
+open, spread over 0.8 to 0.9 ns. Every failing path of this run has a ``u_steer`` or block buffer
+column register at one end. The 1.1 tree drives its leaves with ``sg13g2_buf_4`` where release 1.0
+had ``sg13g2_buf_16``; routed leaf nets along the channels cost the weaker leaf more. This is a
+reading of the two databases, not a tested fix.
+
 ECO trials on this run's databases
 ----------------------------------
 
@@ -88,8 +116,8 @@ database has the same SHA-256, ``c7d207cb052d2451...``):
 
 Neither gave a figure. What is left to try, in order: wire estimates for the nets that a pass
 changes in a form the tool accepts (or a pass that sizes and does not buffer, once the extraction
-has shown the long nets), a third functional pass once RSZ-0074 is understood, and the clock skew
-between the block buffer columns and ``u_steer`` at the clock tree stage.
+has shown the long nets), a third functional pass once RSZ-0074 is understood, and stronger or
+shorter leaves for ``u_steer`` and the block buffer columns at the clock tree stage (next section).
 
 The shift timing gate
 ---------------------
