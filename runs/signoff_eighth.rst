@@ -84,8 +84,8 @@ all ``clk`` registers             5,182  mean 2.486 ns                mean 2.223
                                                                       0.5 ns from the mean
 ``u_block_buffer`` even columns   128    2.541 to 2.635 ns            1.838 to 2.780 ns
 ``u_block_buffer`` odd columns    128    2.499 to 2.647 ns            1.840 to 2.780 ns
-``u_dft``, ``u_ingest``,          2,860  within 0.2 ns of the mean    within 0.2 ns of the mean
-``u_power``, ``u_ahb``
+``u_dft``, ``u_power``, ``u_ahb``  1,631  within 0.2 ns of the mean    within 0.2 ns of the mean
+``u_ingest``                      1,648  2.380 to 2.932 ns            2.076 to 2.387 ns
 ``u_plane``                       111    2.502 to 3.031 ns, 29 over   1.951 to 2.792 ns, 29 over
 ================================  =====  ===========================  ===========================
 
@@ -117,7 +117,8 @@ database has the same SHA-256, ``c7d207cb052d2451...``):
 Neither gave a figure. What is left to try, in order: wire estimates for the nets that a pass
 changes in a form the tool accepts (or a pass that sizes and does not buffer, once the extraction
 has shown the long nets), a third functional pass once RSZ-0074 is understood, and stronger or
-shorter leaves for ``u_steer`` and the block buffer columns at the clock tree stage (next section).
+shorter leaves for ``u_steer`` and the block buffer columns at the clock tree stage (section Clock
+arrivals before and after routing).
 
 The shift timing gate
 ---------------------
