@@ -76,18 +76,18 @@ of ``flow/common.tcl``, at the slow corner) on this run's clock tree database wi
 estimates and on the SRAM pin stage's database with its extraction (run ``arrivals_eighth``), and
 grouped them by unit:
 
-================================  =====  ===========================  ===========================
-Registers                         Count  Clock tree stage, estimates  SRAM pin stage, extracted
-================================  =====  ===========================  ===========================
-all ``clk`` registers             5,182  mean 2.486 ns                mean 2.223 ns
-``u_steer``                       581    2.441 to 2.622 ns            2.074 to 2.907 ns, 125 over
-                                                                      0.5 ns from the mean
-``u_block_buffer`` even columns   128    2.541 to 2.635 ns            1.838 to 2.780 ns
-``u_block_buffer`` odd columns    128    2.499 to 2.647 ns            1.840 to 2.780 ns
-``u_dft``, ``u_power``, ``u_ahb``  1,631  within 0.2 ns of the mean    within 0.2 ns of the mean
-``u_ingest``                      1,648  2.380 to 2.932 ns            2.076 to 2.387 ns
-``u_plane``                       111    2.502 to 3.031 ns, 29 over   1.951 to 2.792 ns, 29 over
-================================  =====  ===========================  ===========================
+==================================  =====  ===========================  ===========================
+Registers                           Count  Clock tree stage, estimates  SRAM pin stage, extracted
+==================================  =====  ===========================  ===========================
+all ``clk`` registers               5,182  mean 2.486 ns                mean 2.223 ns
+``u_steer``                         581    2.441 to 2.622 ns            2.074 to 2.907 ns, 125 over
+                                                                        0.5 ns from the mean
+``u_block_buffer`` even columns     128    2.541 to 2.635 ns            1.838 to 2.780 ns
+``u_block_buffer`` odd columns      128    2.499 to 2.647 ns            1.840 to 2.780 ns
+``u_dft``, ``u_power``, ``u_ahb``   1,631  within 0.2 ns of the mean    within 0.2 ns of the mean
+``u_ingest``                        1,648  2.380 to 2.932 ns            2.076 to 2.387 ns
+``u_plane``                         111    2.502 to 3.031 ns, 29 over   1.951 to 2.792 ns, 29 over
+==================================  =====  ===========================  ===========================
 
 On estimates the tree held ``u_steer`` and the block buffer columns within 0.2 ns of the mean; once
 routed, their leaves at the east end of the block buffer, where the channels between the macros
