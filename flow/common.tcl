@@ -512,7 +512,10 @@ proc register_arrivals {clock} {
 # The tree builder balances its own wire estimate. The leaves strung along the block buffer channels
 # come out up to 0.8 ns after the mean once routed, which breaks the port-register skew limit. Each
 # leaf whose registers arrive more than the threshold after the mean is moved to the nearby net of a
-# higher tree level that takes it closest to the mean.
+# higher tree level that takes it closest to the mean. Each net takes one moved leaf at most: in the
+# eighth sign-off run the first ECO pass moved up to seven leaves onto one level-3 or level-4 net,
+# whose buffers then took up to 0.25 ns longer, and the leaves left behind them arrived 0.43 ns later
+# than before (u_steer, record "Eighth sign-off run", section Clock arrivals before and after routing).
 proc trim_late_leaves {threshold reach} {
     set block [ord::get_db_block]
     set arrivals [register_arrivals clk]
@@ -531,6 +534,7 @@ proc trim_late_leaves {threshold reach} {
         }
     }
     set moved 0
+    set taken {}
     foreach inst [$block getInsts] {
         if {![string match clkbuf_leaf_* [$inst getName]]} {
             continue
@@ -559,6 +563,7 @@ proc trim_late_leaves {threshold reach} {
         foreach entry $nets {
             lassign $entry net arrival
             if {![regexp {^clknet_(\d+)_} [$net getName] -> net_level] || $net_level >= $level
+                || [dict exists $taken [$net getName]]
                 || ![clock_net_has_room $net] || [clock_source $net] ne $source} {
                 continue
             }
@@ -584,6 +589,7 @@ proc trim_late_leaves {threshold reach} {
         set from [[$input getNet] getName]
         $input disconnect
         $input connect $best
+        dict set taken [$best getName] 1
         incr moved
         puts [format "clock: %s moved from %s to %s, registers %.3f ns after the mean" [$inst getName] $from \
             [$best getName] [expr {$latest - $mean}]]

@@ -55,10 +55,8 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Even out the tree
+# Move registers off branch nets
 attach_stray_sinks
-estimate_parasitics -placement
-trim_late_leaves 0.25 100.0
 estimate_parasitics -placement
 
 # Find the register arrival at the slow corner
@@ -81,13 +79,20 @@ puts [format "cts: %d register clock pins, arrival %.3f to %.3f ns, median %.3f 
 
 # Hang each macro on the tree ahead of the registers
 # The macro data inputs need up to 1.05 ns of hold at the slow corner, while the macro reads leave
-# a few ns of setup to spare, so each macro is clocked about 0.5 ns before the median register. A
-# buffer beside the macro is driven from the clock buffer whose arrival, plus about 0.3 ns for the
-# new buffer and its wire, comes closest to that, with nearby buffers preferred.
+# a few ns of setup to spare, so each macro is clocked about 0.5 ns before the median register. An
+# sg13g2_buf_16 is driven from the tree net whose arrival, plus 0.3 ns for the new buffer and its
+# wire, comes closest to that, with nearby nets preferred; on the placement of the eighth sign-off
+# run the macros were then clocked 0.53 to 0.66 ns before the median register. The buffer stands beside the net's pin
+# nearest to the macro and drives the wire to the macro itself, and each tree net takes one macro
+# at most. In the eighth sign-off run the buffers stood beside the macros, three on each of two
+# level-3 nets: those nets then carried the wires to the macros, and on the routed estimate their
+# buffers took 0.24 ns where the placement estimate gave 0.14 ns, which made the block buffer
+# columns and u_plane, behind them, the latest registers after routing (record "Eighth sign-off
+# run", section Clock arrivals before and after routing).
 set macro_early 0.5
 set macro_stage 0.3
 set target [expr {$median_arrival - $macro_early}]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 
 # Walk the clk tree through its buffers, stopping at the clock gates
 set candidates {}
@@ -112,6 +117,7 @@ while {[llength $nets] > 0} {
 }
 puts "cts: [llength $candidates] buffers in the clk tree"
 set dbu [$block getDbUnitsPerMicron]
+set macro_nets {}
 foreach entry $macro_clocks {
     lassign $entry macro pins
     if {[llength $pins] == 0} {
@@ -122,16 +128,31 @@ foreach entry $macro_clocks {
     set best_cost ""
     foreach candidate $candidates {
         lassign $candidate net arrival x y
+        if {[dict exists $macro_nets [$net getName]]} {
+            continue
+        }
+        set near_x $x
+        set near_y $y
         set distance [expr {hypot($x - $pin_x, $y - $pin_y) / $dbu}]
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found ix iy
+            set d [expr {hypot($ix - $pin_x, $iy - $pin_y) / $dbu}]
+            if {$found && $d < $distance} {
+                set distance $d
+                set near_x $ix
+                set near_y $iy
+            }
+        }
         set cost [expr {abs($arrival + $macro_stage - $target) + 0.3 * $distance / 1000.0}]
         if {$best_cost eq "" || $cost < $best_cost} {
-            set best $candidate
+            set best [list $net $arrival $near_x $near_y]
             set best_cost $cost
         }
     }
     if {$best eq ""} {
         stage_fail "no clock buffer found to drive [$macro getName]"
     }
+    dict set macro_nets [[lindex $best 0] getName] 1
     set name "[string map {/ _} [$macro getName]]_clock"
     set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     set macro_net [odb::dbNet_create $block $name]
@@ -141,7 +162,7 @@ foreach entry $macro_clocks {
     foreach pin $pins {
         $pin connect $macro_net
     }
-    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $buffer setLocation [expr {round([lindex $best 2])}] [expr {round([lindex $best 3])}]
     $buffer setPlacementStatus PLACED
     puts [format "cts: %s hung on %s (arrival %.3f ns)" [$macro getName] [[lindex $best 0] getName] [lindex $best 1]]
 }
@@ -214,6 +235,12 @@ puts [format "cts: %d delay cells at the hclk root, mean register arrival %.3f n
     $added [mean_register_arrival hclk] $target]
 detailed_placement -max_displacement {500 300}
 global_connect
+estimate_parasitics -placement
+
+# Even out the tree
+# Late leaves are moved after the macros and hclk's delay cells are in place, so that the arrivals
+# they are judged on carry those loads.
+trim_late_leaves 0.25 100.0
 estimate_parasitics -placement
 
 # Time with the port budgets that follow the tree

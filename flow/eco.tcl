@@ -22,6 +22,12 @@ set stage_dir $flow_build/$stage
 file mkdir $stage_dir
 
 # Time on the extracted parasitics of the routed design
+# The placement estimate is made first, so that the nets which the repair creates or changes are
+# estimated by the resizer; the extracted files then replace it on every net that they cover. With
+# the extracted files alone, new nets had no wire at all: in the eighth sign-off run the second
+# functional pass drove a 0.237 pF net with an sg13g2_buf_1 and left -0.385 ns of setup, and on the
+# same input a repair_design found the new nets unannotated without the estimate and annotated with it.
+estimate_parasitics -placement
 read_corner_parasitics $input
 report_stage_timing $stage before
 

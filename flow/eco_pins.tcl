@@ -11,6 +11,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stage_dir $flow_build/$stage
 file mkdir $stage_dir
+# Estimate first, so that the nets of the new buffers are estimated (see flow/eco.tcl)
+estimate_parasitics -placement
 read_corner_parasitics $input
 report_stage_timing $stage before
 
