@@ -54,3 +54,7 @@ eco_third_pass,2026-12-23,4b1ea2e,eco3,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"third functi
 eco_estimate_new_nets,2026-12-23,4b1ea2e-dirty,eco,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"first pass with estimate_parasitics -global_routing then the extraction read again: stopped with EST-0104 inconsistent parasitics state"
 signoff_eighth,2026-12-23,4b1ea2e,final,-0.385,-2.987,-0.049,0,0,809202,56877,"clean make signoff stopped at the shift timing gate (hold -0.049 fast); final stage and signoff run past it: SIGNOFF FAIL on slack, clocks (port skew 0.651 ns) and record; 96.67 mW; DRC, LVS, IR (0.10%) pass"
 arrivals_eighth,2026-12-23,4b1ea2e,pins,n/a,n/a,n/a,n/a,n/a,809202,56877,"clk register arrivals by unit at slow, clock tree estimates against the SRAM pin stage's extraction: u_steer 2.441-2.622 ns became 2.074-2.907 ns (125 over 0.5 ns from the mean 2.223)"
+tree_eighth,2026-12-23,4b1ea2e,pins,n/a,n/a,n/a,n/a,n/a,809202,56877,"clock buffers and register arrivals at slow on signoff_eighth's clock tree (estimates), route and SRAM pin (extracted) databases: 114 clk registers over 0.5 ns after the mean at route, 166 after the ECO passes, which moved 76 and 37 leaves, up to 7 onto one net"
+grt_eighth,2026-12-23,4b1ea2e,global_route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"global route of signoff_eighth's shift-mode hold database, arrivals on its estimate: latest unit +0.534 ns after the mean (block buffer columns), driver of clknet_3_2_0_clk_regs with three SRAM clock buffers 0.244 ns"
+cts_near_net,2026-12-23,ad6e5e4,global_route,n/a,n/a,0.051,n/a,n/a,794315,55656,"clock tree stage of ad6e5e4 at 6 threads on signoff_eighth's placement, then a global route: latest unit +0.312 ns after the mean (u_steer), none over 0.5 ns; SRAMs clocked 0.53-0.66 ns before the median register"
+eco_estimate_placement,2026-12-23,4b1ea2e,eco2,-0.82,n/a,n/a,n/a,n/a,n/a,n/a,"repair_design on signoff_eighth's shift-mode ECO database: extraction alone left 253 drivers unannotated (every new buffer's net), placement estimate then extraction 232 (those unannotated before); worst setup before repair -0.82 ns in both"
