@@ -79,20 +79,20 @@ puts [format "cts: %d register clock pins, arrival %.3f to %.3f ns, median %.3f 
 
 # Hang each macro on the tree ahead of the registers
 # The macro data inputs need up to 1.05 ns of hold at the slow corner, while the macro reads leave
-# a few ns of setup to spare, so each macro is clocked about 0.5 ns before the median register. An
-# sg13g2_buf_16 is driven from the tree net whose arrival, plus 0.3 ns for the new buffer and its
-# wire, comes closest to that, with nearby nets preferred; on the placement of the eighth sign-off
-# run the macros were then clocked 0.53 to 0.66 ns before the median register. The buffer stands beside the net's pin
-# nearest to the macro and drives the wire to the macro itself, and each tree net takes one macro
-# at most. In the eighth sign-off run the buffers stood beside the macros, three on each of two
-# level-3 nets: those nets then carried the wires to the macros, and on the routed estimate their
-# buffers took 0.24 ns where the placement estimate gave 0.14 ns, which made the block buffer
-# columns and u_plane, behind them, the latest registers after routing (record "Eighth sign-off
-# run", section Clock arrivals before and after routing).
+# a few ns of setup to spare, so each macro is clocked about 0.5 ns before the median register. A
+# buffer beside the macro is driven from the clock buffer whose arrival, plus about 0.3 ns for the
+# new buffer and its wire, comes closest to that, with nearby buffers preferred. Each tree net takes
+# one macro at most: in the eighth sign-off run three macros hung on each of two level-3 nets, whose
+# buffers then carried three wires to the macros and took 0.24 ns on the global-route estimate where
+# the placement estimate gave 0.14 ns, which made the block buffer columns and u_plane behind them
+# the latest registers after routing (record "Why the release 1.1 clock tree spread after routing").
+# A trial that placed the buffer beside the tree net instead, to keep the wire off the tree, left
+# wires that cross other macros and 172 routing violations over the block buffer SRAMs after 15
+# iterations of the router (same record, run signoff_ninth_stopped).
 set macro_early 0.5
 set macro_stage 0.3
 set target [expr {$median_arrival - $macro_early}]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 
 # Walk the clk tree through its buffers, stopping at the clock gates
 set candidates {}
@@ -131,21 +131,10 @@ foreach entry $macro_clocks {
         if {[dict exists $macro_nets [$net getName]]} {
             continue
         }
-        set near_x $x
-        set near_y $y
         set distance [expr {hypot($x - $pin_x, $y - $pin_y) / $dbu}]
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] found ix iy
-            set d [expr {hypot($ix - $pin_x, $iy - $pin_y) / $dbu}]
-            if {$found && $d < $distance} {
-                set distance $d
-                set near_x $ix
-                set near_y $iy
-            }
-        }
         set cost [expr {abs($arrival + $macro_stage - $target) + 0.3 * $distance / 1000.0}]
         if {$best_cost eq "" || $cost < $best_cost} {
-            set best [list $net $arrival $near_x $near_y]
+            set best $candidate
             set best_cost $cost
         }
     }
@@ -162,7 +151,7 @@ foreach entry $macro_clocks {
     foreach pin $pins {
         $pin connect $macro_net
     }
-    $buffer setLocation [expr {round([lindex $best 2])}] [expr {round([lindex $best 3])}]
+    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
     $buffer setPlacementStatus PLACED
     puts [format "cts: %s hung on %s (arrival %.3f ns)" [$macro getName] [[lindex $best 0] getName] [lindex $best 1]]
 }
