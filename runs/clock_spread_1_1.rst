@@ -1,7 +1,7 @@
 Why the release 1.1 clock tree spread after routing
 ===================================================
 
-Record of the reading that chose the clock tree and ECO changes of commit ad6e5e4. Every figure
+Record of the reading that chose the clock tree and ECO changes of commits ad6e5e4 and a4546ca. Every figure
 comes from the databases of the eighth sign-off run (record "Eighth sign-off run, stopped at the
 shift timing gate"), read by scripts outside the flow, or from trials on its placement; none is a
 result of the flow.
@@ -64,14 +64,13 @@ them arrived 0.43 ns later than at the route stage (``u_steer/hold[45]``: 2.482 
 the moved leaves arrived up to 0.5 ns earlier (``u_steer/prefetch[109]``: 2.578 to 2.074 ns). The
 setup and hold misses of the eighth run all have such a pair at their ends.
 
-Changes and their trial
------------------------
+Changes and their trials
+------------------------
 
-Commit ad6e5e4 changes the clock tree stage (``flow/cts.tcl``) and the trim (``flow/common.tcl``):
+Commit ad6e5e4 changed the clock tree stage (``flow/cts.tcl``) and the trim (``flow/common.tcl``):
 
-- the buffer that clocks an SRAM is an ``sg13g2_buf_16`` beside the pin of the chosen tree net that
-  is nearest to the SRAM, and drives the wire to the SRAM itself; each tree net takes one SRAM at
-  most;
+- the buffer that clocks an SRAM became an ``sg13g2_buf_16`` beside the pin of the chosen tree net
+  nearest to the SRAM, driving the wire to the SRAM itself, and each tree net took one SRAM at most;
 - the late-leaf trim of the clock tree stage runs after the SRAM buffers and ``hclk``'s delay cells
   are in place;
 - the trim, at the clock tree stage and in the ECO passes, moves one leaf onto a net at most.
@@ -81,8 +80,23 @@ then a global route and the same reading. On the global-route estimate the lates
 +0.312 ns after the mean (``u_steer``; block buffer columns +0.236, ``u_plane`` +0.222), against
 +0.534 ns with the eighth run's stage, and no register was more than 0.5 ns from the mean. The SRAMs
 were clocked 0.53 to 0.66 ns before the median register (0.49 to 0.64 ns before). The stage had
-55,656 cells and 794,315 um² of cells, against 55,678 and 794,464 um² in the eighth run. This trial
-stops before detailed routing; the routed figures are the closing run's.
+55,656 cells and 794,315 um² of cells, against 55,678 and 794,464 um² in the eighth run.
+
+Run ``signoff_ninth_stopped``: a ``make signoff`` of 28d45c8 (ad6e5e4 with the pending rows
+removed) from a clean clone at eight threads. The route stage's global-route estimate read setup
+-1.308 ns before repair (eighth run -1.784) and hold +0.030 ns at fast after it (-0.046), but
+detailed routing converged slowly: 589 violations after the third iteration (eighth run 245) and
+172 after the fifteenth, at five minutes an iteration. They lay over the block buffer SRAMs
+(x 50 to 400 um, y 1,100 to 1,200 um), shorts and spacing on Metal4 and Metal5 against ``VSS`` and
+``VDD``. The nearest pin of the chosen tree net had put the clock buffers of ``u_bb_o0`` and
+``u_bb_o1`` at y = 990 um, south of ``u_bb_o1``, whose wires then had to cross that macro, and the
+buffer of ``u_plane0`` at (1,435, 340) um, south of ``u_plane1`` and ``u_profile``. The run was
+stopped there. The worst setup path after the route stage's repair (-0.421 ns on the global-route
+estimate) ended at ``u_plane0``, clocked at 1.429 ns against 2.577 ns at its launch register.
+
+Commit a4546ca puts the SRAM clock buffer beside the SRAM again, as an ``sg13g2_buf_8``, and keeps
+the rule of one SRAM per tree net, the trim after the SRAM loads and the limit of one moved leaf a
+net.
 
 The ECO passes' wire estimate
 -----------------------------

@@ -58,3 +58,4 @@ tree_eighth,2026-12-23,4b1ea2e,pins,n/a,n/a,n/a,n/a,n/a,809202,56877,"clock buff
 grt_eighth,2026-12-23,4b1ea2e,global_route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"global route of signoff_eighth's shift-mode hold database, arrivals on its estimate: latest unit +0.534 ns after the mean (block buffer columns), driver of clknet_3_2_0_clk_regs with three SRAM clock buffers 0.244 ns"
 cts_near_net,2026-12-23,ad6e5e4,global_route,n/a,n/a,0.051,n/a,n/a,794315,55656,"clock tree stage of ad6e5e4 at 6 threads on signoff_eighth's placement, then a global route: latest unit +0.312 ns after the mean (u_steer), none over 0.5 ns; SRAMs clocked 0.53-0.66 ns before the median register"
 eco_estimate_placement,2026-12-23,4b1ea2e,eco2,-0.82,n/a,n/a,n/a,n/a,n/a,n/a,"repair_design on signoff_eighth's shift-mode ECO database: extraction alone left 253 drivers unannotated (every new buffer's net), placement estimate then extraction 232 (those unannotated before); worst setup before repair -0.82 ns in both"
+signoff_ninth_stopped,2026-12-23,28d45c8,route,-0.421,-4.096,0.030,0,172,n/a,n/a,"clean make signoff stopped in the route stage: 172 router violations after 15 iterations over the block buffer SRAMs, SRAM clock buffers placed beside tree nets across other macros; figures are the global-route estimate after repair"
