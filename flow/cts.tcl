@@ -31,8 +31,11 @@ puts "cts: [llength $macro_clocks] macros taken off the clock net"
 
 # Build the trees
 # The IHP fanout limit of 8 binds the clock nets too, so leaf clusters hold 8 sinks at most.
-# A leaf buffer drives eight clock pins at most, so it is a buf_4 and the branches buf_8, and no
-# dummy loads are added. Release 1.0 let the builder choose: it put buf_16 on all 792 leaves and
+# A leaf buffer drives eight clock pins at most. Leaves and branches are buf_8, and no dummy loads
+# are added. The first release 1.1 runs had buf_4 leaves, whose stage took 0.17 to 0.23 ns at the
+# slow corner, the slowest of the tree, and whose arrivals spread once routed (record "Why the
+# release 1.1 clock tree spread after routing"); buf_8 leaves cost 7,600 um2 more on the eighth
+# sign-off run's placement (run cts_leaf_buf8). Release 1.0 let the builder choose: it put buf_16 on all 792 leaves and
 # 386 branches and added 361 dummy loads, for clock pins at 37 ps of slew where 150 ps is the limit.
 # On one placement the smaller tree took the tree from 1,546 cells and 59,300 um2 to 1,185 cells and
 # 20,900 um2, and the clock group's power at the slow corner from 24.5 to 11.0 mW (default activity),
@@ -42,7 +45,7 @@ clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -tree_buf sg13g2_buf_8 \
-    -sink_clustering_buffer sg13g2_buf_4 \
+    -sink_clustering_buffer sg13g2_buf_8 \
     -dont_use_dummy_load \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
