@@ -598,6 +598,108 @@ proc trim_late_leaves {threshold reach} {
     return $moved
 }
 
+# Registers below a clock buffer, through the buffers of its subtree
+proc clock_subtree_registers {inst} {
+    set registers {}
+    set stack [list $inst]
+    while {[llength $stack] > 0} {
+        set buffer [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        set net [[$buffer findITerm X] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[is_clock_buffer $load]} {
+                lappend stack $load
+            } elseif {[is_register $load]} {
+                lappend registers [string map {\\ ""} "[$load getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    return $registers
+}
+
+# Upsize the clock buffers above late registers, on the extracted parasitics
+# Tree nets that join buffers on either side of an SRAM row are routed around the macros' east ends
+# or over them, and the placement estimate that the tree builder balances does not see it: in the
+# eleventh sign-off run's route stage 327 u_steer registers came more than 0.5 ns after the mean,
+# behind branch buffers that took 0.21 to 0.28 ns once extracted against 0.13 ns estimated. Each
+# round takes the clock buffer that the most registers more than the threshold after the mean sit
+# below, weighted by its extracted stage delay, and makes it an sg13g2_buf_16, unless a register
+# below it is already more than the floor before the mean. Resizing keeps every wire, so the
+# extraction stays valid for the next round. On that run's routed database 60 rounds took the
+# latest register from 0.65 to 0.37 ns after the mean and left none of the 5,180 more than 0.5 ns
+# from it (record "Why the release 1.1 clock tree spread after routing", run upsize_eleventh_route).
+proc upsize_late_branches {threshold floor rounds} {
+    set block [ord::get_db_block]
+    set big [[ord::get_db] findMaster sg13g2_buf_16]
+    set upsized 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set arrivals [register_arrivals clk]
+        set sum 0.0
+        dict for {name arrival} $arrivals {
+            set sum [expr {$sum + $arrival}]
+        }
+        set mean [expr {$sum / [dict size $arrivals]}]
+        set late {}
+        dict for {name arrival} $arrivals {
+            if {$arrival - $mean <= $threshold} {
+                continue
+            }
+            set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+            while {$net ne "NULL"} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+                    break
+                }
+                set buffer [$driver getInst]
+                dict incr late [$buffer getName]
+                set net [[$buffer findITerm A] getNet]
+            }
+        }
+        set best ""
+        set best_score 0.0
+        dict for {name count} $late {
+            set buffer [$block findInst $name]
+            if {[[$buffer getMaster] getName] eq "sg13g2_buf_16"} {
+                continue
+            }
+            set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] \
+                - [get_property [get_pins $name/A] arrival_max_rise]}]
+            set score [expr {$delay * $count}]
+            if {$score <= $best_score} {
+                continue
+            }
+            set early 0
+            foreach register [clock_subtree_registers $buffer] {
+                if {[dict exists $arrivals $register] && [dict get $arrivals $register] < $mean - $floor} {
+                    set early 1
+                    break
+                }
+            }
+            if {!$early} {
+                set best $buffer
+                set best_score $score
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        set from [[$best getMaster] getName]
+        $best swapMaster $big
+        incr upsized
+        puts [format "clock: %s from %s to sg13g2_buf_16, %d registers below more than %.2f ns after the mean %.3f ns" \
+            [$best getName] $from [dict get $late [$best getName]] $threshold $mean]
+    }
+    puts "clock: $upsized clock buffers upsized"
+    return $upsized
+}
+
 # Per-corner parasitics of a routed stage
 proc read_corner_parasitics {stage} {
     global flow_build design corner_cap_scale

@@ -71,9 +71,11 @@ if {$mode eq "shift"} {
 # The slew and capacitance margins of 20% cover the nets that the pass reroutes, which it times on
 # estimates (record "Third whole sign-off run", section Causes of what is left); the setup margin of
 # 0.05 ns is the hold margin's, for the same nets. Unchanged cells are locked, so that only new and
-# resized cells move in legalization. Clock leaves that routing made late are moved first, on the
-# extracted arrivals: tree nets that reach into the block buffer channels from both sides of a macro
-# pair are routed around the macros' east ends.
+# resized cells move in legalization. The clock buffers above registers that routing made late are
+# upsized first, on the extracted arrivals (upsize_late_branches in flow/common.tcl). Release 1.1's
+# first runs moved late leaves onto higher tree nets here instead, judged on the extraction of those
+# nets before the move, and piled up to seven onto one net (record "Why the release 1.1 clock tree
+# spread after routing").
 # The shift pass moves no clock leaf and repairs only hold: its setup checks are at the 40 ns tester
 # period, and the functional pass that follows it checks setup and hold again at 115 MHz.
 remove_fillers
@@ -81,7 +83,7 @@ set before [instance_state]
 set_routing_capacity
 global_route -start_incremental
 if {$mode eq "func"} {
-    trim_late_leaves 0.3 200.0
+    upsize_late_branches 0.3 0.3 60
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
 }
