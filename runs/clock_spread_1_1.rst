@@ -1,7 +1,8 @@
 Why the release 1.1 clock tree spread after routing
 ===================================================
 
-Record of the reading that chose the clock tree and ECO changes of commits ad6e5e4 and a4546ca. Every figure
+Record of the reading that chose the clock tree and ECO changes of commits ad6e5e4, a4546ca, 8e1f803
+and 94c64f7. Every figure
 comes from the databases of the eighth sign-off run (record "Eighth sign-off run, stopped at the
 shift timing gate"), read by scripts outside the flow, or from trials on its placement; none is a
 result of the flow.
@@ -96,7 +97,55 @@ estimate) ended at ``u_plane0``, clocked at 1.429 ns against 2.577 ns at its lau
 
 Commit a4546ca puts the SRAM clock buffer beside the SRAM again, as an ``sg13g2_buf_8``, and keeps
 the rule of one SRAM per tree net, the trim after the SRAM loads and the limit of one moved leaf a
-net.
+net. Commit 8e1f803 makes the leaves ``sg13g2_buf_8``; both were run side by side from clean clones
+at eight threads each:
+
+- ``signoff_tenth_stopped`` (a4546ca, ``sg13g2_buf_4`` leaves): the SRAMs were clocked 0.46 to
+  0.64 ns before the median register; on the global-route estimate of its clock tree database
+  (run ``grt_tenth``) the latest unit came +0.401 ns after the mean (``u_steer``) and the earliest
+  register 0.421 ns before it (``u_profile``). Detailed routing needed 51 iterations to reach 0
+  violations (the eighth run 31), again with its last violations over ``u_bb_o1``. The route stage
+  ended clean; the run was stopped before its extraction, to free the machine for the next run.
+- ``signoff_eleventh_stopped`` (8e1f803, ``sg13g2_buf_8`` leaves; 55,702 cells and 802,148 um² at the
+  clock tree stage against 55,680 and 794,629 um² with ``sg13g2_buf_4`` leaves): detailed routing
+  reached 0 violations at the seventh iteration. On the route stage's extraction setup was -0.095 ns
+  at slow (eighth run -0.667 ns) and hold -0.054 ns at fast (-0.045 ns). The registers' arrivals,
+  read as above (run ``tree_eleventh``): mean 2.244 ns; ``u_dft``, ``u_power`` and ``u_ingest``
+  within 2.03 to 2.17 ns (``u_ingest`` to 2.675 ns); ``u_steer`` 2.370 to 2.892 ns, 327 of its 581
+  registers more than 0.5 ns after the mean; the block buffer columns to 2.841 ns and ``u_plane``
+  to 2.763 ns; 369 registers over in all. A ``u_steer`` register's path from the root shows where:
+  up to the level-2 branch the extraction was faster than the estimate (1.035 against 1.231 ns at
+  the output of ``clkbuf_2_1_0_clk_regs``), but ``clkbuf_2_1_1_clk_regs`` and
+  ``clkbuf_2_1_2_clk_regs``, in the channels on either side of the ``u_bb_o0`` and ``u_bb_e1`` rows,
+  took 0.284 and 0.210 ns against 0.129 and 0.126 ns estimated, and every level below them took
+  0.02 to 0.05 ns more than estimated. The net between them has to leave one channel, pass the
+  macros' east ends or cross them, and enter the next. The first ECO pass of the old flow moved 36
+  leaves; the run was stopped in that pass, since the fix below was ready.
+
+Branch upsizing on the extraction
+---------------------------------
+
+Run ``upsize_eleventh_route``: on the eleventh run's routed database with its extraction (placement
+estimate first, as the ECO passes now do), ``upsize_late_branches`` of ``flow/common.tcl`` made one
+clock buffer an ``sg13g2_buf_16`` a round, the one above the most registers more than 0.3 ns after
+the mean, weighted by its extracted stage delay, skipping buffers with a register more than 0.3 ns
+before the mean below them. Resizing keeps every wire, so the extraction stays valid from round to
+round. After 60 rounds (first ``clkbuf_2_1_1_clk_regs``, ``clkbuf_2_1_2_clk_regs`` and
+``clkbuf_2_1_0_clk_regs``, each above 525 late registers):
+
+=================================================  ===============  ===============
+5,180 ``clk`` registers at slow (clock gates out)  Before           After 60 rounds
+=================================================  ===============  ===============
+mean arrival                                       2.244 ns         2.189 ns
+earliest, latest                                   1.918, 2.892 ns  1.848, 2.555 ns
+more than 0.5 ns from the mean                     369              0
+worst setup at slow, ``func``                      -0.095 ns        -0.05 ns
+worst hold at fast, ``func``                       -0.054 ns        -0.02 ns
+=================================================  ===============  ===============
+
+Commit 94c64f7 puts this in the ECO's functional passes in place of the late-leaf moves
+(``flow/eco.tcl``: threshold 0.3 ns, floor 0.3 ns, at most 60 rounds); the clock tree stage keeps
+its trim, on estimates, with one leaf a net.
 
 The ECO passes' wire estimate
 -----------------------------

@@ -59,3 +59,9 @@ grt_eighth,2026-12-23,4b1ea2e,global_route,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"global r
 cts_near_net,2026-12-23,ad6e5e4,global_route,n/a,n/a,0.051,n/a,n/a,794315,55656,"clock tree stage of ad6e5e4 at 6 threads on signoff_eighth's placement, then a global route: latest unit +0.312 ns after the mean (u_steer), none over 0.5 ns; SRAMs clocked 0.53-0.66 ns before the median register"
 eco_estimate_placement,2026-12-23,4b1ea2e,eco2,-0.82,n/a,n/a,n/a,n/a,n/a,n/a,"repair_design on signoff_eighth's shift-mode ECO database: extraction alone left 253 drivers unannotated (every new buffer's net), placement estimate then extraction 232 (those unannotated before); worst setup before repair -0.82 ns in both"
 signoff_ninth_stopped,2026-12-23,28d45c8,route,-0.421,-4.096,0.030,0,172,n/a,n/a,"clean make signoff stopped in the route stage: 172 router violations after 15 iterations over the block buffer SRAMs, SRAM clock buffers placed beside tree nets across other macros; figures are the global-route estimate after repair"
+cts_leaf_buf8,2026-12-23,ad6e5e4-dirty,cts,0.027,0.000,0.050,n/a,n/a,801948,55684,"clock tree stage with sg13g2_buf_8 leaves on signoff_eighth's placement (6 threads): 7,633 um2 more than cts_near_net with sg13g2_buf_4 leaves"
+grt_tenth,2026-12-23,a4546ca,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"global route of signoff_tenth_stopped's clock tree database, arrivals on its estimate: latest unit u_steer +0.401 ns after the mean, earliest register 0.421 ns before it"
+signoff_tenth_stopped,2026-12-23,a4546ca,route,-0.125,n/a,0.025,0,0,794629,55680,"clean make signoff with sg13g2_buf_4 leaves: route stage clean after 51 router iterations; stopped before extraction; figures are the global-route estimate after repair, cells and area at the clock tree stage"
+signoff_eleventh_stopped,2026-12-23,8e1f803,route,-0.095,n/a,-0.054,0,0,802148,55702,"clean make signoff with sg13g2_buf_8 leaves: route clean after 7 iterations; extracted setup and hold as given; stopped in the first ECO pass for 94c64f7; cells and area at the clock tree stage"
+tree_eleventh,2026-12-23,8e1f803,route,-0.095,n/a,-0.054,n/a,n/a,n/a,n/a,"clk register arrivals on signoff_eleventh_stopped's route extraction: mean 2.244 ns, u_steer to 2.892 ns, 369 registers over 0.5 ns from the mean; clkbuf_2_1_1 and clkbuf_2_1_2 0.284 and 0.210 ns against 0.129 and 0.126 estimated"
+upsize_eleventh_route,2026-12-23,94c64f7,route,-0.05,n/a,-0.02,n/a,n/a,n/a,n/a,"upsize_late_branches 0.3 0.3 60 on signoff_eleventh_stopped's routed database and extraction (4 threads): 60 buffers to sg13g2_buf_16, latest register 0.65 to 0.37 ns after the mean, 369 to 0 over 0.5 ns; timing read without reroute"
