@@ -84,6 +84,11 @@ set_routing_capacity
 global_route -start_incremental
 if {$mode eq "func"} {
     upsize_late_branches 0.3 0.3 60
+    # The resized buffers leave the estimator's state inconsistent with the extraction, and
+    # repair_design then stopped with EST-0104 (run eco_upsize_preview); estimating again and reading
+    # the extraction again restores it, and the extraction still covers every wire.
+    estimate_parasitics -placement
+    read_corner_parasitics $input
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
 }
