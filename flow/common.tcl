@@ -630,15 +630,21 @@ proc clock_subtree_registers {inst} {
 # eleventh sign-off run's route stage 327 u_steer registers came more than 0.5 ns after the mean,
 # behind branch buffers that took 0.21 to 0.28 ns once extracted against 0.13 ns estimated. Each
 # round takes the clock buffer that the most registers more than the threshold after the mean sit
-# below, weighted by its extracted stage delay, and makes it an sg13g2_buf_16, unless a register
-# below it is already more than the floor before the mean. Resizing keeps every wire, so the
-# extraction stays valid for the next round. On that run's routed database 60 rounds took the
-# latest register from 0.65 to 0.37 ns after the mean and left none of the 5,180 more than 0.5 ns
-# from it (record "Why the release 1.1 clock tree spread after routing", run upsize_eleventh_route).
+# below, weighted by its extracted stage delay, and makes it an sg13g2_buf_16; the resize is undone
+# when it takes the earliest register below the buffer to more than the floor before the mean.
+# Resizing keeps every wire, so the extraction stays valid for the next round. On that run's routed
+# database 60 rounds took the latest register from 0.65 to 0.37 ns after the mean and left none of
+# the 5,180 more than 0.5 ns from it (record "Why the release 1.1 clock tree spread after routing",
+# run upsize_eleventh_route). That version checked the floor before the resize only: after the first
+# ECO pass eight u_plane registers, which the clock tree stage's trim had hung 0.33 ns before the
+# mean, were 0.55 ns before it (run eco_upsize_preview). With the resize checked after it and a floor
+# of 0.35 ns, 60 rounds on the routed database left every register between 0.33 ns before and 0.37 ns
+# after the mean (run upsize_floor_trial).
 proc upsize_late_branches {threshold floor rounds} {
     set block [ord::get_db_block]
     set big [[ord::get_db] findMaster sg13g2_buf_16]
     set upsized 0
+    set rejected {}
     for {set round 0} {$round < $rounds} {incr round} {
         set arrivals [register_arrivals clk]
         set sum 0.0
@@ -662,36 +668,43 @@ proc upsize_late_branches {threshold floor rounds} {
                 set net [[$buffer findITerm A] getNet]
             }
         }
-        set best ""
-        set best_score 0.0
+        # Try the buffers by score; a resize that takes a register below the buffer to more than
+        # the floor before the mean is undone, and the buffer is not tried again
+        set scored {}
         dict for {name count} $late {
             set buffer [$block findInst $name]
-            if {[[$buffer getMaster] getName] eq "sg13g2_buf_16"} {
+            if {[[$buffer getMaster] getName] eq "sg13g2_buf_16" || [dict exists $rejected $name]} {
                 continue
             }
             set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] \
                 - [get_property [get_pins $name/A] arrival_max_rise]}]
-            set score [expr {$delay * $count}]
-            if {$score <= $best_score} {
-                continue
-            }
-            set early 0
+            lappend scored [list $name [expr {$delay * $count}]]
+        }
+        set best ""
+        foreach entry [lsort -real -decreasing -index 1 $scored] {
+            set name [lindex $entry 0]
+            set buffer [$block findInst $name]
+            set earliest ""
             foreach register [clock_subtree_registers $buffer] {
-                if {[dict exists $arrivals $register] && [dict get $arrivals $register] < $mean - $floor} {
-                    set early 1
-                    break
+                if {[dict exists $arrivals $register]
+                    && ($earliest eq "" || [dict get $arrivals $register] < [dict get $arrivals $earliest])} {
+                    set earliest $register
                 }
             }
-            if {!$early} {
-                set best $buffer
-                set best_score $score
+            set from [$buffer getMaster]
+            $buffer swapMaster $big
+            if {$earliest ne "" && [get_property [get_pins $earliest] arrival_max_rise] < $mean - $floor} {
+                $buffer swapMaster $from
+                dict set rejected $name 1
+                continue
             }
+            set best $buffer
+            break
         }
         if {$best eq ""} {
             break
         }
-        set from [[$best getMaster] getName]
-        $best swapMaster $big
+        set from [$from getName]
         incr upsized
         puts [format "clock: %s from %s to sg13g2_buf_16, %d registers below more than %.2f ns after the mean %.3f ns" \
             [$best getName] $from [dict get $late [$best getName]] $threshold $mean]

@@ -83,7 +83,7 @@ set before [instance_state]
 set_routing_capacity
 global_route -start_incremental
 if {$mode eq "func"} {
-    upsize_late_branches 0.3 0.3 60
+    upsize_late_branches 0.3 0.35 60
     # The resized buffers leave the estimator's state inconsistent with the extraction, and
     # repair_design then stopped with EST-0104 (run eco_upsize_preview); estimating again and reading
     # the extraction again restores it, and the extraction still covers every wire.
