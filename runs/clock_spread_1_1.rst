@@ -1,8 +1,8 @@
 Why the release 1.1 clock tree spread after routing
 ===================================================
 
-Record of the reading that chose the clock tree and ECO changes of commits ad6e5e4, a4546ca, 8e1f803
-and 94c64f7. Every figure
+Record of the reading that chose the clock tree and ECO changes of commits ad6e5e4, a4546ca, 8e1f803,
+94c64f7, 05fc18a and 1d70a54. Every figure
 comes from the databases of the eighth sign-off run (record "Eighth sign-off run, stopped at the
 shift timing gate"), read by scripts outside the flow, or from trials on its placement; none is a
 result of the flow.
@@ -143,9 +143,27 @@ worst setup at slow, ``func``                      -0.095 ns        -0.05 ns
 worst hold at fast, ``func``                       -0.054 ns        -0.02 ns
 =================================================  ===============  ===============
 
-Commit 94c64f7 puts this in the ECO's functional passes in place of the late-leaf moves
+Commit 94c64f7 put this in the ECO's functional passes in place of the late-leaf moves
 (``flow/eco.tcl``: threshold 0.3 ns, floor 0.3 ns, at most 60 rounds); the clock tree stage keeps
 its trim, on estimates, with one leaf a net.
+
+Run ``eco_upsize_preview``: the ECO passes of the flow run outside ``make`` (seven threads) on the
+eleventh run's routed database. With 94c64f7, ``repair_design`` stopped after the upsizing with
+``[ERROR EST-0104] inconsistent parasitics state``; commit 05fc18a makes the placement estimate and
+reads the extraction again after the upsizing, and the pass then ran: 60 buffers upsized, 65
+buffers inserted and 16 cells resized by ``repair_design``, 57 hold buffers, 1,392 nets rerouted
+with 0 violations, 56,878 cells and 819,189 um². On its extraction setup was +0.064 ns at slow and
+hold +0.035 ns at fast; the latest register was 0.387 ns after the mean, but eight ``u_plane``
+registers on ``clkbuf_leaf_247_clk_regs`` were 0.547 ns before it. The clock tree stage's trim had
+hung that leaf on ``clknet_3_5_0_clk_regs`` (0.457 ns before the mean on estimates, 0.326 ns on the
+route stage's extraction), and the upsizing of ``clkbuf_3_5_0_clk_regs`` had been allowed because
+the mean had meanwhile moved, leaving those registers 0.298 ns before it.
+
+Commit 1d70a54 checks the floor after each resize instead: the earliest register below the buffer
+is timed with the new size, and the resize is undone if it lies more than the floor before the
+mean. Run ``upsize_floor_trial`` on the same routed database: with a floor of 0.35 ns, 60 rounds
+left every register between 0.332 ns before and 0.373 ns after the mean of 2.182 ns (with 0.3 ns,
+0.276 before and 0.429 after), at the same worst setup and hold as before. The ECO passes use 0.35 ns.
 
 The ECO passes' wire estimate
 -----------------------------

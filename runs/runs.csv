@@ -65,3 +65,5 @@ signoff_tenth_stopped,2026-12-23,a4546ca,route,-0.125,n/a,0.025,0,0,794629,55680
 signoff_eleventh_stopped,2026-12-23,8e1f803,route,-0.095,n/a,-0.054,0,0,802148,55702,"clean make signoff with sg13g2_buf_8 leaves: route clean after 7 iterations; extracted setup and hold as given; stopped in the first ECO pass for 94c64f7; cells and area at the clock tree stage"
 tree_eleventh,2026-12-23,8e1f803,route,-0.095,n/a,-0.054,n/a,n/a,n/a,n/a,"clk register arrivals on signoff_eleventh_stopped's route extraction: mean 2.244 ns, u_steer to 2.892 ns, 369 registers over 0.5 ns from the mean; clkbuf_2_1_1 and clkbuf_2_1_2 0.284 and 0.210 ns against 0.129 and 0.126 estimated"
 upsize_eleventh_route,2026-12-23,94c64f7,route,-0.05,n/a,-0.02,n/a,n/a,n/a,n/a,"upsize_late_branches 0.3 0.3 60 on signoff_eleventh_stopped's routed database and extraction (4 threads): 60 buffers to sg13g2_buf_16, latest register 0.65 to 0.37 ns after the mean, 369 to 0 over 0.5 ns; timing read without reroute"
+eco_upsize_preview,2026-12-23,05fc18a,eco,0.064,n/a,0.035,n/a,0,819189,56878,"first ECO pass of 05fc18a (7 threads) on signoff_eleventh_stopped's routed database, outside make: 60 clock buffers upsized, 0 router violations; extracted as given; clk registers mean 2.139 ns, latest +0.387, but 8 u_plane registers 0.547 ns before the mean (94c64f7 without the estimate again had stopped with EST-0104)"
+upsize_floor_trial,2026-12-23,1d70a54,route,-0.05,n/a,-0.02,n/a,n/a,n/a,n/a,"upsize_late_branches 0.3 0.35 60 with the floor checked after each resize, on signoff_eleventh_stopped's routed database (3 threads): registers -0.332 to +0.373 ns from the mean 2.182 ns; with floor 0.3 -0.276 to +0.429; timing read without reroute"
