@@ -22,12 +22,6 @@ set stage_dir $flow_build/$stage
 file mkdir $stage_dir
 
 # Time on the extracted parasitics of the routed design
-# The placement estimate is made first, so that the nets which the repair creates or changes are
-# estimated by the resizer; the extracted files then replace it on every net that they cover. With
-# the extracted files alone, new nets had no wire at all: in the eighth sign-off run the second
-# functional pass drove a 0.237 pF net with an sg13g2_buf_1 and left -0.385 ns of setup, and on the
-# same input a repair_design found the new nets unannotated without the estimate and annotated with it.
-estimate_parasitics -placement
 read_corner_parasitics $input
 report_stage_timing $stage before
 
@@ -76,12 +70,23 @@ if {$mode eq "shift"} {
 # first runs moved late leaves onto higher tree nets here instead, judged on the extraction of those
 # nets before the move, and piled up to seven onto one net (record "Why the release 1.1 clock tree
 # spread after routing").
-# The shift pass moves no clock leaf and repairs only hold: its setup checks are at the 40 ns tester
+# The shift pass upsizes no clock buffer and repairs only hold: its setup checks are at the 40 ns tester
 # period, and the functional pass that follows it checks setup and hold again at 115 MHz.
 remove_fillers
 set before [instance_state]
 set_routing_capacity
 global_route -start_incremental
+
+# Estimate, then read the extraction again
+# The placement estimate is made first, so that the nets which the repair creates or changes are
+# estimated by the resizer; the extracted files then replace it on every net that they cover. With
+# the extracted files alone, new nets had no wire at all: in the eighth sign-off run the second
+# functional pass drove a 0.237 pF net with an sg13g2_buf_1 and left -0.385 ns of setup, and on the
+# same input a repair_design found the new nets unannotated without the estimate and annotated with it.
+# Both come after the incremental global route has started: made before it, repair_timing -hold of the
+# shift pass stopped with EST-0104 (run eco_upsize_preview).
+estimate_parasitics -placement
+read_corner_parasitics $input
 if {$mode eq "func"} {
     upsize_late_branches 0.3 0.35 60
     # The resized buffers leave the estimator's state inconsistent with the extraction, and
