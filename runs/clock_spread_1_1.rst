@@ -2,7 +2,7 @@ Why the release 1.1 clock tree spread after routing
 ===================================================
 
 Record of the reading that chose the clock tree and ECO changes of commits ad6e5e4, a4546ca, 8e1f803,
-94c64f7, 05fc18a and 1d70a54. Every figure
+94c64f7, 05fc18a, 1d70a54 and b0940e4. Every figure
 comes from the databases of the eighth sign-off run (record "Eighth sign-off run, stopped at the
 shift timing gate"), read by scripts outside the flow, or from trials on its placement; none is a
 result of the flow.
@@ -164,6 +164,15 @@ is timed with the new size, and the resize is undone if it lies more than the fl
 mean. Run ``upsize_floor_trial`` on the same routed database: with a floor of 0.35 ns, 60 rounds
 left every register between 0.332 ns before and 0.373 ns after the mean of 2.182 ns (with 0.3 ns,
 0.276 before and 0.429 after), at the same worst setup and hold as before. The ECO passes use 0.35 ns.
+
+The preview of 1d70a54 ran the first pass (setup -0.006 ns, hold +0.020 ns at fast on its
+extraction, 56,862 cells, 818,971 um²) and stopped in the shift pass: ``repair_timing -hold`` gave
+``[ERROR EST-0104] inconsistent parasitics state`` there too, where no buffer had been resized. The
+shift pass had made the placement estimate and read the extraction before ``global_route
+-start_incremental``, and the functional pass had made them again after it. On the first pass's
+database, the shift pass's steps with the estimate and the extraction moved after the start of the
+incremental route repaired 22 hold endpoints without the error. Commit b0940e4 makes them there in
+both passes.
 
 The ECO passes' wire estimate
 -----------------------------
