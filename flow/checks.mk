@@ -9,7 +9,7 @@ CHECK_THREADS ?= 3
 DB ?= $(BUILD)/flow/final/zabrze_scd.odb
 
 # The final database takes the parasitics extracted after the ECO, and earlier stages have none
-SPEF_DIR ?= $(if $(filter %/final/zabrze_scd.odb,$(DB)),$(patsubst %/final/zabrze_scd.odb,%/pins,$(DB)))
+SPEF_DIR ?= $(if $(filter %/final/zabrze_scd.odb,$(DB)),$(patsubst %/final/zabrze_scd.odb,%/pins_hold,$(DB)))
 RTL ?= rtl
 
 export FLOW_HOME PDK_ROOT CHECK_THREADS

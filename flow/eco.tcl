@@ -3,7 +3,8 @@
 # ECO_MODE func (the default) repairs slew, capacitance, setup and hold with the functional
 # constraints. ECO_MODE shift repairs hold alone with the shift constraints, which the stage is then
 # given as PNR_SDC: in shift both clocks come from one tester source, so paths between clk and hclk
-# are timed there and nowhere else.
+# are timed there and nowhere else. ECO_MODE hold repairs hold alone with the constraints that it is
+# given, the functional ones after the SRAM pin stage.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -12,8 +13,8 @@ set ::clock_tree_built 1
 set input $::env(ECO_INPUT)
 set stage $::env(ECO_STAGE)
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
-if {$mode ni {func shift}} {
-    stage_fail "ECO_MODE must be func or shift, not $mode"
+if {$mode ni {func shift hold}} {
+    stage_fail "ECO_MODE must be func, shift or hold, not $mode"
 }
 load_stage $input
 set block [ord::get_db_block]
@@ -48,13 +49,13 @@ proc instance_state {} {
 # it, the second functional pass left +0.025 ns of hold at sign-off in releases 1.0 and earlier.
 set hold_margin 0.05
 
-# A shift pass with nothing to repair leaves the database as it is
-if {$mode eq "shift"} {
+# A hold pass with nothing to repair leaves the database as it is
+if {$mode in {shift hold}} {
     lassign [corner_slack fast min] hold_fast
     lassign [corner_slack slow min] hold_slow
-    puts [format "%s: shift hold before repair %.3f ns fast, %.3f ns slow" $stage $hold_fast $hold_slow]
+    puts [format "%s: %s hold before repair %.3f ns fast, %.3f ns slow" $stage $mode $hold_fast $hold_slow]
     if {$hold_fast >= $hold_margin && $hold_slow >= $hold_margin} {
-        puts "$stage: no shift hold endpoint below the margin, nothing to repair"
+        puts "$stage: no $mode hold endpoint below the margin, nothing to repair"
         report_utilization $stage
         write_stage $stage
         exit 0
@@ -71,7 +72,8 @@ if {$mode eq "shift"} {
 # nets before the move, and piled up to seven onto one net (record "Why the release 1.1 clock tree
 # spread after routing").
 # The shift pass upsizes no clock buffer and repairs only hold: its setup checks are at the 40 ns tester
-# period, and the functional pass that follows it checks setup and hold again at 115 MHz.
+# period, and the functional pass that follows it checks setup and hold again at 115 MHz. The hold
+# pass after the SRAM pin stage repairs only hold, where the pin stage's buffers sped paths up.
 remove_fillers
 set before [instance_state]
 set_routing_capacity

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_physical_libraries
 set ::clock_tree_built 1
-load_stage pins
+load_stage pins_hold
 set block [ord::get_db_block]
 set stage_dir $flow_build/final
 file mkdir $stage_dir
@@ -38,7 +38,7 @@ if {$misplaced > 0} {
 puts "final: no signal wire on TopMetal2"
 
 # Time on the parasitics extracted after the ECO
-read_corner_parasitics pins
+read_corner_parasitics pins_hold
 report_stage_timing final
 report_utilization final
 report_clock_skew -scenes slow -digits 3 > $stage_dir/skew_slow.rpt

@@ -30,7 +30,9 @@ ECO2_ODB := $(PNR_BUILD)/eco2/zabrze_scd.odb
 ECO2_SPEF := $(PNR_BUILD)/eco2/zabrze_scd_slow.spef
 PINS_ODB := $(PNR_BUILD)/pins/zabrze_scd.odb
 PINS_SPEF := $(PNR_BUILD)/pins/zabrze_scd_slow.spef
-PINS_SHIFT_TIMING := $(PNR_BUILD)/pins/shift_timing.txt
+PINS_HOLD_ODB := $(PNR_BUILD)/pins_hold/zabrze_scd.odb
+PINS_HOLD_SPEF := $(PNR_BUILD)/pins_hold/zabrze_scd_slow.spef
+PINS_SHIFT_TIMING := $(PNR_BUILD)/pins_hold/shift_timing.txt
 SHIFT_SDC := constraints/zabrze_scd_shift.sdc
 FINAL_ODB := $(PNR_BUILD)/final/zabrze_scd.odb
 FINAL_GDS := $(PNR_BUILD)/final/zabrze_scd.gds
@@ -85,7 +87,7 @@ hold_shift: $(HOLD_SHIFT_ODB)
 
 route: $(ROUTED_ODB) $(ROUTED_SPEF)
 
-eco: $(PINS_ODB) $(PINS_SPEF) $(PINS_SHIFT_TIMING)
+eco: $(PINS_HOLD_ODB) $(PINS_HOLD_SPEF) $(PINS_SHIFT_TIMING)
 
 final: $(FINAL_ODB) $(FINAL_GDS)
 
@@ -206,13 +208,29 @@ $(PNR_BUILD)/pins/extract.sha256: $(PINS_ODB) flow/extract.tcl $(PNR_COMMON) FOR
 $(PINS_SPEF): $(PNR_BUILD)/pins/extract.sha256
 	$(call run_stage,pins,extract,EXTRACT_STAGE=pins,extract)
 
+# Hold after the SRAM pin stage, on its extraction with the functional constraints
+# The pin stage's buffers speed up the paths that they split: in run eco_upsize_preview a buffer on a
+# u_power net took hold at a u_plane SRAM data input to -0.068 ns at the fast corner, in func and shift.
+$(PNR_BUILD)/pins_hold/inputs.sha256: $(PINS_ODB) $(PINS_SPEF) flow/eco.tcl flow/route_retry.tcl $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+
+$(PINS_HOLD_ODB): $(PNR_BUILD)/pins_hold/inputs.sha256
+	$(call run_stage,pins_hold,eco,ECO_INPUT=pins ECO_STAGE=pins_hold ECO_MODE=hold)
+	$(call run_stage,pins_hold,route_retry,RETRY_STAGE=pins_hold,route_retry)
+
+$(PNR_BUILD)/pins_hold/extract.sha256: $(PINS_HOLD_ODB) flow/extract.tcl $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+
+$(PINS_HOLD_SPEF): $(PNR_BUILD)/pins_hold/extract.sha256
+	$(call run_stage,pins_hold,extract,EXTRACT_STAGE=pins_hold,extract)
+
 # Shift-mode timing after the ECO
-$(PINS_SHIFT_TIMING): $(PINS_SPEF) flow/mode_timing.tcl $(SHIFT_SDC)
-	$(call run_stage,pins,mode_timing,PNR_SDC=$(SHIFT_SDC) REPORT_STAGE=pins REPORT_MODE=shift,shift_timing)
+$(PINS_SHIFT_TIMING): $(PINS_HOLD_SPEF) flow/mode_timing.tcl $(SHIFT_SDC)
+	$(call run_stage,pins_hold,mode_timing,PNR_SDC=$(SHIFT_SDC) REPORT_STAGE=pins_hold REPORT_MODE=shift,shift_timing)
 
 # Final database, netlist, DEF and GDS
 # The technology file names its LEFs relative to the DEF, so it is written beside the DEF.
-$(PNR_BUILD)/final/inputs.sha256: $(PINS_ODB) $(PINS_SPEF) $(PINS_SHIFT_TIMING) flow/finish.tcl $(PNR_COMMON) $(GDS_CELLS) FORCE
+$(PNR_BUILD)/final/inputs.sha256: $(PINS_HOLD_ODB) $(PINS_HOLD_SPEF) $(PINS_SHIFT_TIMING) flow/finish.tcl $(PNR_COMMON) $(GDS_CELLS) FORCE
 	$(stamp_inputs)
 
 $(FINAL_ODB): $(PNR_BUILD)/final/inputs.sha256

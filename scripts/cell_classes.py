@@ -15,7 +15,7 @@ import sys
 
 import odb
 
-STAGES = ("place", "cts", "hold_shift", "route", "eco", "eco_shift", "eco2", "pins", "final")
+STAGES = ("place", "cts", "hold_shift", "route", "eco", "eco_shift", "eco2", "pins", "pins_hold", "final")
 FIRST = "pdn"
 
 
@@ -66,7 +66,7 @@ def main():
     for stage in (FIRST,) + STAGES:
         path = os.path.join(build, stage, "zabrze_scd.odb")
         if not os.path.exists(path):
-            if stage == "eco_shift":
+            if stage in ("eco_shift", "pins_hold"):
                 continue
             sys.exit(f"cell_classes: {path} is missing")
         db, block = load(path)
