@@ -67,3 +67,5 @@ tree_eleventh,2026-12-23,8e1f803,route,-0.095,n/a,-0.054,n/a,n/a,n/a,n/a,"clk re
 upsize_eleventh_route,2026-12-23,94c64f7,route,-0.05,n/a,-0.02,n/a,n/a,n/a,n/a,"upsize_late_branches 0.3 0.3 60 on signoff_eleventh_stopped's routed database and extraction (4 threads): 60 buffers to sg13g2_buf_16, latest register 0.65 to 0.37 ns after the mean, 369 to 0 over 0.5 ns; timing read without reroute"
 eco_upsize_preview,2026-12-23,05fc18a,eco,0.064,n/a,0.035,n/a,0,819189,56878,"first ECO pass of 05fc18a (7 threads) on signoff_eleventh_stopped's routed database, outside make: 60 clock buffers upsized, 0 router violations; extracted as given; clk registers mean 2.139 ns, latest +0.387, but 8 u_plane registers 0.547 ns before the mean (94c64f7 without the estimate again had stopped with EST-0104)"
 upsize_floor_trial,2026-12-23,1d70a54,route,-0.05,n/a,-0.02,n/a,n/a,n/a,n/a,"upsize_late_branches 0.3 0.35 60 with the floor checked after each resize, on signoff_eleventh_stopped's routed database (3 threads): registers -0.332 to +0.373 ns from the mean 2.182 ns; with floor 0.3 -0.276 to +0.429; timing read without reroute"
+signoff_twelfth,2026-12-23,b0940e4,pins,0.238,0.000,-0.068,0,0,820209,56930,"clean make signoff stopped at the shift timing gate after the SRAM pin stage (hold -0.073 slow, -0.068 fast, a pin-stage buffer sped a u_power path into u_plane1 B_DIN[18]); ECO passes +0.092/+0.044 before that stage"
+eco_preview_53dcc4b,2026-12-23,53dcc4b,final,0.238,0.000,0.051,0,0,820307,56936,"ECO passes, hold pass, final and signoff run (no --record) outside make on signoff_twelfth's routed database: 28 checks pass, record fails against 1.0's figures; 101.24 mW, port skew 0.325 ns, IR 0.12%, clock slew 45 ps"

@@ -59,11 +59,12 @@ netlist (`runs/views.rst`). The flow's extraction agrees with sign-off's on the 
 (`runs/signoff_second.rst`).
 
 Open: nothing against a target of release 1.0. Release 1.1 (area and power recovery) is not signed
-off: the clean `make signoff` of 4b1ea2e stopped at the shift timing gate (record
-`runs/signoff_eighth.rst`), with `slack` (setup -0.385 ns, hold -0.049 ns) and `clocks`
-(port-register skew 0.651 ns) missed past it. Commit ad6e5e4 changes the clock tree stage and the
-ECO passes for both causes; no sign-off run of it is recorded yet, so `signoff/pending` lists
-nothing and a build of main is not signed off. Release 1.0 is built from its commit (section Releases).
+off: no clean `make signoff` of the flow on main (53dcc4b) is recorded. The last clean run, of
+b0940e4, stopped at the shift timing gate after the SRAM pin stage (record
+`runs/signoff_twelfth.rst`); 53dcc4b adds the hold pass that it lacked, and the same stages with
+that pass, run outside `make` on the same routed database, passed every sign-off check but
+`record` (section Releases). `signoff/pending` lists nothing. Release 1.0 is built from its commit
+(section Releases).
 `LANES` stays at 8 although 4 lanes give a count nearer 32,000 (43,634 cells), because four lanes
 need 1,014 issue cycles a block and cannot meet the 600-cycle block period. The flow was run to GDS
 at eight threads only; results at another thread count were not compared.
@@ -88,13 +89,13 @@ from committed files.
 | `make place` | floorplan, power grid, scan, placement (`build/flow/place/zabrze_scd.odb`) |
 | `make global_route` | global route of the placed design |
 | `make profile-alone` | the profile unit synthesized and placed alone |
-| `make final` | clock tree, shift-mode hold, route, three ECO passes on the extracted design (functional, shift-mode hold, functional), the SRAM pin ECO, each pass's nets left with routing violations routed again in a session of their own, the shift timing gate, fill and GDS (`build/flow/final/`) |
+| `make final` | clock tree, shift-mode hold, route, three ECO passes on the extracted design (functional, shift-mode hold, functional), the SRAM pin ECO and a hold pass after it, each pass's nets left with routing violations routed again in a session of their own, the shift timing gate, fill and GDS (`build/flow/final/`) |
 | `make views` | hand-off views from the final database (`build/views/`) |
 | `make own-checks` | scan flush, four-state reset run and profile-loop timing on a database (`DB=`) |
 | `make cell-classes` | cells and cell area of the final database by class and by the stage that added them (`build/flow/cell_classes.csv`) |
 | `make signoff` | every stage to GDS, the whole `signoff` run, and the project's own checks |
 
-Open items stand in `signoff/pending`, which is empty while the flow on main has no recorded run (section Releases). A row keyed `zabrze_scd:CHECK` names a sign-off check, and a row without a colon an own check of the project.
+Open items stand in `signoff/pending`, which is empty: the flow on main has no recorded clean run, and its preview missed only `record` (section Releases). A row keyed `zabrze_scd:CHECK` names a sign-off check, and a row without a colon an own check of the project.
 
 ## Hand-off views
 
@@ -120,7 +121,7 @@ notes give the pins, the supply straps, the IR budget and the port budgets.
 | version | built from | run record | views | release bars |
 | --- | --- | --- | --- | --- |
 | 1.0 | commit 27eb703 (records landed with 5bd1c5e) | `runs/signoff_fifth.rst` | `runs/views.rst`, Views of the fifth sign-off run | `runs/release_1_0.rst`: SIGNOFF PASS, 29 checks |
-| 1.1 | not released | `runs/signoff_eighth.rst`: the clean `make signoff` of 4b1ea2e stopped at the shift timing gate; sign-off past it: FAIL on slack, clocks and record | not built | not run |
+| 1.1 | not released | `runs/signoff_twelfth.rst`: the clean `make signoff` of b0940e4 stopped at the shift timing gate; the flow of 53dcc4b run outside `make` on its routed database: every check but `record` passes | not built | not run |
 
 Each release is named by its commit; the repository holds no tags. To build release 1.0 again,
 clone the repository, `git checkout 27eb703`, link `build/` to an empty folder and run
@@ -143,38 +144,47 @@ view, and any thread count other than eight.
 Release 1.1 recovers area and power at the same RTL, outline, pins and grid, and is not signed off.
 The flow on main builds the scan enable as a designed tree from its port (`flow/scan_enable.tcl`),
 shares each tie cell among up to eight neighbouring loads (`flow/tie_cells.tcl`), groups both only
-among loads between the same macros, builds the clock tree from `sg13g2_buf_4` leaves and
-`sg13g2_buf_8` branches without dummy loads, balances `hclk` to `clk` with three delay cells at its
-root, repairs shift-mode hold to 0.05 ns instead of 0.2 ns before routing and again on the
-extracted routed design in a shift pass of the ECO stage, and stops the flow when the shift timing
-after the SRAM pin stage misses. The causes and the trials that chose each change are in
-`runs/recovery_1_1.rst`; the table that every figure is compared with is `runs/baseline_1_0.rst`.
+among loads between the same macros, builds the clock tree from `sg13g2_buf_8` leaves and branches
+without dummy loads, hangs each SRAM on its own tree net, balances `hclk` to `clk` with three delay
+cells at its root, repairs shift-mode hold to 0.05 ns instead of 0.2 ns before routing and again on
+the extracted routed design in a shift pass of the ECO stage, upsizes the clock buffers above
+registers that routing made late in the functional ECO passes, gives the nets that an ECO pass
+creates a wire estimate, repairs hold once more after the SRAM pin stage, and stops the flow when
+the shift timing after that misses. The causes and the trials that chose each change are in
+`runs/recovery_1_1.rst` and `runs/clock_spread_1_1.rst`; the table that every figure is compared
+with is `runs/baseline_1_0.rst`.
 
-Three clean runs of this flow have not closed it. The runs of 79e1ec6 and 31ccbcd
-(`runs/signoff_sixth.rst`, `runs/signoff_seventh.rst`) stopped in the first ECO pass with four Metal5
-shorts at the south edge of `u_bb_o1`, where two nets that cross the macro had Metal5 guides between
-the macro grid's straps. Commit 4b1ea2e routes the nets that a pass leaves with violations again in
-a session of their own, with Metal5 closed over the SRAMs (`flow/route_retry.tcl`). Its clean run
-(`runs/signoff_eighth.rst`) routed every pass clean and stopped at the shift timing gate: hold
--0.049 ns at the fast corner. The final stage and `signoff run` were then run past the gate to
-measure the layout, without `--record`:
+Seven clean runs of the 1.1 flow have not closed it. The sixth and seventh (79e1ec6, 31ccbcd)
+stopped in the first ECO pass on Metal5 shorts, which `flow/route_retry.tcl` now routes again. The
+eighth (4b1ea2e, `runs/signoff_eighth.rst`) stopped at the shift timing gate, and sign-off past it
+failed on slack and port skew: `u_steer` registers clocked up to 0.65 ns after the mean, because
+the ECO passes moved late clock leaves onto higher tree nets up to seven a net and three SRAM clock
+buffers hung on each of two tree nets, and ECO buffers on long nets timed without wire. The ninth to
+eleventh were stopped early while the clock tree and ECO changes were tried
+(`runs/clock_spread_1_1.rst`). The twelfth (b0940e4, `runs/signoff_twelfth.rst`) routed every pass
+clean with setup +0.092 ns and hold +0.044 ns after the second functional pass, but the SRAM pin
+stage's buffers broke hold at an SRAM input (-0.073 ns), and the gate stopped it. Commit 53dcc4b
+adds the hold pass after that stage. On the twelfth run's routed database, outside `make`, the ECO
+passes, the hold pass, the final stage and `signoff run` without `--record` gave (run
+`eco_preview_53dcc4b`):
 
-| figure | release 1.0 (fifth run) | 1.1 flow (eighth run, past the gate) | 1.1 target |
+| figure | release 1.0 (fifth run) | 1.1 flow of 53dcc4b (preview, outside `make`) | 1.1 target |
 | --- | --- | --- | --- |
-| final cells | 66,128 | 56,877 | 63,500 |
-| cell area | 940,837 um² | 809,202 um² | 900,000 um² |
-| workload power, typical | 114.08 mW (clock tree 27.0) | 96.67 mW (clock tree 11.84) | 112.5 mW |
-| setup, slow | +0.112 ns | -0.385 ns | met |
-| hold, worst corner | +0.025 ns | -0.049 ns (fast) | met |
-| `clk` port-register skew | 0.411 ns | 0.651 ns | 0.5 ns |
-| clock-pin slew, typical | 37 ps | 72 ps | 150 ps |
-| static IR drop | 0.16% | 0.10% | 3% |
-| DRC, LVS, routing, antennas, electrical | pass | pass | pass |
+| final cells | 66,128 | 56,936 | 63,500 |
+| cell area | 940,837 um² | 820,307 um² | 900,000 um² |
+| workload power, typical | 114.08 mW (clock tree 27.0) | 101.24 mW (clock tree 15.86) | 112.5 mW |
+| setup, slow | +0.112 ns | +0.238 ns | met |
+| hold, worst corner | +0.025 ns | +0.051 ns (fast) | met |
+| shift setup at slow, hold at fast | +2.011 ns, +0.025 ns | +2.269 ns, +0.051 ns | met |
+| `clk` port-register skew | 0.411 ns | 0.325 ns | 0.5 ns |
+| clock-pin slew, typical | 37 ps | 45 ps | 150 ps |
+| static IR drop | 0.16% | 0.12% | 3% |
+| sign-off checks | SIGNOFF PASS, 28 checks | 28 pass; `record` fails against 1.0's figures | SIGNOFF PASS |
 
-The area, cell and power targets are met; slack and port skew are not. The setup misses run from `u_steer` at the east end of the block buffer to the
-`u_dft` lanes at its west end through `sg13g2_buf_1` cells that an ECO pass added on routes of about
-0.24 pF: a pass times the nets that it creates without wire load. The hold misses and the port skew
-both come from `u_steer` registers clocked up to 0.65 ns after the mean of the `clk` tree. Two
-trials of a fix in the ECO stage stopped on tool errors (RSZ-0074, EST-0104; record
-`runs/signoff_eighth.rst`). Commit ad6e5e4 addresses both causes (clock tree stage and ECO passes); until a run of the flow on main passes, release 1.0 is the signed-off
-design, and a build of main is not. Layout of the eighth run: `runs/signoff_eighth_layout.png`.
+`record` compares with release 1.0's figures in `runs/signoff.csv`, which the closing `make
+signoff` of release 1.1 writes again with `--record`. The preview is not a sign-off: it ran outside
+`make`, with the ECO passes of b0940e4 on a checkout whose earlier stages were built by 8e1f803, and
+without the project's own checks, the views and the release bars. What is left for release 1.1 is
+one clean `make signoff` of main, `make views views-check` on its database and `signoff run
+--release` on its build. Until then release 1.0 is the signed-off design, and a build of main is
+not. Layout of the preview: `runs/preview_53dcc4b_layout.png`.
