@@ -33,14 +33,17 @@ puts "views: $mode mode, reading $database"
 read_db $database
 
 # Read each SPEF with another divider
-# The database reader takes the slash inside flat instance names as a divider.
+# The database reader takes the slash inside flat instance names as a divider. The copy is named
+# for the mode, since the sessions of both modes ran side by side under make -j 2 and one read the
+# other's half-written copy (STA-1670, run views_preview_53dcc4b).
 foreach corner {slow fast} {
     set spef $views_dir/${design}_$corner.spef
-    exec sed {0,/^\*DIVIDER \//s//*DIVIDER |/} $spef > $check_dir/$corner.spef
+    set copy $check_dir/${mode}_$corner.spef
+    exec sed {0,/^\*DIVIDER \//s//*DIVIDER |/} $spef > $copy
     sta::set_path_divider |
-    read_spef -corner $corner $check_dir/$corner.spef
+    read_spef -corner $corner $copy
     sta::set_path_divider /
-    file delete $check_dir/$corner.spef
+    file delete $copy
 }
 
 # Resolve the port budgets on the built tree
