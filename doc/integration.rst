@@ -6,8 +6,8 @@ Zabrze-SCD is the cyclostationary carrier classifier of the payload
 processor, built as one hard macro on IHP SG13G2. The chip carries one
 instance. It takes 32-bin frames from the channelizer on ``clk`` at 115 MHz,
 is controlled and read over an AHB-Lite slave on ``hclk`` at 50 MHz, and
-raises one level interrupt. It contains seven SRAM macros and 66,128 placed
-standard cells (run record "Fifth sign-off run") on an L-shaped outline
+raises one level interrupt. It contains seven SRAM macros and 56,936 placed
+standard cells (release 1.1, run record "Thirteenth sign-off run") on an L-shaped outline
 whose notch at the north-east corner is left to the telemetry controller. The
 block is hardened with ``LANES = 8``, and that is the only setting handed
 over.
@@ -16,13 +16,15 @@ The behaviour at the ports and registers is specified in the Zabrze-SCD
 interface document, and the design, floorplan and clocking in the Zabrze-SCD
 specification. The bit-exact reference model is ``model/scd_model_pkg.sv``.
 
-The figures in these notes come from the run record "Fifth sign-off run" and
-from the views that ``make views`` wrote from that run's final database,
-unless another record is named. That run was one ``make signoff`` from a
-clean checkout of commit 27eb703, from synthesis through the SRAM pin ECO
-stage, the final database and GDS to the whole sign-off run and the project's
-own checks. Its final database is bit for bit the one of the fourth sign-off
-run, which had reused earlier stages.
+These notes describe release 1.1. Its figures come from the run record
+"Thirteenth sign-off run" and from the views that ``make views`` wrote from that run's
+final database, unless another record is named. That run was one ``make
+signoff`` from a clean checkout of commit 53dcc4b, from synthesis through the
+ECO passes, the SRAM pin stage and the hold pass after it, the final database
+and GDS to the whole sign-off run and the project's own checks. Release 1.0
+(commit 27eb703, run record "Fifth sign-off run") has the same RTL, outline,
+pins and grid; where its figures differ for you, the sections below give
+both.
 
 That run gave SIGNOFF PASS. All 28 checks that apply passed, among them
 slack, electrical, clocks, DRC, LVS, routing, antennas, the power grid and
@@ -34,7 +36,7 @@ Outline and pins
 
 The outline is an L, drawn as a rectilinear die. The figures below are those
 of the specification, section Floorplan, and the abstract written from the
-database of the fifth sign-off run reads back the same size and area.
+database of the thirteenth sign-off run reads back the same size and area.
 
 ===========================  ===========================================
 Item                         Value
@@ -53,8 +55,8 @@ any layer.
 
 Every signal pin is a 0.2 um wide, 1.0 um deep shape on the die edge. The
 positions below are pin centres in the abstract ``zabrze_scd.lef`` written
-from the database of the fifth sign-off run. They are the same as in the
-earlier runs. Buses run in ascending bit order at the edge's pitch, from west
+from the database of the thirteenth sign-off run. They are the same as in release 1.0
+and the earlier runs. Buses run in ascending bit order at the edge's pitch, from west
 to east on the south edge and from south to north on the west edge.
 
 ======================  ======  =========  ===================================
@@ -92,7 +94,7 @@ edge, the east edge and both notch edges carry no pin.
 The block routes its own signals on Metal1 to TopMetal1, and the abstract
 obstructs those layers over the whole L except for the pin shapes. TopMetal2
 is free over the whole block, so chip signals and the chip grid may cross the
-block on TopMetal2 only. The fifth sign-off run found no wire of the block on
+block on TopMetal2 only. The thirteenth sign-off run found no wire of the block on
 TopMetal2.
 
 Power
@@ -101,7 +103,7 @@ Power
 The block has one voltage domain with the nets ``VDD`` and ``VSS``. The SRAM
 supplies (``VDD!``, ``VDDARRAY!``, ``VSS!``) are tied to them inside. The
 supply pins are the block's TopMetal1 straps, 24 of each net, as the abstract
-written from the database of the fifth sign-off run gives them.
+written from the database of the thirteenth sign-off run gives them.
 
 ====================  ========================================================
 Item                  Value
@@ -135,13 +137,13 @@ split as follows (percentages of 1.2 V):
 =============================================  ==============  ============================
 Part                                           Share           Figure
 =============================================  ==============  ============================
-Block, from its TopMetal1 pins to its cells    0.2% (2.4 mV)   0.16% (1.91 mV) on ``VDD``,
-                                                               0.13% (1.62 mV) on ``VSS``
+Block, from its TopMetal1 pins to its cells    0.2% (2.4 mV)   0.11% (1.34 mV) on ``VDD``,
+                                                               0.12% (1.48 mV) on ``VSS``
 Chip, from its supply to the block's pins      2.8% (33.6 mV)  your own figure
 =============================================  ==============  ============================
 
-The block's figures come from the sign-off IR check of the fifth sign-off
-run. It drew the 114.1 mW of the sustained workload at 1.2 V and held every
+The block's figures come from the sign-off IR check of the thirteenth sign-off run. It
+drew the 101.2 mW of the sustained workload at 1.2 V and held every
 TopMetal1 pin shape at the ideal supply over its whole length. The block's
 share adds to that figure the drop along a TopMetal1 strap between two chip
 vias, under 0.5 mV when the strap is fed every 200 um (hand estimate in the
@@ -157,24 +159,23 @@ Power consumption
 
 Sign-off computed the power of the sustained workload at the typical corner
 (1.20 V, 25 C) in functional mode, with the activity of the testbench's
-``workload`` run from 13,095 ns to 59,375 ns (run record "Fifth sign-off
-run"). The activity comes from a simulation without cell delays, so glitch
+``workload`` run from 13,095 ns to 59,375 ns (run record "Thirteenth sign-off run"). The activity comes from a simulation without cell delays, so glitch
 power is left out. The figures hold for the typical corner only. The macro
 power rests on the kit's SRAM Liberty views and is an estimate, and so is the
 total.
 
-=====================  ========
-Group                  mW
-=====================  ========
-Clock network          27.0
-Registers              32.8
-Combinational logic    24.9
-SRAM macros            29.4
-Total                  114.1
-=====================  ========
+=====================  ===========  ===========
+Group                  Release 1.1  Release 1.0
+=====================  ===========  ===========
+Clock network          15.9 mW      27.0 mW
+Registers              32.9 mW      32.8 mW
+Combinational logic    23.0 mW      24.9 mW
+SRAM macros            29.4 mW      29.4 mW
+Total                  101.2 mW     114.1 mW
+=====================  ===========  ===========
 
-By kind, the total is 84.8 mW internal, 29.2 mW switching and 0.014 mW
-leakage power. At 1.2 V it draws about 95 mA from each rail.
+By kind, the total of release 1.1 is 74.3 mW internal, 27.0 mW switching and
+0.012 mW leakage power. At 1.2 V it draws about 84 mA from each rail.
 
 Clocks and resets
 =================
@@ -198,15 +199,21 @@ In scan shift both clock ports must come from one 25 MHz source, in phase
 
 The port budgets count from the mean clock arrival at the block's registers,
 so your clock tree must see the block's insertion delay. The mean arrivals
-below were measured by sign-off in the fifth sign-off run, and the pin
+below were measured by sign-off in the thirteenth sign-off run, and the pin
 capacitances are those of the timing models written from its database.
 
 =========  ===================  ===================  ========================
 Clock      Mean arrival, slow   Mean arrival, fast   Pin capacitance
 =========  ===================  ===================  ========================
-``clk``    1.955 ns             0.884 ns             209 fF slow, 176 fF fast
-``hclk``   0.493 ns             0.218 ns             88 fF slow, 75 fF fast
+``clk``    2.031 ns             0.883 ns             202 fF slow, 171 fF fast
+``hclk``   2.316 ns             0.994 ns             78 fF slow, 62 fF fast
 =========  ===================  ===================  ========================
+
+Release 1.1 delays ``hclk`` inside the block by three delay cells at its
+root, so that its registers are clocked near those of ``clk`` in scan shift:
+its mean arrival is 2.316 ns at the slow corner where release 1.0 had
+0.493 ns (0.218 ns fast). A chip that balanced its ``hclk`` tree to release
+1.0 must balance it again.
 
 Clock crossing
 --------------
@@ -217,7 +224,7 @@ stage of a synchronizer (``scd_sync``) or in a register whose data is held
 until a synchronized request or acknowledge selects it. The constraints bound
 each direction to 8.695 ns without clock latency and do not check hold. The
 crossings are listed in the specification, section Crossings. The sign-off
-crossing check of the fifth sign-off run found 61 crossing paths and
+crossing check of the thirteenth sign-off run found 61 crossing paths and
 passed.
 
 Reset of one domain
@@ -336,24 +343,24 @@ and nets. The budgets of the stream and the AHB-Lite ports bind in functional
 operation. In shift the tester holds those ports, and the same numbers are
 applied.
 
-In the fifth sign-off run every setup, hold, recovery and removal check
+In the thirteenth sign-off run every setup, hold, recovery and removal check
 passed in both modes at the slow, typical and fast corners, so every port
 budget above was met. The tightest port results were:
 
 ==============================  =================================  =======================
 Check                           Port, corner and mode              Result
 ==============================  =================================  =======================
-Output setup                    ``s_axis_tready``, slow, func      +1.509 ns
-Output hold                     ``hrdata[31]``, fast, both modes   +0.219 ns
-Removal of ``hresetn``          fast, both modes                   +0.141 ns
-Port-register skew, ``clk``     slow, func                         0.411 ns (limit 0.5 ns)
-Port-register skew, ``hclk``    slow, func                         0.012 ns (limit 0.6 ns)
+Output setup                    ``s_axis_tready``, slow, func      +1.285 ns
+Output hold                     ``hrdata[28]``, fast, both modes   +0.152 ns
+Removal of ``hresetn``          fast, both modes                   +0.067 ns
+Port-register skew, ``clk``     slow, func                         0.325 ns (limit 0.5 ns)
+Port-register skew, ``hclk``    slow, func                         0.016 ns (limit 0.6 ns)
 ==============================  =================================  =======================
 
 The skew limit counts every scan flop as a port register of ``clk`` in
 functional mode, 5,180 registers in all, because ``scan_en`` reaches each of
 them. In shift mode, where ``scan_en`` is held, the 94 port registers on
-``clk`` lie within 0.390 ns of the mean arrival at the slow corner.
+``clk`` lie within 0.158 ns of the mean arrival at the slow corner.
 
 Interrupt
 =========
@@ -377,7 +384,7 @@ Every flop is a scan flop. The block has eight chains, from ``scan_in[i]`` to
 on the ``hclk`` flops of the AHB slave and passes to ``clk`` behind one
 lockup latch (``scan_lockup_0``, ``sg13g2_dllrq_1``), which is transparent
 while ``hclk`` is low. This is why both clocks must come from the same source
-while shifting. In the fifth sign-off run the scan flush on the final
+while shifting. In the thirteenth sign-off run the scan flush on the final
 database traced every chain and shifted 2,044 bits through each without
 error:
 
@@ -390,8 +397,8 @@ Total    5,279       1
 =======  ==========  ===============
 
 The flush simulation has no delays, so shift timing rests on the shift mode
-of sign-off. In the fifth sign-off run that mode showed +2.011 ns of setup
-at the slow corner and +0.025 ns of hold at the fast corner. No capture mode
+of sign-off. In the thirteenth sign-off run that mode showed +2.269 ns of setup
+at the slow corner and +0.051 ns of hold at the fast corner. No capture mode
 is constrained, and no test patterns have been generated.
 
 SRAM BIST
@@ -414,8 +421,7 @@ another folder with ``VIEWS_BUILD=``. Each view is rebuilt when its database,
 script or constraints change, and a missing input stops the build. No view is
 committed. Whenever the database is built again, the views must be built
 again from it. The views described here were built from the final database of
-the fifth sign-off run, outside ``make signoff`` (run record "Hand-off
-views", section Views of the fifth sign-off run).
+the thirteenth sign-off run, outside ``make signoff`` (run record "Release 1.1").
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +449,7 @@ views", section Views of the fifth sign-off run).
    * - Netlist
      - ``zabrze_scd.v``
      - none
-     - Verilog without supply connections, 66,135 instances (the cells and
+     - Verilog without supply connections, 56,943 instances (the cells and
        the seven SRAMs). Fill and tap cells are left out, and antenna diodes
        stay.
    * - Netlist with supplies
@@ -459,8 +465,8 @@ views", section Views of the fifth sign-off run).
      - Extracted once with the platform's OpenRCX rules and the via
        resistances of the technology LEF, capacitance scaled by 1.12 (slow)
        or 0.88 (fast), resistance unscaled. Every net with a load is
-       annotated. The 588 drivers without a load (dummy clock loads,
-       unused SRAM outputs, ``htrans[0]``) are left out.
+       annotated. The 221 drivers without a load (unused SRAM outputs,
+       ``htrans[0]`` and others) are left out.
    * - Timing models
      - ``zabrze_scd_slow.lib``, ``zabrze_scd_fast.lib``
      - slow, fast
@@ -490,7 +496,7 @@ estimate.
 for its size, pins, pin edges and obstruction cover. Both models of each
 corner are read for their clocks and arcs. Each mode's constraints are read
 on the netlist with each SPEF, and their worst slack must equal that of the
-flow session. On the views of the fifth sign-off run all of these checks
+flow session. On the views of the thirteenth sign-off run all of these checks
 passed, and so did ``make views-check`` (section Timing models).
 
 Timing models
@@ -516,13 +522,13 @@ Other timers take the second file through their option for a minimum-delay
 library. Time the chip's slow corner with the slow pair and its fast corner
 with the fast pair. If you read the model alone, your hold checks at the
 block's outputs are optimistic by the difference between the longest and the
-shortest path of an output, which reached 1.489 ns at the slow corner and
-0.527 ns at the fast corner on this run's database.
+shortest path of an output, which reached 1.616 ns at the slow corner and
+0.563 ns at the fast corner on this run's database.
 
 The arcs count from the clock pins of the block, so they contain the clock
 insertion delay. Each model also states its minimum and maximum clock tree
-path, for a rising edge ``clk`` 1.297 to 2.220 ns slow and 0.606 to
-1.109 ns fast, ``hclk`` 0.395 to 0.419 ns slow and 0.183 to 0.206 ns fast.
+path, for a rising edge ``clk`` 1.209 to 2.212 ns slow and 0.568 to
+1.070 ns fast, ``hclk`` 2.222 to 2.250 ns slow and 0.965 to 0.981 ns fast.
 The models carry no clock uncertainty and no derate, so you must apply your
 own at the chip as you do for your own registers. They hold no power data
 and no shift mode, so time shift from the netlist with the shift constraints.
@@ -534,23 +540,23 @@ the same corner under the same port constraints, counted from the clock pins,
 without derate and with the clock uncertainty. It compares the slack port by
 port and fails when the models promise more than 10 ps that the netlist does
 not have. Each row below gives the port with the largest difference on the
-views of the fifth sign-off run, in ns.
+views of the thirteenth sign-off run, in ns.
 
 ===================  ===================  =======  ======  ====================  =======  ======
 Ports, check         Slow: port           Netlist  Model   Fast: port            Netlist  Model
 ===================  ===================  =======  ======  ====================  =======  ======
-Stream input setup   ``s_axis_tdata[9]``  9.048    9.048   ``s_axis_tdata[14]``  8.831    8.831
-Stream input hold    ``s_axis_tdata[7]``  -0.973   -0.973  ``s_axis_tvalid``     -0.396   -0.396
-Stream output setup  ``s_axis_tready``    3.744    3.744   ``s_axis_tready``     6.557    6.557
-Stream output hold   ``s_axis_tready``    3.152    3.152   ``s_axis_tready``     1.301    1.301
-AHB input setup      ``hresetn``          17.406   17.406  ``hresetn``           18.668   18.668
-AHB input hold       ``hwdata[18]``       0.645    0.645   ``hwdata[9]``         0.090    0.090
-AHB output setup     ``hrdata[24]``       17.816   17.817  ``hrdata[24]``        18.718   18.719
-AHB output hold      ``hrdata[0]``        1.516    1.516   ``hreadyout``         0.633    0.632
+Stream input setup   ``s_axis_tdata[8]``  9.203    9.203   ``s_axis_tdata[8]``   8.820    8.820
+Stream input hold    ``s_axis_tdata[4]``  -1.045   -1.045  ``s_axis_tdata[15]``  -0.555   -0.555
+Stream output setup  ``s_axis_tready``    3.453    3.453   ``s_axis_tready``     6.484    6.484
+Stream output hold   ``s_axis_tready``    3.317    3.317   ``s_axis_tready``     1.338    1.338
+AHB input setup      ``hwdata[4]``        18.789   18.789  ``hwdata[20]``        19.314   19.314
+AHB input hold       ``hwdata[29]``       -1.138   -1.138  ``hsel``              -0.605   -0.605
+AHB output setup     ``hrdata[24]``       16.580   16.581  ``hrdata[1]``         18.184   18.184
+AHB output hold      ``hrdata[5]``        2.732    2.732   ``hresp``             1.155    1.155
 ===================  ===================  =======  ======  ====================  =======  ======
 
-The negative hold slack of the stream inputs is the clock insertion delay,
-because this check counts from the clock pin. Every port agrees within 1 ps
+The negative hold slack of the stream and AHB inputs is the clock insertion
+delay, because this check counts from the clock pin. Every port agrees within 1 ps
 at both corners, and ``make views-check`` passed at both.
 
 Constraints and parasitics
@@ -577,7 +583,7 @@ must read a copy that declares another divider (``|``).
 Not checked
 ===========
 
-The fifth sign-off run and the views leave these points open, and you may
+The thirteenth sign-off run and the views leave these points open, and you may
 need to cover them at the chip:
 
 - DRC and LVS treated the SRAMs as black boxes, and DRC did not check

@@ -70,3 +70,4 @@ upsize_floor_trial,2026-12-23,1d70a54,route,-0.05,n/a,-0.02,n/a,n/a,n/a,n/a,"ups
 signoff_twelfth,2026-12-23,b0940e4,pins,0.238,0.000,-0.068,0,0,820209,56930,"clean make signoff stopped at the shift timing gate after the SRAM pin stage (hold -0.073 slow, -0.068 fast, a pin-stage buffer sped a u_power path into u_plane1 B_DIN[18]); ECO passes +0.092/+0.044 before that stage"
 eco_preview_53dcc4b,2026-12-23,53dcc4b,final,0.238,0.000,0.051,0,0,820307,56936,"ECO passes, hold pass, final and signoff run (no --record) outside make on signoff_twelfth's routed database: 28 checks pass, record fails against 1.0's figures; 101.24 mW, port skew 0.325 ns, IR 0.12%, clock slew 45 ps"
 views_preview_53dcc4b,2026-12-23,53dcc4b,final,0.238,n/a,0.051,n/a,n/a,820307,56936,"make views views-check on eco_preview_53dcc4b's final database: under make -j 2 the func constraint session read the shift session's half-written SPEF copy (STA-1670); without -j, and with -j 2 after the fix in views_sdc.tcl, every view check and both model comparisons pass"
+signoff_thirteenth,2026-12-23,53dcc4b,final,0.238,0.000,0.051,0,0,820307,56936,"clean make signoff: SIGNOFF PASS 28 checks with --record, own checks pass; views and views-check pass; --release SIGNOFF PASS 29 checks; 101.24 mW, port skew 0.325 ns"

@@ -2,16 +2,16 @@ name,figure,value
 zabrze_scd,bench_block_cycles,532.2
 zabrze_scd,bench_steady_from_ns,13095
 zabrze_scd,bench_steady_to_ns,59375
-zabrze_scd,cell_area_um2,940837
+zabrze_scd,cell_area_um2,820307
 zabrze_scd,core_area_um2,2.96317e+06
 zabrze_scd,die_area_um2,2.99265e+06
 zabrze_scd,excepted_endpoints,1232
 zabrze_scd,exceptions,11
-zabrze_scd,hold_slack_ns,0.02531
+zabrze_scd,hold_slack_ns,0.050888
 zabrze_scd,max_delays_ns,8.695
 zabrze_scd,period_ns,8.695
-zabrze_scd,power_mw,114.08
-zabrze_scd,setup_slack_ns,0.111856
+zabrze_scd,power_mw,101.238
+zabrze_scd,setup_slack_ns,0.238246
 zabrze_scd,synth_cells,52362
 zabrze_scd,timed_endpoints,28442
-zabrze_scd,wire_length_um,2.84559e+06
+zabrze_scd,wire_length_um,2.68338e+06

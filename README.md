@@ -44,6 +44,7 @@ another record.
 | DRC and LVS | clean, no waiver | pass (SRAM insides as black boxes, density not checked) | `runs/signoff_fifth.rst` |
 | timing models against the netlist | within 10 ps at every port | within 1 ps at both corners, with the minimum-delay models | `runs/views.rst` |
 | full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; lock passes in the project folder | `runs/signoff_fifth.rst` |
+| release 1.1 | targets of section Releases | SIGNOFF PASS at 56,936 cells, 820,307 um², 101.24 mW (commit 53dcc4b) | `runs/release_1_1.rst` |
 | release bars | `signoff run --release` passes | SIGNOFF PASS, 29 checks, record compared | `runs/release_1_0.rst` |
 
 ## Status
@@ -58,13 +59,9 @@ buffers the block buffer SRAM pins inside their channels. A `make signoff` from 
 netlist (`runs/views.rst`). The flow's extraction agrees with sign-off's on the worst paths
 (`runs/signoff_second.rst`).
 
-Open: nothing against a target of release 1.0. Release 1.1 (area and power recovery) is not signed
-off: no clean `make signoff` of the flow on main (53dcc4b) is recorded. The last clean run, of
-b0940e4, stopped at the shift timing gate after the SRAM pin stage (record
-`runs/signoff_twelfth.rst`); 53dcc4b adds the hold pass that it lacked, and the same stages with
-that pass, run outside `make` on the same routed database, passed every sign-off check but
-`record` (section Releases). `signoff/pending` lists nothing. Release 1.0 is built from its commit
-(section Releases).
+Open: nothing against a target. Release 1.1 (area and power recovery) is signed off: the clean
+`make signoff` of 53dcc4b gave SIGNOFF PASS and its release bars passed (`runs/release_1_1.rst`).
+`signoff/pending` lists nothing. Release 1.0 is built from its commit (section Releases).
 `LANES` stays at 8 although 4 lanes give a count nearer 32,000 (43,634 cells), because four lanes
 need 1,014 issue cycles a block and cannot meet the 600-cycle block period. The flow was run to GDS
 at eight threads only; results at another thread count were not compared.
@@ -95,7 +92,7 @@ from committed files.
 | `make cell-classes` | cells and cell area of the final database by class and by the stage that added them (`build/flow/cell_classes.csv`) |
 | `make signoff` | every stage to GDS, the whole `signoff` run, and the project's own checks |
 
-Open items stand in `signoff/pending`, which is empty: the flow on main has no recorded clean run, and its preview missed only `record` (section Releases). A row keyed `zabrze_scd:CHECK` names a sign-off check, and a row without a colon an own check of the project.
+Open items stand in `signoff/pending`, which is empty. A row keyed `zabrze_scd:CHECK` names a sign-off check, and a row without a colon an own check of the project.
 
 ## Hand-off views
 
@@ -121,7 +118,7 @@ notes give the pins, the supply straps, the IR budget and the port budgets.
 | version | built from | run record | views | release bars |
 | --- | --- | --- | --- | --- |
 | 1.0 | commit 27eb703 (records landed with 5bd1c5e) | `runs/signoff_fifth.rst` | `runs/views.rst`, Views of the fifth sign-off run | `runs/release_1_0.rst`: SIGNOFF PASS, 29 checks |
-| 1.1 | not released | `runs/signoff_twelfth.rst`: the clean `make signoff` of b0940e4 stopped at the shift timing gate; the flow of 53dcc4b run outside `make` on its routed database: every check but `record` passes | not built | not run |
+| 1.1 | commit 53dcc4b | `runs/release_1_1.rst` (thirteenth sign-off run) | built by `make views views-check` in that run's checkout, all checks pass | `runs/release_1_1.rst`: SIGNOFF PASS, 29 checks |
 
 Each release is named by its commit; the repository holds no tags. To build release 1.0 again,
 clone the repository, `git checkout 27eb703`, link `build/` to an empty folder and run
@@ -139,7 +136,17 @@ changed up to 5bd1c5e. Not checked: the SRAM insides and density in DRC and LVS,
 rules, 97 of the 17,947 compare points of the `rtl` proof (random cycles only), any typical-corner
 view, and any thread count other than eight.
 
-### Release 1.1, in progress
+### Release 1.1
+
+The final database of the thirteenth sign-off run, a `make signoff` from a clean checkout of commit
+53dcc4b: SIGNOFF PASS with `--record` and the own checks, views and views-check passed, and
+`signoff run --release` passed with 29 checks (`runs/release_1_1.rst`, which also lists what was
+not checked). Its figures equal those of the preview below, since every stage database is the
+same file. The `hclk` insertion delay rose to 2.316 ns at slow (0.493 ns in 1.0); see
+`doc/integration.rst`. To build it again, check out 53dcc4b and run `make signoff THREADS=8`.
+
+### How release 1.1 was closed
+
 
 Release 1.1 recovers area and power at the same RTL, outline, pins and grid, and is not signed off.
 The flow on main builds the scan enable as a designed tree from its port (`flow/scan_enable.tcl`),
