@@ -7,8 +7,9 @@ processor, built as one hard macro on IHP SG13G2. The chip carries one
 instance. It takes 32-bin frames from the channelizer on ``clk`` at 115 MHz,
 is controlled and read over an AHB-Lite slave on ``hclk`` at 50 MHz, and
 raises one level interrupt. It contains seven SRAM macros and 56,936 placed
-standard cells (release 1.1, run record "Thirteenth sign-off run") on an L-shaped outline
-whose notch at the north-east corner is left to the telemetry controller. The
+standard cells (release 1.1, thirteenth sign-off run, run record "Release
+1.1") on an L-shaped outline whose notch at the north-east corner is left to
+the telemetry controller. The
 block is hardened with ``LANES = 8``, and that is the only setting handed
 over.
 
@@ -16,9 +17,10 @@ The behaviour at the ports and registers is specified in the Zabrze-SCD
 interface document, and the design, floorplan and clocking in the Zabrze-SCD
 specification. The bit-exact reference model is ``model/scd_model_pkg.sv``.
 
-These notes describe release 1.1. Its figures come from the run record
-"Thirteenth sign-off run" and from the views that ``make views`` wrote from that run's
-final database, unless another record is named. That run was one ``make
+These notes describe release 1.1. Its figures come from the thirteenth
+sign-off run (run ``signoff_thirteenth``, run record "Release 1.1") and from
+the views that ``make views`` wrote from that run's final database, unless
+another record is named. That run was one ``make
 signoff`` from a clean checkout of commit 53dcc4b, from synthesis through the
 ECO passes, the SRAM pin stage and the hold pass after it, the final database
 and GDS to the whole sign-off run and the project's own checks. Release 1.0
@@ -159,8 +161,9 @@ Power consumption
 
 Sign-off computed the power of the sustained workload at the typical corner
 (1.20 V, 25 C) in functional mode, with the activity of the testbench's
-``workload`` run from 13,095 ns to 59,375 ns (run record "Thirteenth sign-off run"). The activity comes from a simulation without cell delays, so glitch
-power is left out. The figures hold for the typical corner only. The macro
+``workload`` run from 13,095 ns to 59,375 ns (thirteenth sign-off run). The
+activity comes from a simulation without cell delays, so glitch power is left
+out. The figures hold for the typical corner only. The macro
 power rests on the kit's SRAM Liberty views and is an estimate, and so is the
 total.
 
@@ -214,6 +217,31 @@ root, so that its registers are clocked near those of ``clk`` in scan shift:
 its mean arrival is 2.316 ns at the slow corner where release 1.0 had
 0.493 ns (0.218 ns fast). A chip that balanced its ``hclk`` tree to release
 1.0 must balance it again.
+
+The three cells serve scan shift only. Functional slack was the same with
+and without them, because the port budgets of each clock count from its own
+mean arrival. Without them the ``hclk`` registers are clocked well before
+the ``clk`` registers, and the shift-mode paths from ``hclk`` into ``clk``
+fail hold. The trial that chose the balance also repaired those paths one by
+one on the same placement (run ``cts_tree_small``, run record "Area and power
+recovery for release 1.1", section Shift-mode hold at its cause):
+
+==============================  ===============  ===============  ===============
+Trial on one placement          Cells added      Shift hold fast  Shift hold slow
+==============================  ===============  ===============  ===============
+``cts_tree_small``, per path    48 (on 33 pins)  +0.050 ns        +0.203 ns
+``cts_hclk_balance``, at root   3                +0.050 ns        +0.203 ns
+==============================  ===============  ===============  ===============
+
+All 48 cells lay on paths from ``hclk`` into ``clk`` (28 on the request
+word's mux inputs, 14 on ``core_kind`` and ``engine_length`` data inputs and
+6 on the request synchronizer). In that trial ``hclk`` arrived about 0.5 ns
+after its port at the slow corner without the root cells, and about 2.5 ns
+with them. If your chip needs the short ``hclk`` insertion delay, the block
+must be rebuilt without the root cells and with this per-path repair, at a
+cost of about 48 cells. Both trials ran on placement estimates, and the
+per-path variant was not routed or signed off. Release 1.0 has the short
+insertion delay, at the area and power of that release.
 
 Clock crossing
 --------------

@@ -68,8 +68,9 @@ Final database
 ``flow/finish.tcl`` wrote ``build/flow_frozen/final/zabrze_scd.odb``, the DEF, the netlist without
 fill, its own SPEF, and found no signal wire on TopMetal2. The GDS (69 MB) merges the kit's cell
 and SRAM GDS with the technology file written beside the DEF, so that its LEF paths resolve, and
-carries the pins on datatype 2 and their labels on datatype 25. The picture is
-``runs/final_layout.png`` and the worst paths are in ``runs/final_worst_paths.txt``.
+carries the pins on datatype 2 and their labels on datatype 25. The picture and the worst paths
+were committed with this record (commit 6c1346c) as ``runs/final_layout.png`` and
+``runs/final_worst_paths.txt``, which later runs replaced.
 
 Timing below is from the flow's own extraction with ``rcx_patterns.rules``, one nominal SPEF read
 for both corners. It is not sign-off timing, which extracts each corner with its own RC.

@@ -115,7 +115,8 @@ the ``rtl`` proof pass.
 
 *Record.* The run's figures moved from those in ``runs/signoff.csv``. The file was written again by
 ``signoff run --record`` on this run's database (commit 7aefea7), and ``make signoff`` now passes
-``--record`` itself. The layout picture ``final_layout.png`` is this run's.
+``--record`` itself. The layout picture of this run was committed with this record (commit
+916246a) as ``runs/final_layout.png``, which later runs replaced.
 
 Next run
 --------

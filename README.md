@@ -9,62 +9,82 @@ Ground software starts an integration of 1 to 1,024 blocks and reads both result
 The block is one hard macro on IHP SG13G2 at 115 MHz, with seven SRAM macros on an L-shaped outline
 whose notch at the north-east corner is left to a neighbouring controller.
 
-![Final layout](runs/final_layout.png)
+The current release is 1.1, the final database of run `signoff_thirteenth`: one `make signoff`
+at eight threads from a clean clone of commit 53dcc4b, which gave SIGNOFF PASS and passed the
+release bars (run record "Release 1.1").
 
-The specification is [doc/specification.rst](doc/specification.rst), the port and register guide
-[doc/interface.rst](doc/interface.rst), the review table [doc/design_review.rst](doc/design_review.rst)
-and the hand-off notes [doc/integration.rst](doc/integration.rst).
+![Layout of release 1.1](runs/release_1_1_layout.png)
+
+Its worst setup path at the slow corner (+0.238 ns, `u_steer/op_a[27]` into lane 1 of `u_dft`)
+and its worst hold path at the fast corner (+0.051 ns, `u_ingest/staging[16][7]` into a scan input
+of `u_block_buffer/queue_data[2][0]`) are in [runs/release_1_1_worst_paths.txt](runs/release_1_1_worst_paths.txt),
+cut from the final stage's reports by `scripts/release_excerpts.py`. Release 1.0 keeps its picture
+and worst paths in `runs/release_1_0_layout.png` and `runs/release_1_0_worst_paths.txt`.
+
+The design is described in the [Zabrze-SCD specification](doc/specification.rst), the ports and
+registers in the [Zabrze-SCD interface](doc/interface.rst), the review in the
+[Zabrze-SCD design review](doc/design_review.rst) and the hand-off in the
+[Zabrze-SCD integration notes](doc/integration.rst).
 
 ## Targets and results
 
-The `signoff` command gave **SIGNOFF PASS** on the final database of the fifth sign-off run (run
-record `runs/signoff_fifth.rst`): one `make signoff` from a clean checkout of commit 27eb703, every
-stage from synthesis to GDS, the whole sign-off run and the project's own checks, in 152 minutes at
-eight threads. Its final database is identical to that of the fourth run (`runs/signoff_fourth.rst`),
-which had reused earlier stages. The figures below come from the fifth run unless a row names
-another record.
+Release 1.1 has the RTL, outline, pins and power grid of release 1.0 and recovers area and power
+in the layout. Its figures come from run `signoff_thirteenth` (commit 53dcc4b, run record "Release
+1.1"), and those of release 1.0 from run `signoff_fifth` (commit 27eb703, run record "Fifth sign-off
+run"), unless the last column names another run. Both runs were a `make signoff` from a clean
+checkout, every stage from synthesis to GDS, the whole sign-off run and the project's own checks.
+Release 1.1 also had targets of its own for cells, cell area and power, given in the specification
+column.
 
-| target | specification | measured | run |
-| --- | --- | --- | --- |
-| core clock `clk`, setup at the slow corner | 115 MHz (8.695 ns), 1.08 V, 125 C, 5% OCV, 260 ps | +0.112 ns WNS, met at every corner and in both modes | `runs/signoff_fifth.rst` |
-| hold | met at every corner and mode | +0.025 ns (fast corner), shift +0.239 ns at slow | `runs/signoff_fifth.rst` |
-| profile sum loop, one cycle, no exception | at least 0.6 ns placed alone; slack at both corners | alone +0.694 ns; final +0.838 ns setup slow, +0.362 ns hold fast | `runs/profile_alone.rst`, `runs/signoff_fifth.rst` |
-| sustained block period | 600 cycles or less | 532.2 cycles (`FIGURE block_cycles`) | bench `test=workload`, `runs/signoff_fifth.rst` |
-| cells | about 32,000 planned, 64,000 limit | 50,291 synthesized without ABC buffers, 66,128 in the final layout | `runs/rtl_check.rst`, `runs/signoff_fifth.rst` |
-| outline | L frozen with the RTL, bounding box at most 2,992,650 um² | 1,815.84 x 1,648.08 um (2,992,650 um²), notch 726.24 x 657.72 um | `runs/rtl_freeze.rst` |
-| utilization over the L | 52% at the start | 52.0% at the floorplan, 60.1% final | `runs/signoff_fifth.rst` |
-| routing | no overflow, clean | 0 global-route overflow, 0 router violations, 0 antenna nets | `runs/signoff_fifth.rst` |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit at any corner | `runs/signoff_fifth.rst` |
-| port-register skew | 0.5 ns with macros | 0.411 ns | `runs/signoff_fifth.rst` |
-| clock-pin slew, typical | 150 ps | 37 ps | `runs/signoff_fifth.rst` |
-| static IR drop | under 3% per rail | 0.16% (1.9 mV) | `runs/signoff_fifth.rst` |
-| power, sustained workload | reported | 114.1 mW at the typical corner | `runs/signoff_fifth.rst` |
-| scan | eight chains, flushed | 8 chains of 659 or 660 flops (5,279), one lockup latch, flush passes | `runs/scan_flush.rst`, `runs/signoff_fifth.rst` |
-| RTL against netlist | proved | `rtl` and `equiv` pass | `runs/rtl_check.rst`, `runs/signoff_fifth.rst` |
-| DRC and LVS | clean, no waiver | pass (SRAM insides as black boxes, density not checked) | `runs/signoff_fifth.rst` |
-| timing models against the netlist | within 10 ps at every port | within 1 ps at both corners, with the minimum-delay models | `runs/views.rst` |
-| full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; lock passes in the project folder | `runs/signoff_fifth.rst` |
-| release 1.1 | targets of section Releases | SIGNOFF PASS at 56,936 cells, 820,307 um², 101.24 mW (commit 53dcc4b) | `runs/release_1_1.rst` |
-| release bars | `signoff run --release` passes | SIGNOFF PASS, 29 checks, record compared | `runs/release_1_0.rst` |
+| target | specification | release 1.1 | release 1.0 | run |
+| --- | --- | --- | --- | --- |
+| core clock `clk`, setup at the slow corner | 115 MHz (8.695 ns), 1.08 V, 125 C, 5% OCV, 260 ps | +0.238 ns WNS, met at every corner and in both modes | +0.112 ns WNS, met at every corner and in both modes | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
+| hold | met at every corner and mode | +0.051 ns at fast, +0.142 ns at slow | +0.025 ns at fast, shift +0.239 ns at slow | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
+| scan shift at 25 MHz | met | setup +2.269 ns at slow, hold +0.051 ns at fast | setup +2.011 ns at slow, hold +0.025 ns at fast | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
+| profile sum loop, one cycle, no exception | slack at both corners | +0.952 ns setup at slow, +0.346 ns hold at fast | +0.838 ns setup at slow, +0.362 ns hold at fast | own check in `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
+| profile unit placed alone | at least 0.6 ns | +0.694 ns, measured once before the RTL freeze | the same measurement | `profile_alone` (6079ff7 with uncommitted changes) |
+| sustained block period | 600 cycles or less | 532.2 cycles (`FIGURE block_cycles`) | 532.2 cycles | bench `test=workload` in `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
+| cells | about 32,000 planned and 64,000 in the sign-off limits, 63,500 for release 1.1 | 50,291 synthesized without ABC buffers, 56,936 in the final layout | the same synthesis, 66,128 in the final layout | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
+| cell area | at most 900,000 um² for release 1.1 | 820,307 um² | 940,837 um² | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
+| outline | L frozen with the RTL, bounding box at most 2,992,650 um² | 1,815.84 x 1,648.08 um (2,992,650 um²), notch 726.24 x 657.72 um | the same | `rtl_freeze` (188ddf3), `goals` check of both runs |
+| utilization over the L | 52% at the start | 52.0% at the floorplan, 55.3% final | 52.0% at the floorplan, 60.1% final | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
+| routing | no overflow, clean | 0 global-route overflow, 0 router violations, 0 antenna nets | the same | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit at any corner | the same | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
+| `clk` port-register skew | 0.5 ns with macros | 0.325 ns | 0.411 ns | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
+| clock-pin slew, typical | 150 ps | 45 ps | 37 ps | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
+| static IR drop | under 3% per rail | 0.12% (1.48 mV) | 0.16% (1.9 mV) | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
+| power, sustained workload | reported, at most 112.5 mW for release 1.1 | 101.2 mW at the typical corner (clock tree 15.9 mW) | 114.1 mW at the typical corner (clock tree 27.0 mW) | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
+| scan | eight chains, flushed | 8 chains of 659 or 660 flops (5,279), one lockup latch, flush passes | the same | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
+| RTL against netlist | proved | `rtl` and `equiv` pass, 104 of 17,947 compare points on random cycles | `rtl` and `equiv` pass, 97 of 17,947 on random cycles | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
+| DRC and LVS | clean, no waiver | pass (SRAM insides as black boxes, density not checked) | the same | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
+| timing models against the netlist | within 10 ps at every port | within 1 ps at both corners, with the minimum-delay models | the same | views in `signoff_thirteenth` (53dcc4b), `release_1_0` (27eb703) |
+| full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, own checks pass | SIGNOFF PASS, 28 checks pass, own checks pass | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
+| release bars | `signoff run --release` passes | SIGNOFF PASS, 29 checks, `record` 18 of 18 | SIGNOFF PASS, 29 checks, `record` 18 of 18 | `signoff_thirteenth` (53dcc4b), `release_1_0` (27eb703) |
+
+`lock` has nothing to compare in a clone outside the project folder. For release 1.0,
+`signoff run --only lock` passed in the project folder. No such run is recorded for release 1.1.
 
 ## Status
 
 Closed: the specification with its bit-exact model, the RTL of every unit at full size (frozen at
-188ddf3), the testbench (ten runs against the model, all passing, also on the synthesized and final
-netlists, with 29 of 30 mutants caught and the survivor proved unreachable in `runs/mutants.rst`,
+188ddf3 and unchanged in both releases), the testbench (ten runs against the model, all passing,
+also on the synthesized and final netlists, with 29 of 30 mutants caught and the survivor shown
+unable to change an output in run record "Mutants: clock-gate inversion and exponent-gap bit",
 coverage 98.3% of lines and 97.6% of branches), constraints for `func` and `shift`, and the flow to
-GDS on the frozen L outline: two ECO passes on the extracted routed design and an ECO stage that
-buffers the block buffer SRAM pins inside their channels. A `make signoff` from a clean checkout of
-27eb703 passes every sign-off check and the project's own checks, and the timing models match the
-netlist (`runs/views.rst`). The flow's extraction agrees with sign-off's on the worst paths
-(`runs/signoff_second.rst`).
+GDS on the frozen L outline. After routing, the flow runs three ECO passes on the extracted design
+(functional, shift-mode hold, functional), an ECO stage that buffers the SRAM pins inside their
+channels, and a hold pass after that stage. The clean `make signoff` of 53dcc4b passed every
+sign-off check and the project's own checks, its views matched the netlist, and its release bars
+passed (run record "Release 1.1"). On its final database the flow's extraction gave the same worst
+setup and hold slack as sign-off (+0.238 ns and +0.051 ns).
 
-Open: nothing against a target. Release 1.1 (area and power recovery) is signed off: the clean
-`make signoff` of 53dcc4b gave SIGNOFF PASS and its release bars passed (`runs/release_1_1.rst`).
-`signoff/pending` lists nothing. Release 1.0 is built from its commit (section Releases).
-`LANES` stays at 8 although 4 lanes give a count nearer 32,000 (43,634 cells), because four lanes
-need 1,014 issue cycles a block and cannot meet the 600-cycle block period. The flow was run to GDS
-at eight threads only; results at another thread count were not compared.
+Open: nothing against a target. `signoff/pending` lists nothing. Release 1.0 is built from its
+commit (section Releases). `LANES` stays at 8 although 4 lanes give a count nearer 32,000 (43,634
+cells), because four lanes need 1,014 issue cycles a block and cannot meet the 600-cycle block
+period. Both releases were closed by runs at eight threads. The ECO passes and the SRAM pin stage of
+release 1.1 also ran at seven threads outside `make` and gave the same databases (run record
+"Twelfth sign-off run, stopped at the shift timing gate, and the flow of 53dcc4b past it"). No
+other thread count was compared.
 
 ## Tools
 
@@ -115,41 +135,48 @@ notes give the pins, the supply straps, the IR budget and the port budgets.
 
 ## Releases
 
-| version | built from | run record | views | release bars |
+| version | built from | run | views | release bars |
 | --- | --- | --- | --- | --- |
-| 1.0 | commit 27eb703 (records landed with 5bd1c5e) | `runs/signoff_fifth.rst` | `runs/views.rst`, Views of the fifth sign-off run | `runs/release_1_0.rst`: SIGNOFF PASS, 29 checks |
-| 1.1 | commit 53dcc4b | `runs/release_1_1.rst` (thirteenth sign-off run) | built by `make views views-check` in that run's checkout, all checks pass | `runs/release_1_1.rst`: SIGNOFF PASS, 29 checks |
+| 1.0 | commit 27eb703 (records landed with 5bd1c5e) | `signoff_fifth`, run record "Fifth sign-off run" | run record "Hand-off views", section Views of the fifth sign-off run | run record "Release 1.0": SIGNOFF PASS, 29 checks |
+| 1.1 | commit 53dcc4b (records landed with e027554) | `signoff_thirteenth`, run record "Release 1.1" | built by `make views views-check` in that run's checkout, all checks pass | run record "Release 1.1": SIGNOFF PASS, 29 checks |
 
-Each release is named by its commit; the repository holds no tags. To build release 1.0 again,
-clone the repository, `git checkout 27eb703`, link `build/` to an empty folder and run
-`make signoff THREADS=8`: its flow is the one of that commit, and its final database has the
-SHA-256 `3fa61e8caa4d84c5...` (records "Fifth sign-off run" and "Release 1.0 baseline").
+Each release is named by its commit, and the repository holds no tags. To build a release again,
+clone the repository, check out its commit, link `build/` to an empty folder and run
+`make signoff THREADS=8`. The flow is then the one of that commit. The final database of release
+1.0 has the SHA-256 `3fa61e8caa4d84c5...` (run records "Fifth sign-off run" and "Release 1.0
+baseline"), and that of release 1.1 `086d5424d80343eb...` (run record "Release 1.1").
+
+The layout picture and worst paths of a release are cut from its final stage with
+
+    python3 scripts/release_excerpts.py build/flow/final release_1_1 'heading naming the run and commit'
+
+which writes `runs/NAME_layout.png` and `runs/NAME_worst_paths.txt` and stops with a message when a
+report or its path is missing. The files of release 1.0 predate the script.
 
 ### Release 1.0
 
 The final database of the fifth sign-off run, a `make signoff` from a clean checkout of commit
-27eb703 (`runs/signoff_fifth.rst`), with its views built by `make views` from the same database at
-the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, the minimum-delay models at both, and
-constraints for `func` and `shift` (`runs/views.rst`). `signoff run --release` passed on that build
-with 29 checks (`runs/release_1_0.rst`). After 27eb703 only records, documents and this README
-changed up to 5bd1c5e. Not checked: the SRAM insides and density in DRC and LVS, the kit's extra DRC
-rules, 97 of the 17,947 compare points of the `rtl` proof (random cycles only), any typical-corner
-view, and any thread count other than eight.
+27eb703, with its views built by `make views` from the same database at the slow (1.08 V, 125 C)
+and fast (1.32 V, -40 C) corners, the minimum-delay models at both, and constraints for `func` and
+`shift`. `signoff run --release` passed on that build with 29 checks. After 27eb703 only records,
+documents and this README changed up to 5bd1c5e. Not checked: the SRAM insides and density in DRC
+and LVS, the kit's extra DRC rules, 97 of the 17,947 compare points of the `rtl` proof (random
+cycles only), any typical-corner view, and any thread count other than eight.
 
 ### Release 1.1
 
 The final database of the thirteenth sign-off run, a `make signoff` from a clean checkout of commit
 53dcc4b: SIGNOFF PASS with `--record` and the own checks, views and views-check passed, and
-`signoff run --release` passed with 29 checks (`runs/release_1_1.rst`, which also lists what was
-not checked). Its figures equal those of the preview below, since every stage database is the
-same file. The `hclk` insertion delay rose to 2.316 ns at slow (0.493 ns in 1.0); see
-`doc/integration.rst`. To build it again, check out 53dcc4b and run `make signoff THREADS=8`.
+`signoff run --release` passed with 29 checks. The release recovers area and power at the same
+RTL, outline, pins and grid. The `hclk` insertion delay rose to 2.316 ns at the slow corner (0.493
+ns in 1.0), which a chip must balance again (integration notes, section Clocks and resets). Not
+checked: the SRAM insides and density in DRC and LVS, the kit's extra DRC rules, 104 of the 17,947
+compare points of the `rtl` proof (random cycles only), any typical-corner view, and any chip-level
+use of the views.
 
 ### How release 1.1 was closed
 
-
-Release 1.1 recovers area and power at the same RTL, outline, pins and grid, and is not signed off.
-The flow on main builds the scan enable as a designed tree from its port (`flow/scan_enable.tcl`),
+The flow of 53dcc4b builds the scan enable as a designed tree from its port (`flow/scan_enable.tcl`),
 shares each tie cell among up to eight neighbouring loads (`flow/tie_cells.tcl`), groups both only
 among loads between the same macros, builds the clock tree from `sg13g2_buf_8` leaves and branches
 without dummy loads, hangs each SRAM on its own tree net, balances `hclk` to `clk` with three delay
@@ -157,41 +184,24 @@ cells at its root, repairs shift-mode hold to 0.05 ns instead of 0.2 ns before r
 the extracted routed design in a shift pass of the ECO stage, upsizes the clock buffers above
 registers that routing made late in the functional ECO passes, gives the nets that an ECO pass
 creates a wire estimate, repairs hold once more after the SRAM pin stage, and stops the flow when
-the shift timing after that misses. The causes and the trials that chose each change are in
-`runs/recovery_1_1.rst` and `runs/clock_spread_1_1.rst`; the table that every figure is compared
-with is `runs/baseline_1_0.rst`.
+the shift timing after that misses. The causes and the trials that chose each change are in the
+run records "Area and power recovery for release 1.1" and "Why the release 1.1 clock tree spread
+after routing". Every figure was compared with run record "Release 1.0 baseline".
 
-Seven clean runs of the 1.1 flow have not closed it. The sixth and seventh (79e1ec6, 31ccbcd)
-stopped in the first ECO pass on Metal5 shorts, which `flow/route_retry.tcl` now routes again. The
-eighth (4b1ea2e, `runs/signoff_eighth.rst`) stopped at the shift timing gate, and sign-off past it
-failed on slack and port skew: `u_steer` registers clocked up to 0.65 ns after the mean, because
-the ECO passes moved late clock leaves onto higher tree nets up to seven a net and three SRAM clock
-buffers hung on each of two tree nets, and ECO buffers on long nets timed without wire. The ninth to
-eleventh were stopped early while the clock tree and ECO changes were tried
-(`runs/clock_spread_1_1.rst`). The twelfth (b0940e4, `runs/signoff_twelfth.rst`) routed every pass
-clean with setup +0.092 ns and hold +0.044 ns after the second functional pass, but the SRAM pin
-stage's buffers broke hold at an SRAM input (-0.073 ns), and the gate stopped it. Commit 53dcc4b
-adds the hold pass after that stage. On the twelfth run's routed database, outside `make`, the ECO
-passes, the hold pass, the final stage and `signoff run` without `--record` gave (run
-`eco_preview_53dcc4b`):
+Seven clean runs before the thirteenth did not close the release. The sixth and seventh (79e1ec6,
+31ccbcd) stopped in the first ECO pass on Metal5 shorts, which `flow/route_retry.tcl` now routes
+again. The eighth (4b1ea2e) stopped at the shift timing gate, and sign-off past it failed on slack
+and port skew. `u_steer` registers were clocked up to 0.65 ns after the mean, because the ECO
+passes moved late clock leaves onto higher tree nets up to seven a net, three SRAM clock buffers
+hung on each of two tree nets, and ECO buffers on long nets were timed without wire. The ninth to
+eleventh were stopped early while the clock tree and ECO changes were tried. The twelfth (b0940e4)
+routed every pass clean with setup +0.092 ns and hold +0.044 ns after the second functional pass,
+but the SRAM pin stage's buffers broke hold at an SRAM input (-0.073 ns at slow), and the gate
+stopped it. Commit 53dcc4b adds the hold pass after that stage.
 
-| figure | release 1.0 (fifth run) | 1.1 flow of 53dcc4b (preview, outside `make`) | 1.1 target |
-| --- | --- | --- | --- |
-| final cells | 66,128 | 56,936 | 63,500 |
-| cell area | 940,837 um² | 820,307 um² | 900,000 um² |
-| workload power, typical | 114.08 mW (clock tree 27.0) | 101.24 mW (clock tree 15.86) | 112.5 mW |
-| setup, slow | +0.112 ns | +0.238 ns | met |
-| hold, worst corner | +0.025 ns | +0.051 ns (fast) | met |
-| shift setup at slow, hold at fast | +2.011 ns, +0.025 ns | +2.269 ns, +0.051 ns | met |
-| `clk` port-register skew | 0.411 ns | 0.325 ns | 0.5 ns |
-| clock-pin slew, typical | 37 ps | 45 ps | 150 ps |
-| static IR drop | 0.16% | 0.12% | 3% |
-| sign-off checks | SIGNOFF PASS, 28 checks | 28 pass; `record` fails against 1.0's figures | SIGNOFF PASS |
-
-`record` compares with release 1.0's figures in `runs/signoff.csv`, which the closing `make
-signoff` of release 1.1 writes again with `--record`. The preview is not a sign-off: it ran outside
-`make`, with the ECO passes of b0940e4 on a checkout whose earlier stages were built by 8e1f803, and
-without the project's own checks, the views and the release bars. What is left for release 1.1 is
-one clean `make signoff` of main, `make views views-check` on its database and `signoff run
---release` on its build. Until then release 1.0 is the signed-off design, and a build of main is
-not. Layout of the preview: `runs/preview_53dcc4b_layout.png`.
+On the twelfth run's routed database, outside `make`, the ECO passes, the hold pass, the final
+stage and `signoff run` without `--record` then passed every check but `record`, which still
+compared with release 1.0's figures (run `eco_preview_53dcc4b`). The thirteenth run, a clean
+`make signoff` of 53dcc4b, built the same database at every stage and closed the release with
+`--record`, so `runs/signoff.csv` now holds the figures of release 1.1. The run records of the
+eighth and twelfth runs and "Release 1.1" give the details.
