@@ -87,9 +87,14 @@ Rest of a frame cut by a core reset         Early, and the first block is droppe
                                             takes effect before its first beat is accepted
 ==========================================  ===================================================
 
-Every dropped block increments DROPPED, which has 16 bits and wraps. A
-block that ingest is still assembling when STOP, a pending START or a fabric
-reset arrives is abandoned without being counted.
+Every dropped block increments DROPPED, which has 16 bits. A block that
+ingest is still assembling when STOP, a pending START or a fabric reset
+arrives is abandoned without being counted.
+
+From release 1.2, DROPPED saturates. Once it reads 0xFFFF it holds there
+while more blocks are dropped, until a START takes effect in the core or a
+core reset clears it. In releases 1.0 and 1.1 it wraps to zero instead, and
+the two differ from the 65,536th drop of an integration on.
 
 AHB-Lite slave
 ==============
@@ -163,7 +168,7 @@ Register map
      - DROPPED
      - R
      - 0
-     - Bits 15:0, dropped-block count.
+     - Bits 15:0, dropped-block count, held at 0xFFFF from release 1.2.
    * - 0x800 + 4w
      - PROFILE
      - R

@@ -521,6 +521,11 @@ it knows where the next frame starts. What ingest accepts, drops and counts,
 and when it holds ``s_axis_tready`` low, is given at the port in the
 interface document, sections Bin stream and Framing.
 
+From release 1.2 the dropped-block counter saturates. It holds at 0xFFFF
+once it gets there, until a start takes effect in the core or a core reset
+clears it. Releases 1.0 and 1.1 let it wrap to zero. The model's count
+saturates in the same way.
+
 Stop and restart
 ----------------
 
