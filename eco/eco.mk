@@ -8,7 +8,7 @@ ECO1_SPEF := $(ECO_DIR)/zabrze_scd_slow.spef
 ECO1_GDS := $(ECO_DIR)/zabrze_scd.gds
 ECO1_TIMING := $(ECO_DIR)/func_timing.txt $(ECO_DIR)/shift_timing.txt
 
-.PHONY: eco-synth eco1 eco-own-checks
+.PHONY: eco-synth eco1 eco-own-checks eco-views
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 
@@ -68,3 +68,7 @@ $(ECO1_GDS): $(ECO1_ODB) $(ECO1_TIMING)
 eco-own-checks: eco1 $(ECO_SRC_STAMP)
 	$(MAKE) --no-print-directory own-checks DB=$(ECO1_ODB) SPEF_DIR=$(ECO_DIR) RTL=$(ECO_SRC)/rtl \
 		CHECKS_BUILD=$(BUILD)/checks_eco1
+
+# Hand-off views of the ECO database
+eco-views: eco1
+	$(MAKE) --no-print-directory views views-check DB=$(ECO1_ODB) VIEWS_BUILD=$(BUILD)/views_eco1
