@@ -111,6 +111,50 @@ foreach iterm [$step_low getITerms] {
 }
 puts "$stage: the count steps when [$step_low getName] is low (from [$enable_gate getName], [[$enable_gate getMaster] getName])"
 
+# Choose the enable gate's input that only registers drive
+# The full flag is ANDed into that input, so the new gates lie on register paths alone and the timing
+# from every port, s_axis_tlast and s_axis_tvalid among them, stays as it was.
+proc reaches_port {net} {
+    set pending [list $net]
+    set visited {}
+    while {[llength $pending] > 0} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $visited [$net getName]]} {
+            continue
+        }
+        dict set visited [$net getName] 1
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] || [is_cone_boundary [$iterm getInst]]} {
+                continue
+            }
+            foreach input [[$iterm getInst] getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+                    lappend pending [$input getNet]
+                }
+            }
+        }
+    }
+    return 0
+}
+set gated_pin ""
+foreach iterm [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} \
+        [$enable_gate getITerms]] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] \
+            && ![reaches_port [$iterm getNet]]} {
+        set gated_pin $iterm
+        break
+    }
+}
+if {$gated_pin eq ""} {
+    stage_fail "every input of [$enable_gate getName] has a port in its cone"
+}
+set gated_net [$gated_pin getNet]
+puts "$stage: the full flag gates [$enable_gate getName]/[[$gated_pin getMTerm] getName] ([$gated_net getName]), which only registers drive"
+
 # Free sites beside a point
 # Fill cells lie end to end in the rows, so a run of them that is wide enough is free. The cell goes at
 # the start of a fill cell, and what it leaves of the fill that it covers is filled again.
@@ -128,7 +172,7 @@ proc fill_runs {x y reach} {
     }
     set runs {}
     set run {}
-    foreach fill [lsort -integer -index 1 [lsort -integer -index 0 $fills]] {
+    foreach fill [lsort -integer -index 0 [lsort -integer -index 1 $fills]] {
         lassign $fill fy fx width
         if {[llength $run] > 0} {
             lassign [lindex $run end] last_y last_x last_width
@@ -232,7 +276,8 @@ proc connect_pin {inst pin net} {
 set_routing_capacity
 global_route -start_incremental
 
-# Detect a full count: four NAND4 over the nibbles, then a NOR4
+# Detect a full count: four NAND4 over the nibbles beside their registers, then an OR4 of drive 2,
+# which carries the flag to the enable gate
 set ones {}
 for {set nibble 0} {$nibble < 4} {incr nibble} {
     set sum_x 0
@@ -261,34 +306,23 @@ foreach {gate net} $ones {
     set sum_x [expr {$sum_x + $gx}]
     set sum_y [expr {$sum_y + $gy}]
 }
-set full_gate [place_beside sg13g2_nor4_1 eco1_full_gate [expr {$sum_x / 4}] [expr {$sum_y / 4}]]
-set full [odb::dbNet_create $block eco1_dropped_full]
+set full_gate [place_beside sg13g2_or4_2 eco1_full_gate [expr {$sum_x / 4}] [expr {$sum_y / 4}]]
+set not_full [odb::dbNet_create $block eco1_dropped_not_full]
 foreach pin {A B C D} {gate net} $ones {
     connect_pin $full_gate $pin $net
 }
-connect_pin $full_gate Y $full
+connect_pin $full_gate X $not_full
 
-# Hold the count when full
-# The step enable is ORed with the full flag next to the counter's gates, so the counter sees no step at
-# 0xFFFF. Clear and reset reach the registers by other gates of the cone and still take the count to zero.
-set load_x 0
-set load_y 0
-foreach iterm $step_loads {
-    lassign [[$iterm getInst] getLocation] lx ly
-    set load_x [expr {$load_x + $lx}]
-    set load_y [expr {$load_y + $ly}]
-}
-set load_x [expr {$load_x / [llength $step_loads]}]
-set load_y [expr {$load_y / [llength $step_loads]}]
-set hold_gate [place_beside sg13g2_or2_1 eco1_hold_gate $load_x $load_y]
-set hold [odb::dbNet_create $block eco1_dropped_hold]
-foreach iterm $step_loads {
-    $iterm disconnect
-    $iterm connect $hold
-}
-connect_pin $hold_gate A $step_low
-connect_pin $hold_gate B $full
-connect_pin $hold_gate X $hold
+# Let the count step only while it is not full
+# Clear and reset reach the registers by other gates of the cone and still take the count to zero.
+lassign [$enable_gate getLocation] ex ey
+set step_gate [place_beside sg13g2_and2_1 eco1_step_gate $ex $ey]
+set gated [odb::dbNet_create $block eco1_dropped_step_open]
+$gated_pin disconnect
+$gated_pin connect $gated
+connect_pin $step_gate A $gated_net
+connect_pin $step_gate B $not_full
+connect_pin $step_gate X $gated
 global_connect
 
 # Check the new cells' places
@@ -298,7 +332,7 @@ if {[regexp {ERROR|violation} $placement_log]} {
 }
 
 # Route the changed nets
-set changed [list [$step_low getName]]
+set changed [list [$gated_net getName]]
 dict for {bit net} $count_nets {
     lappend changed [$net getName]
 }
@@ -310,6 +344,63 @@ detailed_route -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log \
 set violations [llength [violating_signal_nets $stage_dir/drc.rpt all]]
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 puts "$stage: $violations detailed routing violations, $antennas nets with antenna violations"
+
+# Gate pins over the antenna ratio, as net and instance pairs
+proc antenna_pins {report} {
+    set pins {}
+    set net ""
+    set pin ""
+    set input [open $report r]
+    while {[gets $input line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {[string match *VIOLATED* $line] && $pin ne "" && [lsearch -exact $pins [list $net $pin]] < 0} {
+            lappend pins [list $net $pin]
+        }
+    }
+    close $input
+    return $pins
+}
+
+# Put a diode beside each gate that a rerouted neighbour left over the ratio
+# The router reroutes some nets next to the new cells, and one such net can come back with a longer
+# Metal3 run over its gate. A diode on a fill site beside the gate, and a new route of that net alone,
+# mend it without moving a cell.
+set diodes 0
+for {set round 1} {$round <= 2 && $antennas > 0} {incr round} {
+    set pins [antenna_pins $stage_dir/antenna.rpt]
+    if {[llength $pins] == 0} {
+        stage_fail "check_antennas counts $antennas nets, but $stage_dir/antenna.rpt names no violated pin"
+    }
+    global_route -start_incremental
+    set nets {}
+    foreach entry $pins {
+        lassign $entry net_name pin_name
+        set net [$block findNet $net_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+        if {$net eq "NULL" || $inst eq "NULL"} {
+            stage_fail "antenna report names $net_name at $pin_name, which the database lacks"
+        }
+        lassign [$inst getLocation] px py
+        set diode [place_beside sg13g2_antennanp eco1_diode_$diodes $px $py]
+        connect_pin $diode A $net
+        incr diodes
+        lappend nets $net_name
+    }
+    global_connect
+    destroy_net_wires [lsort -unique $nets]
+    global_route -end_incremental
+    detailed_route -output_drc $stage_dir/drc_antenna$round.rpt -output_maze $stage_dir/maze_antenna$round.log \
+        -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
+    set violations [llength [violating_signal_nets $stage_dir/drc_antenna$round.rpt all]]
+    set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+    puts "$stage: antenna round $round, $diodes diodes, $violations routing violations, $antennas nets with antenna violations"
+    tee -variable placement_log {check_placement -verbose}
+    if {[regexp {ERROR|violation} $placement_log]} {
+        stage_fail "the diodes are not placed legally"
+    }
+}
 if {$violations > 0 || $antennas > 0} {
     stage_fail "the ECO route left $violations routing violations and $antennas antenna nets"
 }
