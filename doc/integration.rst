@@ -6,32 +6,68 @@ Zabrze-SCD is the cyclostationary carrier classifier of the payload
 processor, built as one hard macro on IHP SG13G2. The chip carries one
 instance. It takes 32-bin frames from the channelizer on ``clk`` at 115 MHz,
 is controlled and read over an AHB-Lite slave on ``hclk`` at 50 MHz, and
-raises one level interrupt. It contains seven SRAM macros and 56,936 placed
-standard cells (release 1.1, thirteenth sign-off run, run record "Release
-1.1") on an L-shaped outline whose notch at the north-east corner is left to
-the telemetry controller. The
-block is hardened with ``LANES = 8``, and that is the only setting handed
-over.
+raises one level interrupt. It contains seven SRAM macros and 56,943 placed
+standard cells (release 1.2, fourteenth sign-off run, run record "Release
+1.2") on an L-shaped outline whose notch at the north-east corner is left to
+the telemetry controller. The block is hardened with ``LANES = 8``, and that
+is the only setting handed over.
 
 The behaviour at the ports and registers is specified in the Zabrze-SCD
 interface document, and the design, floorplan and clocking in the Zabrze-SCD
 specification. The bit-exact reference model is ``model/scd_model_pkg.sv``.
 
-These notes describe release 1.1. Its figures come from the thirteenth
-sign-off run (run ``signoff_thirteenth``, run record "Release 1.1") and from
-the views that ``make views`` wrote from that run's final database, unless
-another record is named. That run was one ``make
-signoff`` from a clean checkout of commit 53dcc4b, from synthesis through the
-ECO passes, the SRAM pin stage and the hold pass after it, the final database
-and GDS to the whole sign-off run and the project's own checks. Release 1.0
-(commit 27eb703, run record "Fifth sign-off run") has the same RTL, outline,
-pins and grid; where its figures differ for you, the sections below give
-both.
+These notes describe release 1.2. Release 1.2 is release 1.1 with one
+functional ECO made on its signed-off layout, so DROPPED now saturates
+(section Release 1.2). The fourteenth sign-off run (run ``signoff_fourteenth``,
+run record "Release 1.2") rebuilt the release 1.1 database from a clean
+checkout, ran the ECO stage on it and signed off both. Where the ECO changed
+a figure, the sections below give the figure of release 1.2. Every other
+figure is that of release 1.1, from the thirteenth sign-off run (run
+``signoff_thirteenth``, commit 53dcc4b, run record "Release 1.1") and the
+views written from its final database. Release 1.0 (commit 27eb703, run
+record "Fifth sign-off run") has the same RTL as release 1.1, and the same
+outline, pins and grid as both later releases. Where its figures differ for
+you, the sections below give them too.
 
-That run gave SIGNOFF PASS. All 28 checks that apply passed, among them
-slack, electrical, clocks, DRC, LVS, routing, antennas, the power grid and
-the IR drop. The project's own checks (four-state reset run, scan flush and
-profile loop) passed too.
+Both sign-off configurations passed in the fourteenth run, the one of release
+1.1 on the rebuilt database and the one of the ECO, with every check that
+applies, among them slack, electrical, clocks, DRC, LVS, routing, antennas,
+the power grid and the IR drop. The project's own checks (four-state reset
+run, scan flush and profile loop) passed on both databases.
+
+Release 1.2
+===========
+
+For software, one register changes. DROPPED holds at 0xFFFF once it gets
+there, until a START takes effect in the core or a core reset clears it
+(Zabrze-SCD interface document, section Framing). In releases 1.0 and 1.1 it
+wraps to zero, so the releases read differently from the 65,536th dropped
+block of an integration on. BLOCKS, the plane and profile words, the register
+map and every other behaviour are those of release 1.1.
+
+For the chip, nothing changes at the pins. The outline, the pin shapes and
+their order, the power grid, the clock tree and the place of every cell of
+release 1.1 are kept, as the sign-off check of the frozen layout showed. The
+ECO adds six gates on fill sites in ``u_ingest`` (four ``sg13g2_nand4_1``
+beside the counter, one ``sg13g2_or4_2`` and one ``sg13g2_and2_1`` at the
+counter's step enable) and one diode (``sg13g2_antennanp``) on a neighbouring
+net that the router took over the antenna ratio. The new gates lie on
+register paths only, so no path from a port gained a gate. The views change
+as follows against those of release 1.1:
+
+==========================  ================================================================
+View                        Release 1.2 against release 1.1
+==========================  ================================================================
+Layout, netlists, SPEF      The seven cells, their fill and the rerouted nets
+Abstract                    Equal
+Mode constraints            Equal
+Timing models               Setup of ``s_axis_tlast`` and ``s_axis_tvalid`` up to 0.010 ns
+                            later at slow and 0.003 ns at fast, from rerouted wires on their
+                            paths; every other table within 0.002 ns
+==========================  ================================================================
+
+Power, timing, clock arrivals, skew and IR drop stay within the figures of
+release 1.1 given below (run record "Release 1.2" gives both).
 
 Outline and pins
 ================
@@ -450,6 +486,10 @@ script or constraints change, and a missing input stops the build. No view is
 committed. Whenever the database is built again, the views must be built
 again from it. The views described here were built from the final database of
 the thirteenth sign-off run, outside ``make signoff`` (run record "Release 1.1").
+The views of release 1.2 come from the ECO database, ``build/flow/eco1/zabrze_scd.odb``, through
+``make eco-views``, which writes the same files into ``build/views_eco1/``. They were built in the
+checkout of the fourteenth sign-off run, and their differences from those of release 1.1 are given
+in section Release 1.2.
 
 .. list-table::
    :header-rows: 1

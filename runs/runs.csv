@@ -71,3 +71,6 @@ signoff_twelfth,2026-12-23,b0940e4,pins,0.238,0.000,-0.068,0,0,820209,56930,"cle
 eco_preview_53dcc4b,2026-12-23,53dcc4b,final,0.238,0.000,0.051,0,0,820307,56936,"ECO passes, hold pass, final and signoff run (no --record) outside make on signoff_twelfth's routed database: 28 checks pass, record fails against 1.0's figures; 101.24 mW, port skew 0.325 ns, IR 0.12%, clock slew 45 ps"
 views_preview_53dcc4b,2026-12-23,53dcc4b,final,0.238,n/a,0.051,n/a,n/a,820307,56936,"make views views-check on eco_preview_53dcc4b's final database: under make -j 2 the func constraint session read the shift session's half-written SPEF copy (STA-1670); without -j, and with -j 2 after the fix in views_sdc.tcl, every view check and both model comparisons pass"
 signoff_thirteenth,2026-12-23,53dcc4b,final,0.238,0.000,0.051,0,0,820307,56936,"clean make signoff: SIGNOFF PASS 28 checks with --record, own checks pass; views and views-check pass; --release SIGNOFF PASS 29 checks; 101.24 mW, port skew 0.325 ns"
+eco1_or2_trial,2026-12-23,d4c6cb8,eco1,0.238,0.000,0.051,0,0,820370,56942,"first ECO 1 form on signoff_thirteenth's final database (8 threads): an sg13g2_or2_1 ORs the full flag into the step enable beside the counter; 22 sign-off checks pass, frozen and goals pass (cells_added 6, nets_rerouted 29); the s_axis_tlast model setup rose from 0.877 to 1.158 ns at slow, so the gate moved to the enable gate's register-fed input"
+eco1_preview_72a6ff7,2026-12-23,72a6ff7,eco1,0.238,0.000,0.051,0,0,820381,56943,"committed ECO 1 stage on signoff_thirteenth's final database (8 threads, one diode round for a rerouted u_power net at ratio 216): signoff run of zabrze_scd_eco1 without --record, 30 checks pass, record fails for want of a row; cells_added 6, nets_rerouted 27; views and views-check pass, models within 0.010 ns of 1.1's"
+signoff_fourteenth,2026-12-23,72a6ff7,eco1,0.238,0.000,0.051,0,0,820381,56943,"clean make signoff: rebuilt 1.1 final database with 1.1's SHA-256 (SIGNOFF PASS zabrze_scd, 28 checks), ECO stage (ECO database be9e2f254828b176, as in eco1_preview_72a6ff7), SIGNOFF PASS zabrze_scd_eco1 29 checks with --record, own checks pass on both; make eco-views passes (11 PASS, models within 1 ps); frozen cells_added 6, nets_rerouted 27"

@@ -15,3 +15,19 @@ zabrze_scd,setup_slack_ns,0.238246
 zabrze_scd,synth_cells,52362
 zabrze_scd,timed_endpoints,28442
 zabrze_scd,wire_length_um,2.68338e+06
+zabrze_scd_eco1,bench_block_cycles,532.2
+zabrze_scd_eco1,bench_steady_from_ns,13095
+zabrze_scd_eco1,bench_steady_to_ns,59375
+zabrze_scd_eco1,cell_area_um2,820381
+zabrze_scd_eco1,core_area_um2,2.96317e+06
+zabrze_scd_eco1,die_area_um2,2.99265e+06
+zabrze_scd_eco1,excepted_endpoints,1232
+zabrze_scd_eco1,exceptions,11
+zabrze_scd_eco1,hold_slack_ns,0.05088
+zabrze_scd_eco1,max_delays_ns,8.695
+zabrze_scd_eco1,period_ns,8.695
+zabrze_scd_eco1,power_mw,101.238
+zabrze_scd_eco1,setup_slack_ns,0.238246
+zabrze_scd_eco1,synth_cells,52321
+zabrze_scd_eco1,timed_endpoints,28442
+zabrze_scd_eco1,wire_length_um,2.68414e+06

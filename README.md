@@ -9,17 +9,19 @@ Ground software starts an integration of 1 to 1,024 blocks and reads both result
 The block is one hard macro on IHP SG13G2 at 115 MHz, with seven SRAM macros on an L-shaped outline
 whose notch at the north-east corner is left to a neighbouring controller.
 
-The current release is 1.1, the final database of run `signoff_thirteenth`: one `make signoff`
-at eight threads from a clean clone of commit 53dcc4b, which gave SIGNOFF PASS and passed the
-release bars (run record "Release 1.1").
+The current release is 1.2, release 1.1 with one functional ECO on its signed-off layout: the
+dropped-block count DROPPED now holds at 0xFFFF instead of wrapping. It is the ECO database of run
+`signoff_fourteenth`, one `make signoff` at eight threads from a clean clone of commit 72a6ff7, which
+rebuilt release 1.1, ran the ECO stage on it and gave SIGNOFF PASS for both sign-off configurations
+(run record "Release 1.2").
 
-![Layout of release 1.1](runs/release_1_1_layout.png)
+![Layout of release 1.2](runs/release_1_2_layout.png)
 
-Its worst setup path at the slow corner (+0.238 ns, `u_steer/op_a[27]` into lane 1 of `u_dft`)
-and its worst hold path at the fast corner (+0.051 ns, `u_ingest/staging[16][7]` into a scan input
-of `u_block_buffer/queue_data[2][0]`) are in [runs/release_1_1_worst_paths.txt](runs/release_1_1_worst_paths.txt),
-cut from the final stage's reports by `scripts/release_excerpts.py`. Release 1.0 keeps its picture
-and worst paths in `runs/release_1_0_layout.png` and `runs/release_1_0_worst_paths.txt`.
+Its worst setup path at the slow corner (+0.238 ns) and its worst hold path at the fast corner
+(+0.051 ns) are those of release 1.1, and are in
+[runs/release_1_2_worst_paths.txt](runs/release_1_2_worst_paths.txt), cut from the ECO stage's
+reports by `scripts/release_excerpts.py`. Releases 1.1 and 1.0 keep theirs in
+`runs/release_1_1_*` and `runs/release_1_0_*`.
 
 The design is described in the [Zabrze-SCD specification](doc/specification.rst), the ports and
 registers in the [Zabrze-SCD interface](doc/interface.rst), the review in the
@@ -28,68 +30,72 @@ registers in the [Zabrze-SCD interface](doc/interface.rst), the review in the
 
 ## Targets and results
 
-Release 1.1 has the RTL, outline, pins and power grid of release 1.0 and recovers area and power
-in the layout. Its figures come from run `signoff_thirteenth` (commit 53dcc4b, run record "Release
-1.1"), and those of release 1.0 from run `signoff_fifth` (commit 27eb703, run record "Fifth sign-off
-run"), unless the last column names another run. Both runs were a `make signoff` from a clean
-checkout, every stage from synthesis to GDS, the whole sign-off run and the project's own checks.
-Release 1.1 also had targets of its own for cells, cell area and power, given in the specification
-column.
+Release 1.2 keeps the outline, pins, grid, clock tree and every placed cell of release 1.1, and adds
+six gates and one diode. Its figures come from run `signoff_fourteenth` (commit 72a6ff7, run record
+"Release 1.2"), and those of release 1.1 from run `signoff_thirteenth` (commit 53dcc4b, run record
+"Release 1.1"), unless the last column names another run. Both runs were a `make signoff` from a
+clean checkout, every stage from synthesis to GDS, the whole sign-off run and the project's own
+checks. The ECO had targets of its own, given in the specification column.
 
-| target | specification | release 1.1 | release 1.0 | run |
+| target | specification | release 1.2 | release 1.1 | run |
 | --- | --- | --- | --- | --- |
-| core clock `clk`, setup at the slow corner | 115 MHz (8.695 ns), 1.08 V, 125 C, 5% OCV, 260 ps | +0.238 ns WNS, met at every corner and in both modes | +0.112 ns WNS, met at every corner and in both modes | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
-| hold | met at every corner and mode | +0.051 ns at fast, +0.142 ns at slow | +0.025 ns at fast, shift +0.239 ns at slow | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
-| scan shift at 25 MHz | met | setup +2.269 ns at slow, hold +0.051 ns at fast | setup +2.011 ns at slow, hold +0.025 ns at fast | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
-| profile sum loop, one cycle, no exception | slack at both corners | +0.952 ns setup at slow, +0.346 ns hold at fast | +0.838 ns setup at slow, +0.362 ns hold at fast | own check in `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
-| profile unit placed alone | at least 0.6 ns | +0.694 ns, measured once before the RTL freeze | the same measurement | `profile_alone` (6079ff7 with uncommitted changes) |
-| sustained block period | 600 cycles or less | 532.2 cycles (`FIGURE block_cycles`) | 532.2 cycles | bench `test=workload` in `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
-| cells | about 32,000 planned and 64,000 in the sign-off limits, 63,500 for release 1.1 | 50,291 synthesized without ABC buffers, 56,936 in the final layout | the same synthesis, 66,128 in the final layout | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
-| cell area | at most 900,000 um² for release 1.1 | 820,307 um² | 940,837 um² | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
+| core clock `clk`, setup at the slow corner | 115 MHz (8.695 ns), 1.08 V, 125 C, 5% OCV, 260 ps | +0.238 ns WNS, met at every corner and in both modes | +0.238 ns WNS, met at every corner and in both modes | `signoff_fourteenth` (72a6ff7), `signoff_thirteenth` (53dcc4b) |
+| hold | met at every corner and mode | +0.051 ns at fast, +0.142 ns at slow | +0.051 ns at fast, +0.142 ns at slow | `signoff_fourteenth`, `signoff_thirteenth` |
+| scan shift at 25 MHz | met | setup +2.267 ns at slow, hold +0.051 ns at fast | setup +2.269 ns at slow, hold +0.051 ns at fast | `signoff_fourteenth`, `signoff_thirteenth` |
+| profile sum loop, one cycle, no exception | slack at both corners | +0.952 ns setup at slow, +0.346 ns hold at fast | +0.952 ns setup at slow, +0.346 ns hold at fast | own check in `signoff_fourteenth`, `signoff_thirteenth` |
+| sustained block period | 600 cycles or less | 532.2 cycles (`FIGURE block_cycles`) | 532.2 cycles | bench `test=workload` in `signoff_fourteenth`, `signoff_thirteenth` |
+| cells | 64,000 in the sign-off limits, 63,500 for release 1.1 | 56,943 in the final layout | 56,936 | `signoff_fourteenth`, `signoff_thirteenth` |
+| cell area | at most 900,000 um² from release 1.1 | 820,381 um² | 820,307 um² | `signoff_fourteenth`, `signoff_thirteenth` |
+| ECO: cells moved, resized, added; nets rerouted | 0, 0, at most 40, at most 600 | 0, 0, 6 (the diode is not counted), 27 | no ECO | `frozen` in `signoff_fourteenth` |
+| ECO: ports, pins, pin order, outline, clock tree, placement | unchanged | unchanged | no ECO | `frozen` in `signoff_fourteenth` |
 | outline | L frozen with the RTL, bounding box at most 2,992,650 um² | 1,815.84 x 1,648.08 um (2,992,650 um²), notch 726.24 x 657.72 um | the same | `rtl_freeze` (188ddf3), `goals` check of both runs |
-| utilization over the L | 52% at the start | 52.0% at the floorplan, 55.3% final | 52.0% at the floorplan, 60.1% final | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
-| routing | no overflow, clean | 0 global-route overflow, 0 router violations, 0 antenna nets | the same | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit at any corner | the same | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
-| `clk` port-register skew | 0.5 ns with macros | 0.325 ns | 0.411 ns | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
-| clock-pin slew, typical | 150 ps | 45 ps | 37 ps | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
-| static IR drop | under 3% per rail | 0.12% (1.48 mV) | 0.16% (1.9 mV) | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
-| power, sustained workload | reported, at most 112.5 mW for release 1.1 | 101.2 mW at the typical corner (clock tree 15.9 mW) | 114.1 mW at the typical corner (clock tree 27.0 mW) | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
-| scan | eight chains, flushed | 8 chains of 659 or 660 flops (5,279), one lockup latch, flush passes | the same | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
-| RTL against netlist | proved | `rtl` and `equiv` pass, 104 of 17,947 compare points on random cycles | `rtl` and `equiv` pass, 97 of 17,947 on random cycles | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
-| DRC and LVS | clean, no waiver | pass (SRAM insides as black boxes, density not checked) | the same | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
-| timing models against the netlist | within 10 ps at every port | within 1 ps at both corners, with the minimum-delay models | the same | views in `signoff_thirteenth` (53dcc4b), `release_1_0` (27eb703) |
-| full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, own checks pass | SIGNOFF PASS, 28 checks pass, own checks pass | `signoff_thirteenth` (53dcc4b), `signoff_fifth` (27eb703) |
-| release bars | `signoff run --release` passes | SIGNOFF PASS, 29 checks, `record` 18 of 18 | SIGNOFF PASS, 29 checks, `record` 18 of 18 | `signoff_thirteenth` (53dcc4b), `release_1_0` (27eb703) |
+| routing | no overflow, clean | 0 router violations, 0 antenna nets | 0 global-route overflow, 0 router violations, 0 antenna nets | `signoff_fourteenth`, `signoff_thirteenth` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit at any corner | the same | `signoff_fourteenth`, `signoff_thirteenth` |
+| `clk` port-register skew | 0.5 ns with macros | 0.325 ns | 0.325 ns | `signoff_fourteenth`, `signoff_thirteenth` |
+| clock-pin slew, typical | 150 ps | 45 ps | 45 ps | `signoff_fourteenth`, `signoff_thirteenth` |
+| static IR drop | under 3% per rail | 0.12% (1.48 mV) | 0.12% (1.48 mV) | `signoff_fourteenth`, `signoff_thirteenth` |
+| power, sustained workload | reported, at most 112.5 mW from release 1.1 | 101.2 mW at the typical corner (clock tree 15.9 mW) | 101.2 mW (clock tree 15.9 mW) | `signoff_fourteenth`, `signoff_thirteenth` |
+| scan | eight chains, flushed | 8 chains of 659 or 660 flops (5,279), one lockup latch, flush passes | the same | `signoff_fourteenth`, `signoff_thirteenth` |
+| RTL against netlist | proved | `rtl` and `equiv` pass against the patched RTL, 115 of 17,947 compare points on random cycles | `rtl` and `equiv` pass, 104 of 17,947 on random cycles | `signoff_fourteenth`, `signoff_thirteenth` |
+| DRC and LVS | clean, no waiver | pass (SRAM insides as black boxes, density not checked) | the same | `signoff_fourteenth`, `signoff_thirteenth` |
+| timing models against the netlist | within 10 ps at every port | within 1 ps at both corners, with the minimum-delay models | within 1 ps at both corners | views in `signoff_fourteenth`, `signoff_thirteenth` |
+| full sign-off run | SIGNOFF PASS | SIGNOFF PASS for `zabrze_scd_eco1`, 29 checks, and for `zabrze_scd` on the rebuilt 1.1 database, 28 checks; own checks pass on both | SIGNOFF PASS, 28 checks pass, own checks pass | `signoff_fourteenth`, `signoff_thirteenth` |
+| release bars | `signoff run --release` passes | SIGNOFF PASS for `zabrze_scd_eco1`, 30 checks, `record` 18 of 18 | SIGNOFF PASS, 29 checks, `record` 18 of 18 | `signoff_fourteenth`, `signoff_thirteenth` |
 
-`lock` has nothing to compare in a clone outside the project folder. For release 1.0,
-`signoff run --only lock` passed in the project folder. No such run is recorded for release 1.1.
+`lock` has nothing to compare in a clone outside the project folder. In the project folder,
+`signoff run --only lock` passed for both configurations, whose locked files have not changed since
+72a6ff7.
 
 ## Status
 
 Closed: the specification with its bit-exact model, the RTL of every unit at full size (frozen at
-188ddf3 and unchanged in both releases), the testbench (ten runs against the model, all passing,
-also on the synthesized and final netlists, with 29 of 30 mutants caught and the survivor shown
-unable to change an output in run record "Mutants: clock-gate inversion and exponent-gap bit",
+188ddf3 and unchanged in releases 1.0 and 1.1), the testbench (ten runs against the model, all
+passing, also on the synthesized and final netlists, with 29 of 30 mutants caught and the survivor
+shown unable to change an output in run record "Mutants: clock-gate inversion and exponent-gap bit",
 coverage 98.3% of lines and 97.6% of branches), constraints for `func` and `shift`, and the flow to
 GDS on the frozen L outline. After routing, the flow runs three ECO passes on the extracted design
 (functional, shift-mode hold, functional), an ECO stage that buffers the SRAM pins inside their
-channels, and a hold pass after that stage. The clean `make signoff` of 53dcc4b passed every
-sign-off check and the project's own checks, its views matched the netlist, and its release bars
-passed (run record "Release 1.1"). On its final database the flow's extraction gave the same worst
-setup and hold slack as sign-off (+0.238 ns and +0.051 ns).
+channels, and a hold pass after that stage. That flow builds the release 1.1 database, whose SHA-256
+the fourteenth run reproduced.
 
-Open: nothing against a target. `signoff/pending` lists nothing. Release 1.0 is built from its
-commit (section Releases). `LANES` stays at 8 although 4 lanes give a count nearer 32,000 (43,634
-cells), because four lanes need 1,014 issue cycles a block and cannot meet the 600-cycle block
-period. Both releases were closed by runs at eight threads. The ECO passes and the SRAM pin stage of
-release 1.1 also ran at seven threads outside `make` and gave the same databases (run record
-"Twelfth sign-off run, stopped at the shift timing gate, and the flow of 53dcc4b past it"). No
-other thread count was compared.
+Release 1.2 leaves those sources as they are. Its change lives in `eco/`: patches for the RTL, the
+reference model, the testbench (an eleventh run, `dropped_saturation`) and `design.json`, which
+`make` applies to a copy in `build/eco1/src`, and `eco/eco1.tcl`, the ECO stage on the 1.1 final
+database. The ECO configuration `signoff/zabrze_scd_eco1.toml` signs it off against the patched
+sources. The new run fails on the 1.1 RTL and on the 1.1 final netlist (`eco/seen_to_fail.txt`).
+
+Open: nothing against a target. `signoff/pending` lists nothing. `LANES` stays at 8 although 4 lanes
+give a count nearer 32,000 (43,634 cells), because four lanes need 1,014 issue cycles a block and
+cannot meet the 600-cycle block period. Every release was closed by a run at eight threads. The ECO
+passes and the SRAM pin stage of release 1.1 also ran at seven threads outside `make` and gave the
+same databases (run record "Twelfth sign-off run, stopped at the shift timing gate, and the flow of
+53dcc4b past it"). No other thread count was compared.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS from
-`signoff run signoff/zabrze_scd.toml` signs the design off. It also needs OpenROAD-flow-scripts
+`signoff run signoff/zabrze_scd.toml` (release 1.1) and `signoff run signoff/zabrze_scd_eco1.toml`
+(release 1.2) signs the design off. It also needs OpenROAD-flow-scripts
 (`$FLOW_HOME`) for synthesis, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout
 and the IHP SG13G2 PDK in `$PDK_ROOT`. `scripts/ir_map.py` needs Python with numpy.
 
@@ -100,7 +106,7 @@ from committed files.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, the flow through placement, `signoff run --early` on the placed database, the floorplan check, the own checks on the placed database, and `make eco-bench` |
 | `make bench` | the testbench against the reference model |
 | `make synth` | synthesis (`build/flow/synth/zabrze_scd.v`) |
 | `make place` | floorplan, power grid, scan, placement (`build/flow/place/zabrze_scd.odb`) |
@@ -110,7 +116,12 @@ from committed files.
 | `make views` | hand-off views from the final database (`build/views/`) |
 | `make own-checks` | scan flush, four-state reset run and profile-loop timing on a database (`DB=`) |
 | `make cell-classes` | cells and cell area of the final database by class and by the stage that added them (`build/flow/cell_classes.csv`) |
-| `make signoff` | every stage to GDS, the whole `signoff` run, and the project's own checks |
+| `make eco-src` | the release 1.1 sources copied to `build/eco1/src` with the patches of `eco/` applied |
+| `make eco-bench` | lock, design and the eleven bench runs of the ECO configuration on the patched copy |
+| `make eco-synth` | synthesis of the patched RTL with the release 1.1 settings (`build/eco1/synth/zabrze_scd.v`) |
+| `make eco1` | the ECO stage on the final database, its extraction, both modes timed at both corners, and its GDS (`build/flow/eco1/`) |
+| `make eco-views` | hand-off views from the ECO database (`build/views_eco1/`) and their checks |
+| `make signoff` | every stage to the release 1.1 GDS and its SHA-256 against release 1.1, the ECO stage, the whole `signoff` run of both configurations, and the project's own checks on both databases |
 
 Open items stand in `signoff/pending`, which is empty. A row keyed `zabrze_scd:CHECK` names a sign-off check, and a row without a colon an own check of the project.
 
@@ -139,16 +150,22 @@ notes give the pins, the supply straps, the IR budget and the port budgets.
 | --- | --- | --- | --- | --- |
 | 1.0 | commit 27eb703 (records landed with 5bd1c5e) | `signoff_fifth`, run record "Fifth sign-off run" | run record "Hand-off views", section Views of the fifth sign-off run | run record "Release 1.0": SIGNOFF PASS, 29 checks |
 | 1.1 | commit 53dcc4b (records landed with e027554) | `signoff_thirteenth`, run record "Release 1.1" | built by `make views views-check` in that run's checkout, all checks pass | run record "Release 1.1": SIGNOFF PASS, 29 checks |
+| 1.2 | commit 72a6ff7 | `signoff_fourteenth`, run record "Release 1.2" | built by `make eco-views` in that run's checkout, all checks pass | run record "Release 1.2": SIGNOFF PASS, 30 checks |
 
 Each release is named by its commit, and the repository holds no tags. To build a release again,
-clone the repository, check out its commit, link `build/` to an empty folder and run
-`make signoff THREADS=8`. The flow is then the one of that commit. The final database of release
-1.0 has the SHA-256 `3fa61e8caa4d84c5...` (run records "Fifth sign-off run" and "Release 1.0
-baseline"), and that of release 1.1 `086d5424d80343eb...` (run record "Release 1.1").
+clone the repository, link `build/` to an empty folder and run `make signoff THREADS=8` at its
+commit: 27eb703 builds release 1.0, 53dcc4b release 1.1, and 72a6ff7 both
+release 1.1, in `build/flow/final/`, and release 1.2 on top of it, in `build/flow/eco1/`. The flow
+is then the one of that commit. The final database of release 1.0 has the SHA-256
+`3fa61e8caa4d84c5...` (run records "Fifth sign-off run" and "Release 1.0 baseline"), that of
+release 1.1 `086d5424d80343eb...` (run record "Release 1.1"; `eco/start.sha256`, which
+`make signoff` checks), and the ECO database of release 1.2 `be9e2f254828b176...` (run record
+"Release 1.2").
 
 The layout picture and worst paths of a release are cut from its final stage with
 
     python3 scripts/release_excerpts.py build/flow/final release_1_1 'heading naming the run and commit'
+    python3 scripts/release_excerpts.py build/flow/eco1 release_1_2 'heading naming the run and commit' func_
 
 which writes `runs/NAME_layout.png` and `runs/NAME_worst_paths.txt` and stops with a message when a
 report or its path is missing. The files of release 1.0 predate the script.
@@ -173,6 +190,21 @@ ns in 1.0), which a chip must balance again (integration notes, section Clocks a
 checked: the SRAM insides and density in DRC and LVS, the kit's extra DRC rules, 104 of the 17,947
 compare points of the `rtl` proof (random cycles only), any typical-corner view, and any chip-level
 use of the views.
+
+### Release 1.2
+
+The ECO database of the fourteenth sign-off run, a `make signoff` from a clean checkout of commit
+72a6ff7 that rebuilt release 1.1 with its SHA-256, ran `eco/eco1.tcl` on it and signed off both
+configurations. DROPPED holds at 0xFFFF until a START takes effect in the core or a core reset
+clears it; releases 1.0 and 1.1 wrap (interface document, section Framing). Nothing changes at the
+pins. The layout, netlists, SPEF and timing models change slightly, the abstract and constraints
+not at all (integration notes, section Release 1.2). The ECO stage finds the counter by query,
+gates the register-fed input of the step enable with a not-full flag (four `sg13g2_nand4_1`, one
+`sg13g2_or4_2`, one `sg13g2_and2_1`) on fill sites beside their loads, routes only the changed nets,
+adds a diode where a rerouted neighbour broke the antenna ratio, extracts and times both modes at
+both corners. Not checked: the SRAM insides and density in DRC and LVS, the kit's extra DRC rules,
+115 of the 17,947 compare points of the `rtl` proof (random cycles only), any typical-corner
+view, and any chip-level use of the views.
 
 ### How release 1.1 was closed
 
