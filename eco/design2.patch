@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 6797c18..2e445ff 100644
+index 6797c18..03880f9 100644
 --- a/design.json
 +++ b/design.json
 @@ -7,7 +7,7 @@
@@ -31,7 +31,14 @@ index 6797c18..2e445ff 100644
      ],
      "inc": [],
      "data": [],
-@@ -76,7 +76,7 @@
+@@ -71,12 +71,13 @@
+       "+test=both_resets",
+       "+test=ahb",
+       "+test=pending_start",
+-      "+test=dropped_saturation"
++      "+test=dropped_saturation",
++      "+test=reset_handshake"
+     ]
    },
    "spec": "doc/specification.rst",
    "model": [
