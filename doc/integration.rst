@@ -16,24 +16,45 @@ The behaviour at the ports and registers is specified in the Zabrze-SCD
 interface document, and the design, floorplan and clocking in the Zabrze-SCD
 specification. The bit-exact reference model is ``model/scd_model_pkg.sv``.
 
-These notes describe release 1.2. Release 1.2 is release 1.1 with one
-functional ECO made on its signed-off layout, so DROPPED now saturates
-(section Release 1.2). The fourteenth sign-off run (run ``signoff_fourteenth``,
-run record "Release 1.2") rebuilt the release 1.1 database from a clean
-checkout, ran the ECO stage on it and signed off both. Where the ECO changed
-a figure, the sections below give the figure of release 1.2. Every other
-figure is that of release 1.1, from the thirteenth sign-off run (run
-``signoff_thirteenth``, commit 53dcc4b, run record "Release 1.1") and the
-views written from its final database. Release 1.0 (commit 27eb703, run
-record "Fifth sign-off run") has the same RTL as release 1.1, and the same
-outline, pins and grid as both later releases. Where its figures differ for
-you, the sections below give them too.
+These notes describe release 1.3, which is release 1.2 with a second
+functional ECO, the fabric reset handshake (section Release 1.3). Release 1.2
+is release 1.1 with one functional ECO made on its signed-off layout, so
+DROPPED now saturates (section Release 1.2). The fourteenth sign-off run (run
+``signoff_fourteenth``, run record "Release 1.2") rebuilt the release 1.1
+database from a clean checkout, ran the ECO stage on it and signed off both.
+Where the ECO of release 1.2 changed a figure, the sections below give the
+figure of release 1.2. Every other figure is that of release 1.1, from the
+thirteenth sign-off run (run ``signoff_thirteenth``, commit 53dcc4b, run
+record "Release 1.1") and the views written from its final database. Release
+1.0 (commit 27eb703, run record "Fifth sign-off run") has the same RTL as
+release 1.1, and the same outline, pins and grid as releases 1.1 and 1.2.
+Where its figures differ for you, the sections below give them too.
 
 Both sign-off configurations passed in the fourteenth run, the one of release
 1.1 on the rebuilt database and the one of the ECO, with every check that
 applies, among them slack, electrical, clocks, DRC, LVS, routing, antennas,
 the power grid and the IR drop. The project's own checks (four-state reset
 run, scan flush and profile loop) passed on both databases.
+
+Release 1.3
+===========
+
+In release 1.3 a fabric reset is a handshake that the core acknowledges.
+For software, a START, a STOP or a core read issued right after ``hresetn``
+rises waits with ``hreadyout`` low until the core has acknowledged the reset
+(Zabrze-SCD interface document, section Resets). Every fabric reset, however
+short, ends a running integration, and an acknowledge from before a fabric
+reset never completes a later read. The register map, the results and every
+other behaviour are those of release 1.2.
+
+For the chip, the ports are unchanged, and ``clk`` and ``hclk`` may each run
+at any frequency up to the rated one, in any ratio (section Clocks and
+resets). Releases 1.0 to 1.2 are specified at the rated frequencies only.
+The ECO adds one synchronizer of two ``hclk`` flops (``u_sync_fabric_echo``)
+and the gates of its new conditions to the AHB slave. The eleven testbench
+runs of release 1.2 pass on the RTL of release 1.3. Its layout is still to
+be made on the release 1.2 database (section Not checked), so every physical
+figure in these notes is that of release 1.2 or 1.1.
 
 Release 1.2
 ===========
@@ -222,9 +243,11 @@ Clocks and resets
 =============  =============================================================================
 Port           What the chip must deliver
 =============  =============================================================================
-``clk``        115 MHz (8.695 ns) in functional operation. It feeds the core registers, two
-               clock gates and the seven macros through a tree inside the block.
-``hclk``       50 MHz (20 ns) from the AHB fabric, asynchronous to ``clk``.
+``clk``        Any frequency up to 115 MHz (8.695 ns) in functional operation. It feeds the
+               core registers, two clock gates and the seven macros through a tree inside
+               the block.
+``hclk``       Any frequency up to 50 MHz (20 ns) from the AHB fabric, asynchronous to
+               ``clk``.
 ``rst_n``      Core reset, active low. You may assert and release it at any time, because
                the block releases it through its own two-flop synchronizer
                (``u_reset_sync``). The path from the port is bounded to 8.695 ns.
@@ -233,8 +256,11 @@ Port           What the chip must deliver
                removal are timed.
 =============  =============================================================================
 
-In scan shift both clock ports must come from one 25 MHz source, in phase
-(section Scan and test mode).
+The two clocks may run in any ratio, and either may be the faster. The
+stream rate that the block keeps up with scales with ``clk``. At 115 MHz and
+600 cycles per 64-sample block it is 12.27 Msps. In scan shift both clock
+ports must come from one 25 MHz source, in phase (section Scan and test
+mode).
 
 The port budgets count from the mean clock arrival at the block's registers,
 so your clock tree must see the block's insertion delay. The mean arrivals
@@ -287,9 +313,11 @@ relation, and the chip needs none. Every path between them ends in the first
 stage of a synchronizer (``scd_sync``) or in a register whose data is held
 until a synchronized request or acknowledge selects it. The constraints bound
 each direction to 8.695 ns without clock latency and do not check hold. The
-crossings are listed in the specification, section Crossings. The sign-off
-crossing check of the thirteenth sign-off run found 61 crossing paths and
-passed.
+crossings are listed in the specification, section Crossings, together with
+the synchronizer that release 1.3 adds. That one, ``u_sync_fabric_echo``,
+returns the core's copy of the fabric-alive level to ``hclk`` through two
+flops without reset. The sign-off crossing check of the thirteenth sign-off
+run found 61 crossing paths on release 1.1 and passed.
 
 Reset of one domain
 -------------------
@@ -300,17 +328,19 @@ but each ends a running integration.
 ``rst_n`` alone resets the control registers of every core unit. The engine
 and ingest stop, and a running integration is lost together with a pending or
 accepted start. The plane and profile macros keep their contents.
-``s_axis_tready`` stays low until the third ``clk`` edge after ``rst_n``
-rises. The fabric sees the reset through a sticky flag and shows it as
-STATUS.CORE_RESET. If an integration was running, the fabric sets ABORTED and
-raises ``irq``. While CORE_RESET reads 1, a START, a STOP or any core
+``s_axis_tready`` stays low until the third or fourth ``clk`` edge after
+``rst_n`` rises. The fabric sees the reset through a sticky flag and shows
+it as STATUS.CORE_RESET. If an integration was running, the fabric sets
+ABORTED and raises ``irq``. While CORE_RESET reads 1, a START, a STOP or any core
 register access ends with ERROR, and LENGTH and STATUS answer normally.
 
 ``hresetn`` alone clears the fabric registers, the handshake request and
-``irq``. The core ends a running integration without DONE, as after STOP, and
+``irq``. The core sees every fabric reset, however short and at any ratio of
+the clocks, and ends a running integration without DONE, as after STOP, and
 cancels a start pending there. The first access after the release is answered
-at once for the fabric registers. A first core read waits with ``hreadyout``
-low until the handshake is realigned.
+at once for the fabric registers. A START, a STOP or a core read waits with
+``hreadyout`` low until the core has acknowledged the reset and the handshake
+is realigned.
 
 Every case, including both resets together and either release order, is
 given in the interface document, section Resets.
@@ -651,8 +681,7 @@ must read a copy that declares another divider (``|``).
 Not checked
 ===========
 
-The thirteenth sign-off run and the views leave these points open, and you may
-need to cover them at the chip:
+These points are open, and you may need to cover them at the chip:
 
 - DRC and LVS treated the SRAMs as black boxes, and DRC did not check
   density.
@@ -666,3 +695,6 @@ need to cover them at the chip:
   chose (run record "Hand-off views", section Minimum-delay models).
 - The views were built from the final database outside ``make signoff``,
   and no chip-level run has used them yet.
+- Release 1.3 has been checked by the testbench on its RTL only. Its layout
+  change, the crossing check with ``u_sync_fabric_echo`` and the rest of its
+  sign-off are still to be run.

@@ -60,8 +60,11 @@ No integration running                      high, every beat is discarded
 Integration running, a slot free            high
 Integration running, both slots full        low from the first beat of frame 3 of the next
                                             block until a slot is free
-Core in reset                               low until the third ``clk`` edge after ``rst_n``
-                                            rises
+Integration running, all blocks captured    high, every beat is discarded
+Integration ending, engine draining         high, every beat is discarded. This follows STOP,
+                                            a START or a fabric reset.
+Core in reset                               low until the third or fourth ``clk`` edge after
+                                            ``rst_n`` rises
 ==========================================  ===================================================
 
 Framing
@@ -77,19 +80,24 @@ the first accepted beat begins a frame.
 Frame                                       Outcome
 ==========================================  ===================================================
 32 beats, TLAST on beat 31                  Good, part of the current block
-TLAST before beat 31 (early)                Block in progress dropped, next block starts with
-                                            the frame after this TLAST
-No TLAST on beat 31 (long)                  Frame runs on until its TLAST, block in progress
-                                            dropped, next block starts after that TLAST
+TLAST before beat 31 (early)                The block in progress, or the block that this
+                                            frame would begin, is dropped. The next block
+                                            starts with the frame after this TLAST.
+No TLAST on beat 31 (long)                  The frame runs on until its TLAST. The block in
+                                            progress, or the block that this frame would
+                                            begin, is dropped. The next block starts after
+                                            that TLAST.
 Any frame while no integration runs         Discarded, nothing counted
 Frame after the integration has its blocks  Discarded, nothing counted
 Rest of a frame cut by a core reset         Early, and the first block is dropped, if a START
                                             takes effect before its first beat is accepted
 ==========================================  ===================================================
 
-Every dropped block increments DROPPED, which has 16 bits. A block that
-ingest is still assembling when STOP, a pending START or a fabric reset
-arrives is abandoned without being counted.
+Every dropped block increments DROPPED, which has 16 bits. A malformed frame
+that begins and ends while ingest is capturing blocks for the integration
+therefore counts exactly once. A block that ingest is still assembling when
+STOP, a pending START or a fabric reset arrives is abandoned without being
+counted.
 
 From release 1.2, DROPPED saturates. Once it reads 0xFFFF it holds there
 while more blocks are dropped, until a START takes effect in the core or a
@@ -116,7 +124,8 @@ Read of CTRL, LENGTH or STATUS                      none, OKAY
 Write of STATUS                                     none, OKAY
 Write of LENGTH                                     one, then OKAY or ERROR
 Write of CTRL                                       one, then OKAY or ERROR, and more while an earlier
-                                                    command or core read holds the handshake
+                                                    command or core read holds the handshake, or
+                                                    until the handshake is realigned after a reset
 Read of BLOCKS, DROPPED, PLANE0, PLANE1, PROFILE    several, then OKAY or ERROR
 IDLE or BUSY transfer                               none, OKAY
 ==================================================  ==================================================
@@ -127,8 +136,32 @@ write with START or STOP set completes once its command is posted, and the
 command then crosses to the core in the background.
 
 The number of wait states of a core read depends on the phase of the two
-clocks, so a testbench must not expect a fixed count. ``hrdata`` is defined
-only in the last cycle of an OKAY read, and unused bits read as zero.
+clocks, so a testbench must not expect a fixed count. It can rely on the
+bounds below, which hold at any frequencies of the two clocks while neither
+domain is in reset. A wait is counted from the ``hclk`` edge that ends the
+address phase, and a delay from the edge on which the write completes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case
+     - Bound
+   * - ``hreadyout`` low for a PLANE0, PLANE1 or PROFILE read, handshake
+       free
+     - at most 12 ``clk`` cycles plus 5 ``hclk`` cycles
+   * - ``hreadyout`` low for a BLOCKS or DROPPED read, or before an ERROR
+       that the core decides, handshake free
+     - at most 8 ``clk`` cycles plus 5 ``hclk`` cycles
+   * - Further wait while an earlier command or core read holds the
+       handshake
+     - at most 16 ``clk`` cycles plus 8 ``hclk`` cycles
+   * - START or STOP from its write to the sequencer
+     - at most 9 ``clk`` cycles
+
+After a reset the handshake must also be realigned, and the section Resets
+gives how long that takes. ``hrdata`` is defined only in the last cycle of an
+OKAY read, and unused bits read as zero.
 
 While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` is low.
 
@@ -148,7 +181,8 @@ Register map
      - CTRL
      - W
      - 0
-     - Bit 0 START, bit 1 STOP. Writing 1 acts, reads return 0.
+     - Bit 0 START, bit 1 STOP. Writing 1 acts, reads return 0. Bits 31:2
+       are ignored.
    * - 0x004
      - LENGTH
      - R/W
@@ -192,22 +226,33 @@ start takes effect in the core.
 =====  ==========  ======  =====  ============================================================
 Bit    Name        Access  Reset  Meaning
 =====  ==========  ======  =====  ============================================================
-0      BUSY        R       0      Set by an accepted START, cleared when the integration ends
-                                  with DONE, or by a core reset
-1      DONE        R/W1C   0      Integration ended after its last write-back
+0      BUSY        R       0      Set by an accepted START by the time its write completes,
+                                  cleared when the integration ends with DONE, or by a core
+                                  reset
+1      DONE        R/W1C   0      Integration ended after its last write-back. Set at most one
+                                  ``clk`` cycle plus five ``hclk`` cycles after the sequencer
+                                  raises done, which the specification gives in the section
+                                  Pipeline
 2      ABORTED     R/W1C   0      Core reset while BUSY was set
 3      CORE_RESET  R       live   Core in reset, as seen by the fabric
 =====  ==========  ======  =====  ============================================================
 
-Writing 1 to DONE or ABORTED clears it, and writes to BUSY and CORE_RESET are
-ignored. START leaves DONE and ABORTED as they are, so you clear them
-yourself.
+Writing 1 to DONE or ABORTED clears it. Writes to BUSY, CORE_RESET and bits
+31:4 are ignored. START leaves DONE and ABORTED as they are, so you clear
+them yourself.
 
 A STATUS read returns the value that the register takes at the end of its
 address phase. A read whose address phase follows a W1C write therefore
-returns the cleared value. CORE_RESET reads 1 from two or three ``hclk``
-edges after ``rst_n`` falls until three to five ``hclk`` cycles after it
-rises.
+returns the cleared value.
+
+CORE_RESET is live, and a STATUS read returns it as it stands during the
+read's address phase. It becomes 1 on the second or third ``hclk`` edge after
+``rst_n`` falls. It becomes 0 no earlier than the third ``hclk`` edge after
+``rst_n`` rises, and no later than five ``hclk`` cycles after the rise, six
+``clk`` cycles plus three ``hclk`` cycles after the rise, or four ``clk``
+cycles plus seven ``hclk`` cycles after the fall, whichever of the three is
+latest. At the rated clocks and for a reset longer than four ``hclk`` cycles,
+that is 112 ns (5.6 ``hclk`` cycles) after the rise.
 
 ERROR responses
 ---------------
@@ -215,7 +260,9 @@ ERROR responses
 An ERROR response holds ``hresp`` high for two cycles, with ``hreadyout``
 low in the first and high in the second, and leaves every register
 unchanged. When the error is decided sets how many wait states come before
-it.
+it. An access meets CORE_RESET as a STATUS read in the same cycle would
+return it. A core access meets it in its address phase, and a START or STOP
+in the first cycle of its data phase.
 
 .. list-table::
    :header-rows: 1
@@ -358,6 +405,13 @@ Start and stop
        holds the blocks completed.
    * - STOP with no integration running
      - Ignored, OKAY.
+   * - START while a start is pending
+     - It replaces the pending start. One integration runs, with the LENGTH
+       of the last START, and sets one DONE.
+   * - START while an integration ended by STOP drains
+     - As START during an integration, unless the stopped integration's done
+       reached STATUS before the START was accepted. Only then is its DONE
+       set and BUSY cleared, and the START acts as on an idle engine.
    * - STOP while a start is pending
      - Ignored, because the pending start already ends the old integration.
        A STOP that arrives after the new integration has begun stops the new
@@ -378,6 +432,21 @@ After a core reset, the first access that reaches the core is the first one
 whose address phase comes after STATUS.CORE_RESET reads 0. The ERROR
 responses that a reset causes are listed under ERROR responses.
 
+Each reset also realigns the handshake. Until it is realigned, a START, a
+STOP or a core read waits with ``hreadyout`` low, and it then proceeds with
+the bounds of the section AHB-Lite slave. After ``hresetn`` the core must
+first acknowledge the fabric reset, and the handshake is realigned no later
+than six ``clk`` cycles plus seven ``hclk`` cycles after ``hresetn`` falls,
+or three ``clk`` cycles plus four ``hclk`` cycles after it rises, whichever
+is later. After a core reset it is realigned no later than five ``clk``
+cycles plus three ``hclk`` cycles after ``rst_n`` rises.
+
+From release 1.3 the fabric waits for the core to acknowledge every fabric
+reset. Releases 1.0 to 1.2 do not wait for it. In them, a core read or command in
+the first cycles after a short ``hresetn`` can be completed by the
+acknowledge of a core read that was in flight at the reset, and with ``clk``
+slower than ``hclk`` a short ``hresetn`` can pass the core unseen.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -396,20 +465,21 @@ responses that a reset causes are listed under ERROR responses.
      - CORE_RESET still reads 1. A START, a STOP or a core access ends with
        ERROR, and LENGTH and STATUS answer normally.
    * - First access after CORE_RESET reads 0
-     - A START is accepted. A first core read waits with ``hreadyout`` low
-       until the handshake is realigned, then answers normally.
+     - A START is accepted, and a core read answers normally. Either may
+       first wait with ``hreadyout`` low until the handshake is realigned.
    * - ``hresetn`` alone during an integration
-     - Fabric registers and ``irq`` are cleared. The core ends the
-       integration without DONE and cancels a start pending there, as the
-       specification gives in the section Stop and restart.
+     - Fabric registers and ``irq`` are cleared. However short the reset, the
+       core ends the integration without DONE and cancels a start pending
+       there, as the specification gives in the section Stop and restart.
    * - Core access in flight when ``hresetn`` falls
      - Abandoned. Its acknowledge never completes a later read.
    * - Access in the first ``hclk`` cycle after ``hresetn`` rises
      - Fabric registers answer at once, so a LENGTH write takes effect and
-       reads back. A START is accepted, and if the core is still draining
-       the old integration, it stays pending there until the drain is over.
-       A first core read waits with ``hreadyout`` low until the handshake is
-       realigned.
+       reads back. A START, a STOP or a core read waits with ``hreadyout``
+       low until the core has acknowledged the reset and the handshake is
+       realigned. A START is then accepted, and if the core is still
+       draining the old integration, it stays pending there until the drain
+       is over.
    * - ``rst_n`` and ``hresetn`` together
      - Both domains reset. ABORTED is not set, because ``hresetn`` clears
        BUSY. The two releases may come in either order.

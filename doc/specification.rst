@@ -285,7 +285,10 @@ Assertion                             Rule
 
 Ingest writes 64 half-columns per block. A write waits in the four-entry
 queue until its bank is free in that cycle. When the queue is full the engine
-stalls for one cycle, so a block costs at most 64 stall cycles.
+stalls for one cycle, in which it reads no bank and the queue writes one
+entry. For a stream without dropped blocks, a block therefore costs at most
+64 stall cycles. Each half-column written for a block that is later dropped
+can cost one more.
 
 Arithmetic
 ==========
@@ -584,11 +587,24 @@ sections Register map, ERROR responses and Requests that meet.
 Fabric reset alone
 ------------------
 
-``hresetn`` clears the fabric registers, the request line and ``irq``. The
-fabric-alive level (``fabric_alive``) falls with it and reaches the core
-through ``u_sync_fabric_alive``, and the core then ends a running
-integration as the section Stop and restart describes. The outcomes at the
-registers are given in the interface document, section Requests that meet.
+``hresetn`` clears the fabric registers, the request line and ``irq``, and
+the fabric-alive level (``fabric_alive``) falls with it. The core takes that
+level through ``u_sync_fabric_alive`` and sees a fabric reset
+(``fabric_reset``) while its copy (``fabric_alive_sync``) is low. In that
+state the core's side of the handshake returns to idle and holds the
+acknowledge low, the sequencer starts no integration, and a running
+integration ends as the section Stop and restart describes.
+
+A fabric reset is a handshake that the core acknowledges. The core's copy
+returns to the fabric through ``u_sync_fabric_echo``, and ``fabric_alive``
+rises again only on an ``hclk`` edge after the release at which that echo
+reads low. The core therefore sees every fabric reset, however short and at
+any ratio of the clocks. The outcomes at the registers are given in the
+interface document, section Requests that meet.
+
+From release 1.3 a fabric reset is acknowledged in this way. In releases 1.0
+to 1.2 ``fabric_alive`` rises on the first ``hclk`` edge after the release,
+and the core keeps its side of the handshake through a fabric reset.
 
 Handshake
 ---------
@@ -607,11 +623,20 @@ request synchronizer (``u_sync_request``) resets to 1 in the core, so after a
 core reset the core must see the line low before it serves anything.
 
 The fabric raises a new request only while the channel is idle, that is with
-its own request low and the synchronized acknowledge (``u_sync_ack``) low.
-After either reset the first core access therefore waits, with
-``hreadyout`` low, until the core has dropped any old request and its
-acknowledge has been seen low. An old acknowledge can never complete a new
-read.
+its own request low, the synchronized acknowledge (``u_sync_ack``) low and
+the handshake realigned. The handshake is realigned while ``fabric_alive``
+and its echo from the core (``u_sync_fabric_echo``) are both high. A core
+reset holds ``u_sync_fabric_alive`` at 0, so the echo falls and rises again
+after either reset.
+
+The core drops its acknowledge at the end of the first cycle in which it
+sees a fabric reset, at least one ``clk`` cycle before its copy of
+``fabric_alive`` can rise again, and takes the next request from idle. The
+fabric waits for the echo to read high and for the acknowledge to read low,
+so an acknowledge from before a reset never completes a later request. After
+either reset the first command or core read therefore waits, with
+``hreadyout`` low, until the handshake is realigned. The interface document
+gives the bounds in the section Resets.
 
 Done count
 ----------
@@ -644,6 +669,8 @@ Synchronizer               Clock     Reset                       Input
 ``u_sync_done1``           ``hclk``  none                        ``done_count[1]``, Gray code
 ``u_sync_request``         ``clk``   core reset, to 1            ``request``
 ``u_sync_fabric_alive``    ``clk``   core reset, to 0            ``fabric_alive``
+``u_sync_fabric_echo``     ``hclk``  none                        ``fabric_alive_sync``, the core's
+                                                                 copy of ``fabric_alive``
 =========================  ========  ==========================  ===============================
 
 Memories
@@ -1050,16 +1077,16 @@ The 64x64 macros are treated the same way and leave
 Block rate
 ----------
 
-==========================================  ============
+==========================================  =============================
 Item                                        Core cycles
-==========================================  ============
+==========================================  =============================
 Pair issue                                  507
-Stalls from ingest writes, at most          64
+Stalls from ingest writes, at most          64, without dropped blocks
 Block start between two blocks              1
-Total, at most                              572
+Total, at most                              572, without dropped blocks
 Budget per block                            600
 Stream at 12 Msps (64 samples per block)    613
-==========================================  ============
+==========================================  =============================
 
 At 600 cycles per block the engine keeps up with 12.27 Msps. The sustained
 workload offers the stream with ``s_axis_tvalid`` held high and reports the
