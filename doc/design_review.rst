@@ -208,13 +208,28 @@ runs alone.
    * - R2-3
      - An old acknowledge could complete a new read
      - After a fabric reset during a core read, the late acknowledge of that
-       read could complete the next read with the wrong data.
+       read could complete the next read with the wrong data. With
+       ``hresetn`` pulsed for 1 ns and released on the ``hclk`` edge just
+       before the core raises the acknowledge of a plane read, a read of
+       another word in the first address phase after the release sees the
+       acknowledge still low, raises its request and is completed by the old
+       acknowledge with the old word.
+       With ``clk`` slower than ``hclk``, a one-cycle ``hresetn`` can also
+       end before the core samples it, and a running integration goes on.
      - high
-     - The handshake is realigned before the first core access. The core
-       drops the old request and the fabric waits until it sees the
-       acknowledge low.
-     - Passed in test=fabric_reset (plane read in flight at the reset, then two
-       reads against the model).
+     - A fabric reset is a handshake that the core acknowledges.
+       ``fabric_alive`` falls with ``hresetn`` and rises only once the core's
+       copy has come back low through ``u_sync_fabric_echo``, and the fabric
+       raises no request until that echo reads high again. While the core
+       sees the fabric reset, its side of the handshake returns to idle and
+       holds the acknowledge low.
+     - test=reset_handshake, result still open. It puts a core read in
+       flight, pulses ``hresetn`` for 1 ns up to one ``hclk`` cycle and
+       releases it on an edge at every ``hclk`` cycle of the read's
+       handshake, then reads another word, and separately issues a START, in
+       the first cycle after the release, checked against the model. A
+       second part runs ``clk`` at 80 ns against ``hclk`` at 20 ns and ends
+       a running integration with a one-cycle ``hresetn``.
    * - R2-4
      - Plane readout during an integration undefined
      - A plane or profile read while the engine was running had no defined
