@@ -223,13 +223,18 @@ runs alone.
        raises no request until that echo reads high again. While the core
        sees the fabric reset, its side of the handshake returns to idle and
        holds the acknowledge low.
-     - test=reset_handshake, result still open. It puts a core read in
+     - Passed in test=reset_handshake, which fails on the RTL without this
+       fix. It puts a core read in
        flight, pulses ``hresetn`` for 1 ns up to one ``hclk`` cycle and
        releases it on an edge at every ``hclk`` cycle of the read's
        handshake, then reads another word, and separately issues a START, in
        the first cycle after the release, checked against the model. A
        second part runs ``clk`` at 80 ns against ``hclk`` at 20 ns and ends
-       a running integration with a one-cycle ``hresetn``.
+       a running integration with a one-cycle ``hresetn``. The simulation
+       has no metastability, so it never shows the request and fabric-alive
+       synchronizers resolving on different edges. The core holding its
+       acknowledge low during the fabric reset, and the echo's share of the
+       idle condition, guard that case and are not exercised by any run.
    * - R2-4
      - Plane readout during an integration undefined
      - A plane or profile read while the engine was running had no defined
