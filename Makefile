@@ -4,9 +4,9 @@ SHELL := /bin/bash
 BUILD := build
 SIGNOFF_CONFIG := signoff/zabrze_scd.toml
 THREADS ?= 8
-SIGNOFF_THREADS ?= 6
+SIGNOFF_THREADS ?= 4
 
-.PHONY: all bench mutants coverage early check-floorplan ci signoff signoff-1-1 signoff-eco1 clean
+.PHONY: all bench mutants coverage early check-floorplan ci signoff signoff-1-1 signoff-eco1 signoff-eco2 clean
 
 all: place
 
@@ -20,7 +20,7 @@ include flow/checks.mk
 # Hand-off views from the final database
 include flow/views.mk
 
-# ECO 1 on the release 1.1 database: patched sources, synthesis, stage and sign-off
+# ECOs on the release 1.1 and 1.2 databases: patched sources, synthesis, stages and sign-off
 include eco/src.mk
 include eco/eco.mk
 
@@ -49,26 +49,33 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) own-checks DB=$(PLACED_ODB)
 	$(MAKE) eco-bench
+	$(MAKE) eco2-bench
 
 # Whole sign-off from a clean checkout
-# Release 1.1 is rebuilt and signed off while the ECO stage runs on its final database; the ECO
-# configuration is signed off after both, so that the two runs never write runs/signoff.csv together.
+# Release 1.1 is rebuilt, and ECO 1 and ECO 2 run in turn on it. Each database that a later ECO starts
+# from must have its release's SHA-256, or the run stops there. The three configurations are then
+# signed off side by side. Only ECO 2's run records its figures, and the other two compare theirs
+# with the rows that their releases recorded, so that no two runs write runs/signoff.csv.
 signoff:
 	$(MAKE) final
-	@sha256sum -c eco/start.sha256 && echo "signoff: the rebuilt final database is that of release 1.1" \
-		|| echo "signoff: the rebuilt final database differs from that of release 1.1"
-	$(MAKE) -j 2 signoff-1-1 eco1 eco-synth; status=$$?; \
-	$(MAKE) signoff-eco1 || status=1; \
-	exit $$status
+	sha256sum -c eco/start.sha256 || { echo "signoff: the rebuilt final database is not that of release 1.1"; exit 1; }
+	$(MAKE) eco1
+	sha256sum -c eco/eco1.sha256 || { echo "signoff: the rebuilt ECO 1 database is not that of release 1.2"; exit 1; }
+	$(MAKE) -j 3 signoff-1-1 signoff-eco1 signoff-eco2
 
 signoff-1-1: final
-	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_THREADS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS); status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 signoff-eco1: eco1 eco-synth
-	signoff run $(ECO_SIGNOFF_CONFIG) --record -j $(SIGNOFF_THREADS); status=$$?; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS); status=$$?; \
 	$(MAKE) eco-own-checks || status=1; \
+	exit $$status
+
+signoff-eco2: handshake-eco eco2-synth
+	signoff run $(ECO2_SIGNOFF_CONFIG) --record -j $(SIGNOFF_THREADS); status=$$?; \
+	$(MAKE) eco2-own-checks || status=1; \
 	exit $$status
 
 clean:

@@ -5,14 +5,15 @@ design = "build/eco2/src/design.json"
 # ECO results on the release 1.2 database
 [files]
 synth = "build/eco2/synth/zabrze_scd.v"
-odb = "build/flow/eco2/zabrze_scd.odb"
-gds = "build/flow/eco2/zabrze_scd.gds"
+odb = "build/flow/handshake_eco/zabrze_scd.odb"
+gds = "build/flow/handshake_eco/zabrze_scd.gds"
 
 # Release 1.2 layout kept under the ECO
 [frozen]
 start = "build/flow/eco1/zabrze_scd.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "ECO 2 adds the fabric reset echo to the signed-off 1.2 layout and changes nothing else that was placed"
+except = ["u_ahb.u_sync_fabric_echo.q$_DFF_PN0_", "u_ahb.u_sync_fabric_echo.stage1$_DFF_PN0_"]
+reason = "ECO 2 adds the fabric reset echo to the signed-off 1.2 layout and changes nothing else that was placed. The two echo flops are new sinks on an existing hclk leaf, the only change to the clock tree"
 
 # Fabric reset echoed back to the fabric
 [[crossing]]
