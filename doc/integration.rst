@@ -6,9 +6,9 @@ Zabrze-SCD is the cyclostationary carrier classifier of the payload
 processor, built as one hard macro on IHP SG13G2. The chip carries one
 instance. It takes 32-bin frames from the channelizer on ``clk`` at 115 MHz,
 is controlled and read over an AHB-Lite slave on ``hclk`` at 50 MHz, and
-raises one level interrupt. It contains seven SRAM macros and 56,943 placed
-standard cells (release 1.2, fourteenth sign-off run, run record "Release
-1.2") on an L-shaped outline whose notch at the north-east corner is left to
+raises one level interrupt. It contains seven SRAM macros and 56,953 placed
+standard cells (release 1.3, fifteenth sign-off run, run record "Release
+1.3") on an L-shaped outline whose notch at the north-east corner is left to
 the telemetry controller. The block is hardened with ``LANES = 8``, and that
 is the only setting handed over.
 
@@ -17,24 +17,25 @@ interface document, and the design, floorplan and clocking in the Zabrze-SCD
 specification. The bit-exact reference model is ``model/scd_model_pkg.sv``.
 
 These notes describe release 1.3, which is release 1.2 with a second
-functional ECO, the fabric reset handshake (section Release 1.3). Release 1.2
-is release 1.1 with one functional ECO made on its signed-off layout, so
-DROPPED now saturates (section Release 1.2). The fourteenth sign-off run (run
-``signoff_fourteenth``, run record "Release 1.2") rebuilt the release 1.1
-database from a clean checkout, ran the ECO stage on it and signed off both.
-Where the ECO of release 1.2 changed a figure, the sections below give the
-figure of release 1.2. Every other figure is that of release 1.1, from the
+functional ECO on its signed-off layout, the fabric reset handshake (section
+Release 1.3). Release 1.2 is release 1.1 with one functional ECO, so DROPPED
+saturates (section Release 1.2). The fifteenth sign-off run (run
+``signoff_fifteenth``, run record "Release 1.3") rebuilt the release 1.1 and
+1.2 databases from a clean checkout, checked each against its release's
+SHA-256, ran the ECO 2 stage on the release 1.2 database and signed off all
+three. Where an ECO changed a figure, the sections below give the figure of
+the release that changed it. Every other figure is that of release 1.1, from the
 thirteenth sign-off run (run ``signoff_thirteenth``, commit 53dcc4b, run
 record "Release 1.1") and the views written from its final database. Release
 1.0 (commit 27eb703, run record "Fifth sign-off run") has the same RTL as
 release 1.1, and the same outline, pins and grid as releases 1.1 and 1.2.
 Where its figures differ for you, the sections below give them too.
 
-Both sign-off configurations passed in the fourteenth run, the one of release
-1.1 on the rebuilt database and the one of the ECO, with every check that
-applies, among them slack, electrical, clocks, DRC, LVS, routing, antennas,
-the power grid and the IR drop. The project's own checks (four-state reset
-run, scan flush and profile loop) passed on both databases.
+All three sign-off configurations passed in the fifteenth run, with every
+check that applies, among them slack, electrical, clocks, crossings, DRC,
+LVS, routing, antennas, the power grid and the IR drop. The project's own
+checks (four-state reset run, scan flush and profile loop) passed on all
+three databases.
 
 Release 1.3
 ===========
@@ -50,11 +51,34 @@ other behaviour are those of release 1.2.
 For the chip, the ports are unchanged, and ``clk`` and ``hclk`` may each run
 at any frequency up to the rated one, in any ratio (section Clocks and
 resets). Releases 1.0 to 1.2 are specified at the rated frequencies only.
-The ECO adds one synchronizer of two ``hclk`` flops (``u_sync_fabric_echo``)
-and the gates of its new conditions to the AHB slave. The eleven testbench
-runs of release 1.2 pass on the RTL of release 1.3. Its layout is still to
-be made on the release 1.2 database (section Not checked), so every physical
-figure in these notes is that of release 1.2 or 1.1.
+The ECO adds one synchronizer of two ``hclk`` scan flops
+(``u_sync_fabric_echo``) to the AHB slave, in chain 0, with its own tie cell
+and scan enable buffer, an ``sg13g2_nand2b_1`` at the D pin of
+``fabric_alive``, an ``sg13g2_nand3b_1`` at the channel-idle gate, and four
+``sg13g2_and2_1`` at the core handshake registers. The outline, the pin
+shapes and their order, the power grid and the place of every cell of
+release 1.2 are kept. The two flops are new sinks on an existing ``hclk``
+leaf, and that is the only change to the clock tree. The views change as
+follows against those of release 1.2:
+
+==========================  ================================================================
+View                        Release 1.3 against release 1.2
+==========================  ================================================================
+Layout, netlists, SPEF      The ten cells, their fill and the rerouted nets
+Abstract                    Equal
+Mode constraints            The ``hclk`` port budgets refer to ``u_ahb/hrdata[8]`` in place
+                            of ``u_ahb/hrdata[7]``, the register at the median ``hclk``
+                            arrival, which moved with the two new ``hclk`` registers. Every
+                            value is the same.
+Timing models               The constraints of inputs timed on ``hclk`` move by up to
+                            0.014 ns at slow and 0.004 ns at fast, most by the 0.012 ns of
+                            that reference. ``scan_en`` hold against ``clk`` moves by
+                            0.015 ns at slow, from the new load on the scan enable tree.
+                            Every other table is within 0.002 ns.
+==========================  ================================================================
+
+Power, timing, clock arrivals, skew and IR drop stay within the figures of
+release 1.2 (run record "Release 1.3" gives both).
 
 Release 1.2
 ===========
@@ -316,8 +340,8 @@ each direction to 8.695 ns without clock latency and do not check hold. The
 crossings are listed in the specification, section Crossings, together with
 the synchronizer that release 1.3 adds. That one, ``u_sync_fabric_echo``,
 returns the core's copy of the fabric-alive level to ``hclk`` through two
-flops without reset. The sign-off crossing check of the thirteenth sign-off
-run found 61 crossing paths on release 1.1 and passed.
+flops without reset. The sign-off crossing check of the fifteenth sign-off
+run found 62 crossing paths on release 1.3 and passed.
 
 Reset of one domain
 -------------------
@@ -478,21 +502,22 @@ Every flop is a scan flop. The block has eight chains, from ``scan_in[i]`` to
 on the ``hclk`` flops of the AHB slave and passes to ``clk`` behind one
 lockup latch (``scan_lockup_0``, ``sg13g2_dllrq_1``), which is transparent
 while ``hclk`` is low. This is why both clocks must come from the same source
-while shifting. In the thirteenth sign-off run the scan flush on the final
-database traced every chain and shifted 2,044 bits through each without
+while shifting. Release 1.3 puts its two echo flops into chain 0 among the
+``hclk`` flops. In the fifteenth sign-off run the scan flush on the release
+1.3 database traced every chain and shifted 2,047 bits through each without
 error:
 
 =======  ==========  ===============
 Chain    Flops       Lockup latches
 =======  ==========  ===============
-0        659         1
+0        661         1
 1 to 7   660 each    0
-Total    5,279       1
+Total    5,281       1
 =======  ==========  ===============
 
 The flush simulation has no delays, so shift timing rests on the shift mode
-of sign-off. In the thirteenth sign-off run that mode showed +2.269 ns of setup
-at the slow corner and +0.051 ns of hold at the fast corner. No capture mode
+of sign-off. In the fifteenth sign-off run that mode showed +2.267 ns of
+setup at the slow corner and +0.051 ns of hold at the fast corner. No capture mode
 is constrained, and no test patterns have been generated.
 
 SRAM BIST
@@ -519,7 +544,10 @@ the thirteenth sign-off run, outside ``make signoff`` (run record "Release 1.1")
 The views of release 1.2 come from the ECO database, ``build/flow/eco1/zabrze_scd.odb``, through
 ``make eco-views``, which writes the same files into ``build/views_eco1/``. They were built in the
 checkout of the fourteenth sign-off run, and their differences from those of release 1.1 are given
-in section Release 1.2.
+in section Release 1.2. The views of release 1.3 come from the ECO 2 database,
+``build/flow/handshake_eco/zabrze_scd.odb``, through ``make eco2-views``, which writes them into
+``build/views_eco2/``. They were built in the checkout of the fifteenth sign-off run, and their
+differences from those of release 1.2 are given in section Release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -695,6 +723,7 @@ These points are open, and you may need to cover them at the chip:
   chose (run record "Hand-off views", section Minimum-delay models).
 - The views were built from the final database outside ``make signoff``,
   and no chip-level run has used them yet.
-- Release 1.3 has been checked by the testbench on its RTL only. Its layout
-  change, the crossing check with ``u_sync_fabric_echo`` and the rest of its
-  sign-off are still to be run.
+- The testbench has no metastability, so no run shows the request and
+  fabric-alive synchronizers resolving on different edges. The parts of the
+  release 1.3 handshake that guard that case rest on the argument in the
+  specification, section Handshake.

@@ -74,3 +74,5 @@ signoff_thirteenth,2026-12-23,53dcc4b,final,0.238,0.000,0.051,0,0,820307,56936,"
 eco1_or2_trial,2026-12-23,d4c6cb8,eco1,0.238,0.000,0.051,0,0,820370,56942,"first ECO 1 form on signoff_thirteenth's final database (8 threads): an sg13g2_or2_1 ORs the full flag into the step enable beside the counter; 22 sign-off checks pass, frozen and goals pass (cells_added 6, nets_rerouted 29); the s_axis_tlast model setup rose from 0.877 to 1.158 ns at slow, so the gate moved to the enable gate's register-fed input"
 eco1_preview_72a6ff7,2026-12-23,72a6ff7,eco1,0.238,0.000,0.051,0,0,820381,56943,"committed ECO 1 stage on signoff_thirteenth's final database (8 threads, one diode round for a rerouted u_power net at ratio 216): signoff run of zabrze_scd_eco1 without --record, 30 checks pass, record fails for want of a row; cells_added 6, nets_rerouted 27; views and views-check pass, models within 0.010 ns of 1.1's"
 signoff_fourteenth,2026-12-23,72a6ff7,eco1,0.238,0.000,0.051,0,0,820381,56943,"clean make signoff: rebuilt 1.1 final database with 1.1's SHA-256 (SIGNOFF PASS zabrze_scd, 28 checks), ECO stage (ECO database be9e2f254828b176, as in eco1_preview_72a6ff7), SIGNOFF PASS zabrze_scd_eco1 29 checks with --record, own checks pass on both; make eco-views passes (11 PASS, models within 1 ps); frozen cells_added 6, nets_rerouted 27"
+eco2_preview_80cd3c7,2026-12-24,80cd3c7,handshake_eco,0.238,0.000,0.051,0,0,820581,56953,"ECO 2 stage on a development build of release 1.2 (1.1 final and ECO 1 databases with their releases' SHA-256, 8 threads): two echo flops, tie, scan enable buffer, NAND2B, NAND3B, four AND2, no diode; signoff run of zabrze_scd_eco2 without --record: every check passes but frozen (clock_tree: the two echo flops, then listed under except; frozen passes in its own run) and record (no row yet); cells_added 10, nets_rerouted 26; own checks pass; views and views-check pass. A first try took scan enable and tie nets up to 1,296 um away, since every nearby one drives eight pins, so the flops got their own tie cell and buffer"
+signoff_fifteenth,2026-12-24,80cd3c7,handshake_eco,0.238,0.000,0.051,0,0,820581,56953,"clean make signoff: rebuilt 1.1 and 1.2 databases with their releases' SHA-256, ECO 2 stage (database 67641f863e05a2c5, as in eco2_preview_80cd3c7); SIGNOFF PASS zabrze_scd 29 checks and zabrze_scd_eco1 30 checks (record compared), zabrze_scd_eco2 29 checks with --record; own checks pass on all three; make eco2-views passes (11 PASS, models within 1 ps); --release SIGNOFF PASS 30 checks; frozen cells_added 10, nets_rerouted 26"

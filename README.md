@@ -9,19 +9,21 @@ Ground software starts an integration of 1 to 1,024 blocks and reads both result
 The block is one hard macro on IHP SG13G2 at 115 MHz, with seven SRAM macros on an L-shaped outline
 whose notch at the north-east corner is left to a neighbouring controller.
 
-The current release is 1.2, release 1.1 with one functional ECO on its signed-off layout: the
-dropped-block count DROPPED now holds at 0xFFFF instead of wrapping. It is the ECO database of run
-`signoff_fourteenth`, one `make signoff` at eight threads from a clean clone of commit 72a6ff7, which
-rebuilt release 1.1, ran the ECO stage on it and gave SIGNOFF PASS for both sign-off configurations
-(run record "Release 1.2").
+The current release is 1.3, release 1.2 with a second functional ECO on its signed-off layout: a
+fabric reset is now a handshake that the core acknowledges, so an acknowledge from before
+`hresetn` never completes a later read or START, and the core sees every fabric reset at any ratio
+of the two clocks. It is the ECO 2 database of run `signoff_fifteenth`, one `make signoff` at eight
+threads from a clean clone of commit 80cd3c7, which rebuilt releases 1.1 and 1.2, checked each
+against its release's SHA-256, ran the ECO 2 stage on release 1.2 and gave SIGNOFF PASS for all
+three sign-off configurations (run record "Release 1.3").
 
-![Layout of release 1.2](runs/release_1_2_layout.png)
+![Layout of release 1.3](runs/release_1_3_layout.png)
 
 Its worst setup path at the slow corner (+0.238 ns) and its worst hold path at the fast corner
-(+0.051 ns) are those of release 1.1, and are in
-[runs/release_1_2_worst_paths.txt](runs/release_1_2_worst_paths.txt), cut from the ECO stage's
-reports by `scripts/release_excerpts.py`. Releases 1.1 and 1.0 keep theirs in
-`runs/release_1_1_*` and `runs/release_1_0_*`.
+(+0.051 ns) are those of releases 1.1 and 1.2, and are in
+[runs/release_1_3_worst_paths.txt](runs/release_1_3_worst_paths.txt), cut from the ECO 2 stage's
+reports by `scripts/release_excerpts.py`. Releases 1.2, 1.1 and 1.0 keep theirs in
+`runs/release_1_2_*`, `runs/release_1_1_*` and `runs/release_1_0_*`.
 
 The design is described in the [Zabrze-SCD specification](doc/specification.rst), the ports and
 registers in the [Zabrze-SCD interface](doc/interface.rst), the review in the
@@ -30,41 +32,41 @@ registers in the [Zabrze-SCD interface](doc/interface.rst), the review in the
 
 ## Targets and results
 
-Release 1.2 keeps the outline, pins, grid, clock tree and every placed cell of release 1.1, and adds
-six gates and one diode. Its figures come from run `signoff_fourteenth` (commit 72a6ff7, run record
-"Release 1.2"), and those of release 1.1 from run `signoff_thirteenth` (commit 53dcc4b, run record
-"Release 1.1"), unless the last column names another run. Both runs were a `make signoff` from a
-clean checkout, every stage from synthesis to GDS, the whole sign-off run and the project's own
-checks. The ECO had targets of its own, given in the specification column.
+Release 1.3 keeps the outline, pins, grid, clock tree and every placed cell of release 1.2, and adds
+two synchronizer flops and eight cells. Its figures and those of release 1.2 both come from run
+`signoff_fifteenth` (commit 80cd3c7, run record "Release 1.3"), which rebuilt release 1.2 with its
+SHA-256, unless the last column names another run. That run was a `make signoff` from a clean
+checkout, every stage from synthesis to GDS for releases 1.1, 1.2 and 1.3, the whole sign-off run of
+each and the project's own checks. Each ECO had targets of its own, given in the specification
+column.
 
-| target | specification | release 1.2 | release 1.1 | run |
+| target | specification | release 1.3 | release 1.2 | run |
 | --- | --- | --- | --- | --- |
-| core clock `clk`, setup at the slow corner | 115 MHz (8.695 ns), 1.08 V, 125 C, 5% OCV, 260 ps | +0.238 ns WNS, met at every corner and in both modes | +0.238 ns WNS, met at every corner and in both modes | `signoff_fourteenth` (72a6ff7), `signoff_thirteenth` (53dcc4b) |
-| hold | met at every corner and mode | +0.051 ns at fast, +0.142 ns at slow | +0.051 ns at fast, +0.142 ns at slow | `signoff_fourteenth`, `signoff_thirteenth` |
-| scan shift at 25 MHz | met | setup +2.267 ns at slow, hold +0.051 ns at fast | setup +2.269 ns at slow, hold +0.051 ns at fast | `signoff_fourteenth`, `signoff_thirteenth` |
-| profile sum loop, one cycle, no exception | slack at both corners | +0.952 ns setup at slow, +0.346 ns hold at fast | +0.952 ns setup at slow, +0.346 ns hold at fast | own check in `signoff_fourteenth`, `signoff_thirteenth` |
-| sustained block period | 600 cycles or less | 532.2 cycles (`FIGURE block_cycles`) | 532.2 cycles | bench `test=workload` in `signoff_fourteenth`, `signoff_thirteenth` |
-| cells | 64,000 in the sign-off limits, 63,500 for release 1.1 | 56,943 in the final layout | 56,936 | `signoff_fourteenth`, `signoff_thirteenth` |
-| cell area | at most 900,000 um² from release 1.1 | 820,381 um² | 820,307 um² | `signoff_fourteenth`, `signoff_thirteenth` |
-| ECO: cells moved, resized, added; nets rerouted | 0, 0, at most 40, at most 600 | 0, 0, 6 (the diode is not counted), 27 | no ECO | `frozen` in `signoff_fourteenth` |
-| ECO: ports, pins, pin order, outline, clock tree, placement | unchanged | unchanged | no ECO | `frozen` in `signoff_fourteenth` |
-| outline | L frozen with the RTL, bounding box at most 2,992,650 um² | 1,815.84 x 1,648.08 um (2,992,650 um²), notch 726.24 x 657.72 um | the same | `rtl_freeze` (188ddf3), `goals` check of both runs |
-| routing | no overflow, clean | 0 router violations, 0 antenna nets | 0 global-route overflow, 0 router violations, 0 antenna nets | `signoff_fourteenth`, `signoff_thirteenth` |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit at any corner | the same | `signoff_fourteenth`, `signoff_thirteenth` |
-| `clk` port-register skew | 0.5 ns with macros | 0.325 ns | 0.325 ns | `signoff_fourteenth`, `signoff_thirteenth` |
-| clock-pin slew, typical | 150 ps | 45 ps | 45 ps | `signoff_fourteenth`, `signoff_thirteenth` |
-| static IR drop | under 3% per rail | 0.12% (1.48 mV) | 0.12% (1.48 mV) | `signoff_fourteenth`, `signoff_thirteenth` |
-| power, sustained workload | reported, at most 112.5 mW from release 1.1 | 101.2 mW at the typical corner (clock tree 15.9 mW) | 101.2 mW (clock tree 15.9 mW) | `signoff_fourteenth`, `signoff_thirteenth` |
-| scan | eight chains, flushed | 8 chains of 659 or 660 flops (5,279), one lockup latch, flush passes | the same | `signoff_fourteenth`, `signoff_thirteenth` |
-| RTL against netlist | proved | `rtl` and `equiv` pass against the patched RTL, 115 of 17,947 compare points on random cycles | `rtl` and `equiv` pass, 104 of 17,947 on random cycles | `signoff_fourteenth`, `signoff_thirteenth` |
-| DRC and LVS | clean, no waiver | pass (SRAM insides as black boxes, density not checked) | the same | `signoff_fourteenth`, `signoff_thirteenth` |
-| timing models against the netlist | within 10 ps at every port | within 1 ps at both corners, with the minimum-delay models | within 1 ps at both corners | views in `signoff_fourteenth`, `signoff_thirteenth` |
-| full sign-off run | SIGNOFF PASS | SIGNOFF PASS for `zabrze_scd_eco1`, 29 checks, and for `zabrze_scd` on the rebuilt 1.1 database, 28 checks; own checks pass on both | SIGNOFF PASS, 28 checks pass, own checks pass | `signoff_fourteenth`, `signoff_thirteenth` |
-| release bars | `signoff run --release` passes | SIGNOFF PASS for `zabrze_scd_eco1`, 30 checks, `record` 18 of 18 | SIGNOFF PASS, 29 checks, `record` 18 of 18 | `signoff_fourteenth`, `signoff_thirteenth` |
+| core clock `clk`, setup at the slow corner | 115 MHz (8.695 ns), 1.08 V, 125 C, 5% OCV, 260 ps | +0.238 ns WNS, met at every corner and in both modes | +0.238 ns WNS, met at every corner and in both modes | `signoff_fifteenth` (80cd3c7) |
+| hold | met at every corner and mode | +0.051 ns at fast, +0.142 ns at slow | +0.051 ns at fast, +0.142 ns at slow | `signoff_fifteenth` |
+| scan shift at 25 MHz | met | setup +2.267 ns at slow, hold +0.051 ns at fast | setup +2.267 ns at slow, hold +0.051 ns at fast | `signoff_fifteenth` |
+| profile sum loop, one cycle, no exception | slack at both corners | +0.952 ns setup at slow, +0.346 ns hold at fast | +0.952 ns setup at slow, +0.346 ns hold at fast | own check in `signoff_fifteenth` |
+| sustained block period | 600 cycles or less | 532.2 cycles (`FIGURE block_cycles`) | 532.2 cycles | bench `test=workload` in `signoff_fifteenth` |
+| cells | 64,000 in the sign-off limits, 63,500 for release 1.1 | 56,953 in the final layout | 56,943 | `signoff_fifteenth` |
+| cell area | at most 900,000 um² from release 1.1 | 820,581 um² | 820,381 um² | `signoff_fifteenth` |
+| ECO: cells moved, resized, added; nets rerouted | 0, 0, at most 40, at most 600 | ECO 2: 0, 0, 10, 26 | ECO 1: 0, 0, 6 (the diode is not counted), 27 | `frozen` in `signoff_fifteenth` |
+| ECO: ports, pins, pin order, outline, clock tree, placement | unchanged | unchanged, but for the two echo flops on an existing `hclk` leaf (listed under `except`) | unchanged | `frozen` in `signoff_fifteenth` |
+| outline | L frozen with the RTL, bounding box at most 2,992,650 um² | 1,815.84 x 1,648.08 um (2,992,650 um²), notch 726.24 x 657.72 um | the same | `rtl_freeze` (188ddf3), `goals` check of the run |
+| routing | no overflow, clean | 0 router violations, 0 antenna nets | the same | `signoff_fifteenth` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit at any corner | the same | `signoff_fifteenth` |
+| `clk` port-register skew | 0.5 ns with macros | 0.325 ns | 0.325 ns | `signoff_fifteenth` |
+| clock-pin slew, typical | 150 ps | 45 ps | 45 ps | `signoff_fifteenth` |
+| static IR drop | under 3% per rail | 0.12% (1.48 mV) | 0.12% (1.48 mV) | `signoff_fifteenth` |
+| power, sustained workload | reported, at most 112.5 mW from release 1.1 | 101.2 mW at the typical corner (clock tree 15.9 mW) | 101.2 mW (clock tree 15.9 mW) | `signoff_fifteenth` |
+| scan | eight chains, flushed | 8 chains of 660 or 661 flops (5,281), one lockup latch, flush passes | 8 chains of 659 or 660 flops (5,279), flush passes | `signoff_fifteenth` |
+| RTL against netlist | proved | `rtl` and `equiv` pass against the patched RTL, 116 of 17,953 compare points on random cycles | `rtl` and `equiv` pass, 115 of 17,947 on random cycles | `signoff_fifteenth` |
+| DRC and LVS | clean, no waiver | pass (SRAM insides as black boxes, density not checked) | the same | `signoff_fifteenth` |
+| timing models against the netlist | within 10 ps at every port | within 1 ps at both corners, with the minimum-delay models | within 1 ps at both corners | views built in the run's checkout |
+| full sign-off run | SIGNOFF PASS | SIGNOFF PASS for `zabrze_scd_eco2`, 29 checks with `--record`; own checks pass | SIGNOFF PASS for `zabrze_scd_eco1` on the rebuilt 1.2 database, 30 checks, and for `zabrze_scd` on the rebuilt 1.1 database, 29 checks, each with `record` passing against its release's rows; own checks pass on both | `signoff_fifteenth` |
+| release bars | `signoff run --release` passes | SIGNOFF PASS for `zabrze_scd_eco2`, 30 checks, `record` 18 of 18 | SIGNOFF PASS for `zabrze_scd_eco1`, 30 checks, `record` 18 of 18 (run `signoff_fourteenth`) | `signoff_fifteenth`, `signoff_fourteenth` |
 
 `lock` has nothing to compare in a clone outside the project folder. In the project folder,
-`signoff run --only lock` passed for both configurations, whose locked files have not changed since
-72a6ff7.
+`signoff run --only lock` passed for all three configurations.
 
 ## Status
 
@@ -76,13 +78,24 @@ coverage 98.3% of lines and 97.6% of branches), constraints for `func` and `shif
 GDS on the frozen L outline. After routing, the flow runs three ECO passes on the extracted design
 (functional, shift-mode hold, functional), an ECO stage that buffers the SRAM pins inside their
 channels, and a hold pass after that stage. That flow builds the release 1.1 database, whose SHA-256
-the fourteenth run reproduced.
+the fifteenth run reproduced.
 
 Release 1.2 leaves those sources as they are. Its change lives in `eco/`: patches for the RTL, the
 reference model, the testbench (an eleventh run, `dropped_saturation`) and `design.json`, which
 `make` applies to a copy in `build/eco1/src`, and `eco/eco1.tcl`, the ECO stage on the 1.1 final
 database. The ECO configuration `signoff/zabrze_scd_eco1.toml` signs it off against the patched
 sources. The new run fails on the 1.1 RTL and on the 1.1 final netlist (`eco/seen_to_fail.txt`).
+
+Release 1.3 leaves the sources of 1.2 as they are too. `eco/rtl2.patch`, `eco/tb2.patch` (a twelfth
+run, `reset_handshake`) and `eco/design2.patch` go on top of ECO 1's patches in a copy in
+`build/eco2/src`, and `eco/eco2.tcl` is the ECO 2 stage on the release 1.2 database, with the
+procedures that both ECO stages share in `eco/eco_procs.tcl`. `signoff/zabrze_scd_eco2.toml` signs it
+off against those sources. The new run fails on the release 1.2 sources (`eco/seen_to_fail.txt`).
+The twelve runs pass on the release 1.3 RTL and on its synthesized and final netlists, and reach
+99.0% of lines and 98.8% of branches (run `signoff_fifteenth`). The testbench has no metastability, so no run shows the request and fabric-alive synchronizers
+resolving on different edges. Three hand-made changes to the repair pass every run for that reason
+(run record "Release 1.3", section Not checked), and the parts that guard that case rest on the
+argument in the specification, section Handshake.
 
 Open: nothing against a target. `signoff/pending` lists nothing. `LANES` stays at 8 although 4 lanes
 give a count nearer 32,000 (43,634 cells), because four lanes need 1,014 issue cycles a block and
@@ -94,8 +107,8 @@ same databases (run record "Twelfth sign-off run, stopped at the shift timing ga
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS from
-`signoff run signoff/zabrze_scd.toml` (release 1.1) and `signoff run signoff/zabrze_scd_eco1.toml`
-(release 1.2) signs the design off. It also needs OpenROAD-flow-scripts
+`signoff run signoff/zabrze_scd.toml` (release 1.1), `signoff run signoff/zabrze_scd_eco1.toml`
+(release 1.2) and `signoff run signoff/zabrze_scd_eco2.toml` (release 1.3) signs the design off. It also needs OpenROAD-flow-scripts
 (`$FLOW_HOME`) for synthesis, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout
 and the IHP SG13G2 PDK in `$PDK_ROOT`. `scripts/ir_map.py` needs Python with numpy.
 
@@ -106,7 +119,7 @@ from committed files.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, the flow through placement, `signoff run --early` on the placed database, the floorplan check, the own checks on the placed database, and `make eco-bench` |
+| `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, the flow through placement, `signoff run --early` on the placed database, the floorplan check, the own checks on the placed database, `make eco-bench` and `make eco2-bench` |
 | `make bench` | the testbench against the reference model |
 | `make synth` | synthesis (`build/flow/synth/zabrze_scd.v`) |
 | `make place` | floorplan, power grid, scan, placement (`build/flow/place/zabrze_scd.odb`) |
@@ -121,7 +134,12 @@ from committed files.
 | `make eco-synth` | synthesis of the patched RTL with the release 1.1 settings (`build/eco1/synth/zabrze_scd.v`) |
 | `make eco1` | the ECO stage on the final database, its extraction, both modes timed at both corners, and its GDS (`build/flow/eco1/`) |
 | `make eco-views` | hand-off views from the ECO database (`build/views_eco1/`) and their checks |
-| `make signoff` | every stage to the release 1.1 GDS and its SHA-256 against release 1.1, the ECO stage, the whole `signoff` run of both configurations, and the project's own checks on both databases |
+| `make eco2-src` | the release 1.1 sources copied to `build/eco2/src` with ECO 1's and then ECO 2's patches applied |
+| `make eco2-bench` | lock, design and the twelve bench runs of the ECO 2 configuration on that copy |
+| `make eco2-synth` | synthesis of the ECO 2 RTL with the release 1.1 settings (`build/eco2/synth/zabrze_scd.v`) |
+| `make handshake-eco` | the ECO 2 stage on the release 1.2 database, its extraction, both modes timed at both corners, and its GDS (`build/flow/handshake_eco/`) |
+| `make eco2-views` | hand-off views from the ECO 2 database (`build/views_eco2/`) and their checks |
+| `make signoff` | every stage to the release 1.1 GDS, ECO 1 and ECO 2 in turn, each start database checked against its release's SHA-256 (a mismatch stops the run), the whole `signoff` run of the three configurations side by side (only ECO 2's records), and the project's own checks on the three databases |
 
 Open items stand in `signoff/pending`, which is empty. A row keyed `zabrze_scd:CHECK` names a sign-off check, and a row without a colon an own check of the project.
 
@@ -151,21 +169,25 @@ notes give the pins, the supply straps, the IR budget and the port budgets.
 | 1.0 | commit 27eb703 (records landed with 5bd1c5e) | `signoff_fifth`, run record "Fifth sign-off run" | run record "Hand-off views", section Views of the fifth sign-off run | run record "Release 1.0": SIGNOFF PASS, 29 checks |
 | 1.1 | commit 53dcc4b (records landed with e027554) | `signoff_thirteenth`, run record "Release 1.1" | built by `make views views-check` in that run's checkout, all checks pass | run record "Release 1.1": SIGNOFF PASS, 29 checks |
 | 1.2 | commit 72a6ff7 | `signoff_fourteenth`, run record "Release 1.2" | built by `make eco-views` in that run's checkout, all checks pass | run record "Release 1.2": SIGNOFF PASS, 30 checks |
+| 1.3 | commit 80cd3c7 | `signoff_fifteenth`, run record "Release 1.3" | built by `make eco2-views` in that run's checkout, all checks pass | run record "Release 1.3": SIGNOFF PASS, 30 checks |
 
 Each release is named by its commit, and the repository holds no tags. To build a release again,
 clone the repository, link `build/` to an empty folder and run `make signoff THREADS=8` at its
-commit: 27eb703 builds release 1.0, 53dcc4b release 1.1, and 72a6ff7 both
-release 1.1, in `build/flow/final/`, and release 1.2 on top of it, in `build/flow/eco1/`. The flow
+commit: 27eb703 builds release 1.0, 53dcc4b release 1.1, 72a6ff7 both
+release 1.1, in `build/flow/final/`, and release 1.2 on top of it, in `build/flow/eco1/`, and
+80cd3c7 all of releases 1.1, 1.2 and 1.3, the last in `build/flow/handshake_eco/`. The flow
 is then the one of that commit. The final database of release 1.0 has the SHA-256
 `3fa61e8caa4d84c5...` (run records "Fifth sign-off run" and "Release 1.0 baseline"), that of
 release 1.1 `086d5424d80343eb...` (run record "Release 1.1"; `eco/start.sha256`, which
-`make signoff` checks), and the ECO database of release 1.2 `be9e2f254828b176...` (run record
-"Release 1.2").
+`make signoff` checks), the ECO database of release 1.2 `be9e2f254828b176...` (run record
+"Release 1.2"; `eco/eco1.sha256`, which `make signoff` checks too), and the ECO 2 database of
+release 1.3 `67641f863e05a2c5...` (run record "Release 1.3").
 
 The layout picture and worst paths of a release are cut from its final stage with
 
     python3 scripts/release_excerpts.py build/flow/final release_1_1 'heading naming the run and commit'
     python3 scripts/release_excerpts.py build/flow/eco1 release_1_2 'heading naming the run and commit' func_
+    python3 scripts/release_excerpts.py build/flow/handshake_eco release_1_3 'heading naming the run and commit' func_
 
 which writes `runs/NAME_layout.png` and `runs/NAME_worst_paths.txt` and stops with a message when a
 report or its path is missing. The files of release 1.0 predate the script.
@@ -205,6 +227,26 @@ adds a diode where a rerouted neighbour broke the antenna ratio, extracts and ti
 both corners. Not checked: the SRAM insides and density in DRC and LVS, the kit's extra DRC rules,
 115 of the 17,947 compare points of the `rtl` proof (random cycles only), any typical-corner
 view, and any chip-level use of the views.
+
+### Release 1.3
+
+The ECO 2 database of the fifteenth sign-off run, a `make signoff` from a clean checkout of commit
+80cd3c7 that rebuilt releases 1.1 and 1.2 with their SHA-256, ran `eco/eco2.tcl` on release 1.2
+and signed off all three configurations. A fabric reset is a handshake that the core acknowledges:
+`fabric_alive` rises again only once the core's copy has come back low through a new synchronizer,
+the fabric raises no request until that echo reads high again, and the core holds its acknowledge
+low while it sees the reset (specification, section Handshake). A first access after `hresetn`
+therefore waits until the handshake is realigned, and `clk` and `hclk` may each run at any
+frequency up to the rated one, in any ratio (integration notes, section Release 1.3). Nothing
+changes at the pins. The layout, netlists, SPEF and timing models change slightly, the abstract not
+at all, and the mode constraints only in the register that the `hclk` port budgets refer to. The
+ECO 2 stage finds the registers by name and the channel-idle gate by query, adds two scan flops on
+an `hclk` leaf with room, with their own tie cell and scan enable buffer, one `sg13g2_nand2b_1`,
+one `sg13g2_nand3b_1` and four `sg13g2_and2_1` on fill sites, routes only the changed nets, extracts
+and times both modes at both corners. Not checked: a case that needs metastability (section
+Status), the SRAM insides and density in DRC and LVS, the kit's extra DRC rules, 116 of the 17,953
+compare points of the `rtl` proof (random cycles only), any typical-corner view, and any
+chip-level use of the views.
 
 ### How release 1.1 was closed
 
